@@ -2,7 +2,8 @@
 # clock_report.tcl : clock arrival at registers and macro clock pins
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/corners.tcl
+set flow_corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage $::env(CLOCK_ODB)
 set_propagated_clock [all_clocks]

@@ -2,7 +2,8 @@
 # cts.tcl : register clock tree, macro clock branch, timing repair
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/corners.tcl
+set flow_corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
 open_stage 4_5_repair.odb
 
 set db    [ord::get_db]
@@ -206,14 +207,15 @@ puts [format "macro branch kept on %s, %.1f ps from target at FF" [$kept getName
 detailed_placement
 
 # ---------------------------------------------------------------- trunk rule
-# Trunks and the macro branch take double width and spacing on the clock
-# layers, for less resistance and less coupling.
+# Trunks and the macro branch take double spacing on the clock layers, for
+# less coupling. Double width as well made the router drop the rule on 22
+# nets to clear congestion, so width stays the layer's own.
 set tech [$db getTech]
 set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
   set layer [$tech findLayer $name]
-  lappend widths   $name [expr {2.0 * [$layer getWidth] / $dbu}]
+  lappend widths   $name [expr {[$layer getWidth] / double($dbu)}]
   lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -243,13 +245,13 @@ detailed_placement
 check_placement
 estimate_parasitics -placement
 
+global_connect
+write_db $build/5_1_cts.odb
+
 # ================================================================ report
 report_corners cts
 report_checks -path_delay max -group_path_count 10 -format end -scenes ss
 report_checks -path_delay min -group_path_count 10 -format end -scenes ff
-report_clock_skew -clocks {clk reg_clk} -scenes ss
-report_clock_skew -hold -clocks {clk reg_clk} -scenes ff
+report_clock_skew
+report_clock_skew -hold
 report_design_area
-
-global_connect
-write_db $build/5_1_cts.odb

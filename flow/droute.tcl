@@ -2,7 +2,8 @@
 # droute.tcl : detailed routing on M2 to M7
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/corners.tcl
+set flow_corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage 5_2_groute.odb
 set_propagated_clock [all_clocks]

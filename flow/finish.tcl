@@ -2,7 +2,8 @@
 # finish.tcl : fill, final database, DEF, netlist and timing
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/corners.tcl
+set flow_corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage 5_3_droute.odb
 set_propagated_clock [all_clocks]
@@ -35,8 +36,8 @@ report_checks -path_delay max -group_path_count 10 -format end -scenes ss
 report_checks -path_delay min -group_path_count 10 -format end -scenes ff
 report_checks -path_delay max -fields {fanout cap slew} -scenes ss
 report_checks -path_delay min -fields {fanout cap slew} -scenes ff
-report_clock_skew -clocks {clk reg_clk} -scenes ss
-report_clock_skew -hold -clocks {clk reg_clk} -scenes ff
+report_clock_skew
+report_clock_skew -hold
 report_design_area
 
 # ================================================================ picture

@@ -67,6 +67,9 @@ $(S)/synth.sha: FORCE
 $(S)/floorplan.sha: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/ifu.sdc
 
+$(S)/repair.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/repair.tcl $(FLOW_DIR)/clock_gates.tcl
+
 $(S)/%.sha: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/$*.tcl
 

@@ -2,20 +2,27 @@
 # groute.tcl : global routing on M2 to M7 and repair on its parasitics
 # ----------------------------------------------------------------------------
 
-source $::env(FLOW_DIR)/corners.tcl
+set flow_corners {ss ff}
+source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage 5_1_cts.odb
 set_propagated_clock [all_clocks]
 
 # ================================================================ route
 # Signals keep to M2-M7, so that M1 stays cell wiring and M8-M9 supply.
-# A quarter of each layer is held back for the detailed router.
-set_global_routing_layer_adjustment M2-M7 0.25
+# A quarter of M2 to M5 is held back for the detailed router. The macros
+# block M1 to M4, so every horizontal wire that crosses a macro column runs
+# on M6, where the first route had 4,859 of its 5,675 overflow. M6 and
+# M7 keep only a tenth back. A route left with overflow is written all the
+# same, so that the run reaches sign-off and the overflow is reported.
+set_global_routing_layer_adjustment M2-M5 0.25
+set_global_routing_layer_adjustment M6-M7 0.10
 pin_access
 file mkdir $build/reports
 global_route \
-  -congestion_iterations 100 \
+  -congestion_iterations 30 \
   -congestion_report_file $build/reports/5_2_congestion.rpt \
+  -allow_congestion \
   -verbose
 
 estimate_parasitics -global_routing
@@ -40,16 +47,16 @@ if {$worst < 0} {
   report_corners repaired
 }
 
+write_db $build/5_2_groute.odb
+
 # ================================================================ report
 report_checks -path_delay max -group_path_count 10 -format end -scenes ss
 report_checks -path_delay min -group_path_count 10 -format end -scenes ff
 report_design_area
 
-write_db $build/5_2_groute.odb
-
 # ================================================================ picture
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Heat Maps/Routing Congestion true} \
+  -display_option [list "Heat Maps/Routing Congestion" true] \
   $build/reports/5_2_congestion.png

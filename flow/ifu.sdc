@@ -49,7 +49,11 @@ set_timing_derate -early 1.10 -cell_check $macro_cells
 set_timing_derate -late  1.10 -cell_check $macro_cells
 
 # ================================================================ ports
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# A timing view for the chip leaves the drivers to the chip's own netlist,
+# since write_timing_model would count the driver into every arc.
+if {![info exists ::timing_view]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

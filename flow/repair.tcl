@@ -6,13 +6,20 @@ source $::env(FLOW_DIR)/setup.tcl
 open_stage 4_4_place.odb
 
 set block [ord::get_db_block]
+
+# ================================================================ clock gates
+source $flow/clock_gates.tcl
 estimate_parasitics -placement
 
 # ================================================================ electrical
 # Buffers and resized drivers stay LVT. SLVT comes in only through setup
-# repair below, where a path needs it.
+# repair below, where a path needs it. Scan enable reaches every scan flop,
+# and repair_design skips a net under case analysis, so the case is lifted
+# while the nets are buffered.
 set_dont_use *_ASAP7_75t_SL
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 unset_dont_use *_ASAP7_75t_SL
 keep_cells
 

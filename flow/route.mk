@@ -2,7 +2,7 @@
 # route.mk : clock tree, routing, final views and full sign-off
 # ----------------------------------------------------------------------------
 
-.PHONY: cts groute route final gds clock-report signoff-full
+.PHONY: cts groute route final gds clock-report signoff-full power-sources
 
 cts:    $(B)/5_1_cts.odb
 groute: $(B)/5_2_groute.odb
@@ -10,22 +10,24 @@ route:  $(B)/5_3_droute.odb
 final:  $(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v
 gds:    $(B)/6_final.gds
 
-ROUTE_SCRIPTS := $(FLOW_DIR)/corners.tcl $(FLOW_DIR)/ifu.sdc
+# ---------------------------------------------------------------- stamps
+$(S)/cts.sha: FORCE
+	@$(STAMP) $@ $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/ifu.sdc
 
 # OpenROAD draws its pictures without a display.
 export QT_QPA_PLATFORM ?= offscreen
 
 # ---------------------------------------------------------------- stages
-$(B)/5_1_cts.odb: $(REPAIRED_ODB) $(FLOW_DIR)/cts.tcl $(ROUTE_SCRIPTS)
+$(B)/5_1_cts.odb: $(REPAIRED_ODB) $(S)/cts.sha
 	$(OPENROAD) -log $(B)/5_1_cts.log $(FLOW_DIR)/cts.tcl
 
-$(B)/5_2_groute.odb: $(B)/5_1_cts.odb $(FLOW_DIR)/groute.tcl $(ROUTE_SCRIPTS)
+$(B)/5_2_groute.odb: $(B)/5_1_cts.odb $(S)/groute.sha
 	$(OPENROAD) -log $(B)/5_2_groute.log $(FLOW_DIR)/groute.tcl
 
-$(B)/5_3_droute.odb: $(B)/5_2_groute.odb $(FLOW_DIR)/droute.tcl $(ROUTE_SCRIPTS)
+$(B)/5_3_droute.odb: $(B)/5_2_groute.odb $(S)/droute.sha
 	$(OPENROAD) -log $(B)/5_3_droute.log $(FLOW_DIR)/droute.tcl
 
-$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/5_3_droute.odb $(FLOW_DIR)/finish.tcl $(ROUTE_SCRIPTS)
+$(B)/6_final.odb $(B)/6_final.def $(B)/6_final.v &: $(B)/5_3_droute.odb $(S)/finish.sha
 	$(OPENROAD) -log $(B)/6_final.log $(FLOW_DIR)/finish.tcl
 
 clock-report: $(B)/5_1_cts.odb $(FLOW_DIR)/clock_report.tcl
@@ -57,5 +59,41 @@ $(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
 	grep -E "ERROR|All LEF cells|orphan" $(B)/6_final_gds.log || true
 
 # ---------------------------------------------------------------- sign-off
-signoff-full: $(B)/6_final.gds
-	signoff run signoff/ifu.toml --out build/signoff/full
+# The command and the project's own checks all run, and the target fails if
+# any of them fails.
+.PHONY: signoff final-floorplan
+signoff: $(B)/6_final.gds
+	@status=0; \
+	signoff run signoff/ifu.toml --out build/signoff/full || status=1; \
+	$(MAKE) --no-print-directory final-floorplan || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
+
+signoff-full: signoff
+
+# The floorplan check on the final layout: outline, macros, pins, taps,
+# spares, supplies, scan chains and constraints.
+final-floorplan: $(B)/6_final.odb
+	CHECK_ODB=$(B)/6_final.odb $(OPENROAD) -log $(B)/check_final.log $(FLOW_DIR)/check_floorplan.tcl
+
+# ---------------------------------------------------------------- IR-drop feed points
+# The feed points follow the M9 straps, so they are written again whenever
+# the floorplan moves, and the file is committed.
+power-sources: $(B)/6_final.odb
+	BUMP_ODB=$(B)/6_final.odb BUMP_TOML=signoff/ifu.power.toml $(OPENROAD) -log $(B)/bump_sources.log $(FLOW_DIR)/bump_sources.tcl
+
+# ---------------------------------------------------------------- hand-off views
+# GDS, abstract, timing views at SS and FF, netlist, parasitics and the
+# constraints of the functional mode.
+.PHONY: views
+VIEWS := $(B)/views
+
+views: $(B)/6_final.gds $(VIEWS)/ifu_ss.lib $(VIEWS)/ifu_ff.lib
+	cp $(B)/6_final.v $(VIEWS)/ifu.v
+	cp $(B)/6_final.spef $(VIEWS)/ifu.spef
+	cp $(B)/6_final.gds $(VIEWS)/ifu.gds
+	ls -l $(VIEWS)
+
+$(VIEWS)/ifu_%.lib: $(B)/6_final.odb $(S)/views.sha
+	@mkdir -p $(VIEWS)
+	VIEW_CORNER=$* $(OPENROAD) -log $(B)/views_$*.log $(FLOW_DIR)/views.tcl

@@ -69,6 +69,39 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after synthesis and stitched after placement"
 
+# ---------------------------------------------------------------- crossings
+# The register port's request and acknowledge each pass a two-flop
+# synchronizer (ifu_sync), and everything else that crosses is held stable
+# by the handshake while the synchronized side loads it.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_q", "u_regs.core_ack"]
+reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["reg_addr", "reg_wdata", "reg_write"]
+reason = "the register port holds address, data and write from reg_req until reg_ack, and the core side loads them only while the synchronized request waits unacknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.core_rdata"]
+reason = "read data stops loading at the edge at which core_ack rises and holds until the request falls, and the register side loads it only once the synchronized acknowledge is high"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_core_rstsync.stage1", "u_core_rstsync.stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously into a two-flop reset synchronizer and registered twice more on clk"
+
+[[crossing]]
+scheme = "reset"
+from   = ["reg_rst_n"]
+to     = ["u_reg_rstsync.stage1", "u_reg_rstsync.stage2"]
+modes  = ["func"]
+reason = "register port reset, asserted asynchronously into a two-flop reset synchronizer and registered twice more on reg_clk"
+
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
 module = "ifu_lenpos"
