@@ -74,7 +74,8 @@
       "+test=lengths",
       "+test=predictor",
       "+test=offsets",
-      "+test=branches +seed=2"
+      "+test=branches +seed=2",
+      "+test=review"
     ]
   },
   "spec": "doc/spec.rst",

@@ -9,7 +9,9 @@ module xreset_tb;
   localparam real         CLK_HALF_NS     = 0.5555;
   localparam real         REG_CLK_HALF_NS = 5.0;
   localparam int          CORE_RESET_CYCLES = 8;
-  localparam int          REG_RESET_CYCLES  = 3;
+  localparam int          REG_RESET_CYCLES  = 8;
+  localparam int          ENTRY_EDGES       = 3;
+  localparam int          EXIT_EDGES        = 4;
   localparam int          RUN_CYCLES        = 600;
   localparam int          FILL_DELAY        = 3;
   localparam logic [27:0] PAGE              = 28'h00A_5C31;
@@ -163,10 +165,10 @@ module xreset_tb;
     end
   endfunction
 
-  // A reset acts from the first edge of its clock after the pin falls, so
-  // control outputs are checked from the falling edge after that one.
+  // The logic enters reset at the third edge of its clock after the pin
+  // falls, so control outputs are checked from the falling edge after that.
   always @(negedge clk) begin
-    if (core_edges >= 1) begin
+    if (core_edges >= ENTRY_EDGES) begin
       if ($isunknown(dec_lane0_valid)) report("dec_lane0_valid", core_edges);
       if ($isunknown(dec_lane1_valid)) report("dec_lane1_valid", core_edges);
       if ($isunknown(l2_req_valid)) report("l2_req_valid", core_edges);
@@ -195,7 +197,7 @@ module xreset_tb;
   end
 
   always @(negedge reg_clk) begin
-    if (reg_edges >= 1) begin
+    if (reg_edges >= ENTRY_EDGES) begin
       if ($isunknown(reg_ack)) report("reg_ack", reg_edges);
       if (reg_rst_n !== 1'b1) must_be_low("reg_ack", reg_ack, reg_edges);
     end
@@ -218,8 +220,11 @@ module xreset_tb;
     reg_rst_n = 1'b0;
     repeat (CORE_RESET_CYCLES) @(negedge clk);
     rst_n = 1'b1;
-    core_released = 1'b1;
     fork
+      begin
+        repeat (EXIT_EDGES) @(posedge clk);
+        core_released = 1'b1;
+      end
       begin
         repeat (REG_RESET_CYCLES) @(negedge reg_clk);
         reg_rst_n = 1'b1;

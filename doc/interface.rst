@@ -141,6 +141,7 @@ The back end redirects fetch with the ports of the following table.
 Port                          Dir  Width  Content
 ============================  ===  =====  ================================================
 ``be_redirect_valid``         in   1      redirect in this cycle
+``be_redirect_invalidate``    in   1      with the redirect, invalidate the whole cache
 ``be_redirect_target``        in   48     virtual address of the first instruction
 ``be_redirect_mode``          in   2      code size of the new stream (section 8.1)
 ``be_redirect_history``       in   13     global history to continue from
@@ -158,6 +159,22 @@ bit 0. A CALL or CALL_IND pushes, which adds 1 to the pointer modulo 16 and to
 the depth up to 16. A RET pops, which subtracts 1 from the pointer modulo 16
 and from the depth, and changes neither when the depth is 0. For any other
 instruction the record's values are sent as they are.
+
+A redirect withdraws every lane that has not been taken. From the edge that
+ends the redirect cycle, both ``dec_`` lanes are invalid until the first
+instruction of the new stream arrives. A transfer in the redirect cycle itself
+belongs to the old stream, and decode must discard it. The unit counts it as
+taken and does not offer it again. The usual rule that a valid lane is held
+until it is taken therefore does not hold across a redirect.
+
+``be_redirect_invalidate`` is read only with ``be_redirect_valid``. It makes
+every line of the cache invalid before the first fetch of the new stream, so
+that fetch misses and reads the line again from the L2. A fill in flight when
+it arrives is completed but never becomes valid. The back end sets it on the
+redirect that follows a serializing instruction and on the redirect that
+follows any store or DMA write into code that may be cached (self-modifying or
+cross-modifying code). The redirect latency limit of 7 cycles does not apply
+to an invalidating redirect, whose first fetch misses.
 
 4.2 Predictor update
 --------------------
@@ -427,9 +444,25 @@ outcome is given in the following table.
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
 Either may be asserted at any time, alone or with the other, and must be held
-low for at least two cycles of its clock. The clocks must run during and after
-a reset. A reset acts from the first edge of its clock after the pin falls, and
-ends inside the block at the second edge after the pin rises.
+low for at least eight cycles of its clock. The clocks must run during and
+after a reset. Both edges of a reset reach the logic through flip-flops of its
+clock, so a reset pin never changes a flip-flop or an output between clock
+edges. The edges in the following table are counted from the first rising edge
+of the domain's clock after the pin changes (edge 1). A pin change within a
+setup or recovery time of edge 1 can move each count by one.
+
+=====================  =====  ===============================================
+Event                  Edge   Effect
+=====================  =====  ===============================================
+pin falls              2      ``itlb_va_valid`` falls
+pin falls              3      the logic is in reset: ``dec_lane*_valid``,
+                              ``l2_req_valid`` and ``reg_ack`` are low, and
+                              inputs after edge 2 are ignored
+pin rises              4      the first cycle out of reset begins, and
+                              ``itlb_va_valid`` rises at this edge
+=====================  =====  ===============================================
+
+Until edge 3 the ports work as usual, and a transfer in those cycles completes.
 
 The core reset is followed by the predictor sweep of 128 ``clk`` cycles. Fetch
 starts in the first cycle after the core reset ends, at address
@@ -473,4 +506,8 @@ reset ends completes as usual.
 A write that the core accepted before a core reset is done, and the reset then
 sets the register to its reset value. The L2 must drop a request that was
 outstanding when the core reset was asserted, because the unit takes no beat of
-it after the reset.
+it after the reset. ``rst_n`` therefore resets the L2's port for this unit as
+well: once ``rst_n`` is asserted, no beat of a request made before it may
+arrive after ``rst_n`` rises, and the L2 must accept a request from the first
+cycle after the reset ends. Beats carry no address, so a stale beat would be
+written under the tag of the next line request.

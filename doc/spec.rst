@@ -356,6 +356,17 @@ The set, way and tag of the fill are held apart from the replay address. A
 back-end redirect during a fill therefore leaves the fill to complete, and it
 cancels any pending replay.
 
+6.3 Invalidation
+----------------
+
+The 256 valid bits are flip-flops. A back-end redirect with
+``be_redirect_invalidate`` is registered at the edge that ends its cycle, and
+the next edge clears every valid bit. F1 is empty in the cycle after a flush,
+so no lookup of the new stream sees an old valid bit. A fill that is in flight
+when the invalidate arrives takes its four beats but does not set its valid
+bit, and a fill that ends in the redirect cycle or the next one is cleared
+with the rest.
+
 ==================
 7. Length decoder
 ==================
@@ -759,6 +770,10 @@ contents (``dec_ready``). Lane 1 is valid only with lane 0, and both lanes move
 together. The bytes are rotated so that the first byte of the instruction lies
 in ``[7:0]``.
 
+A back-end redirect clears both A2 valid bits at the edge that ends its cycle,
+whether or not decode took the lanes, so no lane of the old stream is valid
+after that edge.
+
 =================
 10. Register port
 =================
@@ -793,10 +808,17 @@ Each domain has its own reset, ``rst_n`` for ``clk`` and ``reg_rst_n`` for
 ``reg_clk``. A reset is asserted asynchronously and released through a two-flop
 reset synchronizer (``ifu_rstsync``), whose two flip-flops are the only ones
 with an asynchronous reset. Every other flip-flop has a synchronous reset or
-none, because no ASAP7 scan flop has an asynchronous reset. The internal reset
-ends at the second edge of its clock after the reset pin rises.
+none, because no ASAP7 scan flop has an asynchronous reset. The synchronizer's
+output passes two more plain flip-flops, and only their output resets the
+domain's logic. The second stage clears as soon as the pin falls, at any point
+of the cycle, so the third may go metastable and the fourth gives it a cycle to
+settle. Both edges of the internal reset therefore follow the clock, and a
+reset that falls just before the edge that would complete a register read
+cannot leave the acknowledge and the read data disagreeing. The internal reset
+rises at the second edge after the pin falls and falls at the fourth edge
+after it rises (the interface specification gives the edges at the ports).
 
-While ``rst_n`` is asserted the core drives no valid on ``dec_``, ``l2_req_``
+While the core logic is in reset it drives no valid on ``dec_``, ``l2_req_``
 or ``itlb_va_valid``, and ignores the back-end, fill and ITLB inputs. The
 ``reg_clk`` side runs on. A register request that the core has accepted
 completes with the data it read, because neither the core acknowledge nor the

@@ -66,6 +66,8 @@ class Program:
         self.handlers = {}
         self.pc_flags = {}
         self.instance_flags = {}
+        self.marks = {}
+        self.patches = {}
         self.ras_checked = set()
         self.itb_checked = set()
         self.exact = set()
@@ -112,6 +114,17 @@ class Program:
         else:
             key = (pc, instance)
             self.instance_flags[key] = self.instance_flags.get(key, 0) | flags
+
+    # scenario marks, acted on by the testbench when the entry is taken
+    def mark(self, where, code, instance=None):
+        self.marks[(self.resolve(where), instance)] = code
+
+    def patch(self, address, code):
+        """Bytes that the testbench writes over the image while it runs."""
+        for offset, byte in enumerate(code):
+            at = (address + offset) & VA_MASK
+            assert at in self.memory, "patch outside the code at %x" % at
+            self.patches[at] = byte
 
     def finish(self):
         for pc, mode, kind, size, target in self.fixups:
@@ -256,7 +269,7 @@ class Assembler:
 class Entry:
     __slots__ = ("pc", "length", "fault", "kind", "cond", "taken", "mode", "next_pc",
                  "next_mode", "flags", "bimodal", "gshare", "chooser", "source",
-                 "predicted", "static", "backward", "last_byte", "history")
+                 "predicted", "static", "backward", "last_byte", "history", "mark")
 
     def __init__(self, **fields):
         for name in self.__slots__:
@@ -283,6 +296,7 @@ def walk(program, limit=MAX_TRACE):
         flags = program.pc_flags.get(pc, 0) | program.instance_flags.get((pc, instance), 0)
         page = program.pages.get(pc >> 12)
         entry = Entry(pc=pc, mode=mode, flags=flags)
+        entry.mark = program.marks.get((pc, instance), program.marks.get((pc, None), 0))
         trace.append(entry)
 
         # fetch faults end the instruction, a handler follows
@@ -437,6 +451,7 @@ def trace_word(entry):
     word |= (entry.next_mode & 3) << 112
     word |= (entry.flags & 0x3FFF) << 114
     word |= ((entry.flags >> 24) & 1) << 138
+    word |= (entry.mark & 0xF) << 139
     word |= (entry.bimodal & 3) << 128
     word |= (entry.gshare & 3) << 130
     word |= (entry.chooser & 3) << 132
@@ -490,12 +505,23 @@ def write_case(program, trace, directory, command):
             word |= (page.miss & 0xFF) << 73
             word |= 1 << 81
             out.write("%024x\n" % word)
+    write_image(program, program.memory, base + ".image.hex", command)
+    if program.patches:
+        patched = dict(program.memory)
+        patched.update(program.patches)
+        touched = {(program.pages[at >> 12].slot, (at >> 4) & 0xFF) for at in program.patches}
+        write_image(program, patched, base + ".patch.hex", command, touched)
+
+
+def write_image(program, memory, path, command, only=None):
     blocks = {}
-    for address, byte in program.memory.items():
+    for address, byte in memory.items():
         page = program.pages[address >> 12]
+        if only is not None and (page.slot, (address >> 4) & 0xFF) not in only:
+            continue
         index = page.slot * 256 + ((address >> 4) & 0xFF)
         blocks.setdefault(index, [0] * 16)[address & 15] = byte
-    with open(base + ".image.hex", "w") as out:
+    with open(path, "w") as out:
         out.write(_header(command))
         for index in sorted(blocks):
             value = int.from_bytes(bytes(blocks[index]), "little")

@@ -8,6 +8,7 @@ import sys
 
 from x86_length import MODE_16, MODE_32, MODE_64
 from x86_encodings import CLASSES, instance
+from x86_length import KIND_NONE, decode
 from program import (Program, walk, write_case, RESET_PC, PAGE, FLAG_PROBE, FLAG_EXACT,
                      FLAG_UPDATE_SAME, FLAG_UPDATE_EARLY, FLAG_FORCE, FLAG_WINDOW_START,
                      FLAG_WINDOW_END, FLAG_STOP, FLAG_MISS_PHASE, FLAG_MUST_HIT)
@@ -889,7 +890,188 @@ def offsets():
     return program
 
 
-PROGRAMS = [workload, branches, misses, faults, resets, registers, lengths, predictor, offsets]
+# ---------------------------------------------------------------------------
+# review: directed cases for fills, redirects, invalidates, resets, branches
+# ---------------------------------------------------------------------------
+
+# scenario marks, the same codes as MARK_* in the testbench
+MARK_RESET_MISS = 1
+MARK_COLLIDE_BEGIN = 2
+MARK_COLLIDE_END = 3
+MARK_WITHDRAW = 4
+MARK_PATCH = 5
+MARK_FILL_INVALIDATE = 6
+MARK_FIVE_REDIRECT = 7
+MARK_FIVE_TAKEN = 8
+MARK_QUEUE_HOLD = 9
+MARK_QUEUE_TAKEN = 10
+MARK_REFETCH = 11
+
+
+def replacement(program, code, mode):
+    """Another non-branch instruction of the same length."""
+    while True:
+        other = program.catalogs[mode].pick(program.rng, len(code))
+        decoded = decode(other, mode)
+        if other != code and decoded.kind == KIND_NONE and decoded.length == len(code):
+            return other
+
+
+def review():
+    program = Program("review", 110)
+    base = 0x3A6100000000
+    page = lambda number: base + number * PAGE
+    reset_vector(program, "start", MODE_64)
+
+    # The far jump's redirect makes the next request, which a core reset
+    # then abandons. Fetch restarts at the reset vector after it.
+    program.mark(RESET_PC, MARK_RESET_MISS)
+    a = program.asm(page(1), MODE_64)
+    a.label("start")
+    a.fill(3)
+    a.jmp("collide_loop")
+
+    # Fill against fetch: set 9 holds only the loop line, in way 0, and
+    # set 5 is empty, so the wrong-path miss below fills way 0 too. The
+    # branch sits at the start of its line, so that it resolves before the
+    # wrong path reaches set 5 and the redirect can precede the first beat.
+    loop = program.asm(page(4) + 0x240, MODE_64)
+    loop.label("collide_loop")
+    loop.fill(3)
+    pc = loop.jcc(JNE, "collide_loop")
+    program.outcome(pc, [1, 1, 0] + [1] * 29 + [0])
+    pc = loop.jcc(JO, "collide_site", wide=True)
+    program.outcome(pc, [1, 0])
+    program.mark(pc, MARK_COLLIDE_END, instance=2)
+    loop.jmp("withdraw")
+    site = program.asm(page(3) + 0x100, MODE_64)
+    site.label("collide_site")
+    site.fill(3)
+    pc = site.jcc(JO, "collide_loop", wide=True)
+    program.outcome(pc, [1])
+    program.flag(pc, FLAG_MISS_PHASE)
+    program.mark(pc, MARK_COLLIDE_BEGIN)
+    site.fill_bytes(0x140 - (site.here & 0xFFF))
+    assert (site.here >> 6) & 0x3F == 5
+    site.fill_bytes(64)
+
+    # redirect while the decode outputs hold old-path lanes
+    w = program.asm(page(5), MODE_64)
+    w.label("withdraw")
+    w.fill(3)
+    pc = w.jcc(JO, "withdraw_target", wide=True)
+    program.outcome(pc, [1])
+    program.mark(pc, MARK_WITHDRAW)
+    w.fill_bytes(60)
+    w.label("withdraw_target")
+    w.fill(4)
+    w.jmp("patched")
+
+    # cached code rewritten, then reached by a redirect that invalidates
+    c = program.asm(page(6) + 0x080, MODE_64)
+    c.label("patched")
+    changed = []
+    for length in [3, 7, 5, 2, 8, 4]:
+        pc = c.fill(length)
+        changed.append((pc, program.read(pc, length)))
+    c.jmp("patch_back")
+    w.label("patch_back")
+    w.fill(2)
+    pc = w.jcc(JO, "patched", wide=True)
+    program.outcome(pc, [1, 0])
+    program.mark(pc, MARK_PATCH, instance=1)
+    for address, code in changed:
+        program.patch(address, replacement(program, code, MODE_64))
+    w.jmp("refill_site")
+
+    # an invalidate while the wrong-path fill of the next line is in flight
+    r = program.asm(page(7) + 0x1C0, MODE_64)
+    r.label("refill_site")
+    r.fill_bytes(0x3A)
+    pc = r.jcc(JO, "refill_target", wide=True)
+    assert r.here & 0x3F == 0
+    program.outcome(pc, [1])
+    program.flag(pc, FLAG_MISS_PHASE)
+    program.mark(pc, MARK_FILL_INVALIDATE)
+    r.label("refill_line")
+    pc = r.fill(4)
+    program.mark(pc, MARK_REFETCH)
+    r.fill_bytes(12)
+    r.jmp("five_top")
+    t = program.asm(page(7) + 0x800, MODE_64)
+    t.label("refill_target")
+    t.fill(3)
+    t.jmp("refill_line")
+
+    # five short conditional branches in one block, the fifth taken
+    q = program.asm(page(8) + 0x100, MODE_64)
+    q.label("five_top")
+    q.fill(2)
+    pc = q.jcc(JO, "five_block", wide=True)
+    program.outcome(pc, [0, 0, 1])
+    program.mark(pc, MARK_FIVE_REDIRECT)
+    q.jmp("five_block")
+    b = program.asm(page(9) + 0x010, MODE_64)
+    b.label("five_block")
+    for index in range(4):
+        pc = b.jcc(JO, "five_skip%d" % index)
+        program.outcome(pc, [0])
+        b.label("five_skip%d" % index)
+    pc = b.jcc(JNO, "five_target")
+    program.outcome(pc, [1])
+    program.flag(pc, FLAG_PROBE)
+    program.mark(pc, MARK_FIVE_TAKEN)
+    b.fill_bytes(20)
+    # a short branch reaches another page only backwards, across its start
+    e = program.asm(page(9) - 0x30, MODE_64)
+    e.label("five_target")
+    e.fill(3)
+    pc = e.jcc(JNP, "five_top", wide=True)
+    program.outcome(pc, [1] * 8 + [0])
+    e.jmp("queue_top")
+
+    # A short decode hold leaves entries queued, then a taken jump that
+    # spans the first two blocks of the next page, read first in that page.
+    g = program.asm(page(12) - 0x100, MODE_64)
+    g.label("queue_top")
+    for index in range(33):
+        pc = g.fill(8)
+        if index == 4:
+            program.mark(pc, MARK_QUEUE_HOLD)
+    g.fill(5)
+    pc = g.jmp("queue_target")
+    assert pc & 0xF == 13
+    program.mark(pc, MARK_QUEUE_TAKEN)
+    h = program.asm(page(13) + 0x040, MODE_64)
+    h.label("queue_target")
+    h.fill(2)
+    pc = h.jcc(JNP, "queue_top", wide=True)
+    program.outcome(pc, [1] * 9 + [0])
+    h.jmp("stream")
+
+    # Every other block holds three untaken short branches, 5.33 bytes an
+    # instruction over the stream.
+    s = program.asm(page(14), MODE_64)
+    s.label("stream")
+    starts = []
+    for index in range(24):
+        for branch in range(3):
+            pc = s.jcc(JO, "stream%d_%d" % (index, branch))
+            program.outcome(pc, [0])
+            s.label("stream%d_%d" % (index, branch))
+            starts.append(pc)
+        s.fill(10)
+        s.fill(8)
+        s.fill(8)
+    pc = s.jcc(JNP, "stream", wide=True)
+    program.outcome(pc, [1, 0])
+    program.flag(starts[6], FLAG_WINDOW_START, instance=2)
+    program.flag(starts[63], FLAG_WINDOW_END, instance=2)
+    end_here(program, s)
+    return program
+
+
+PROGRAMS = [workload, branches, misses, faults, resets, registers, lengths, predictor, offsets, review]
 
 
 def main():

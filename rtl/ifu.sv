@@ -20,6 +20,7 @@ module ifu
 
   // back-end redirect
   input  logic                be_redirect_valid,
+  input  logic                be_redirect_invalidate,
   input  logic [VA_W-1:0]     be_redirect_target,
   input  logic [1:0]          be_redirect_mode,
   input  logic [HIST_W-1:0]   be_redirect_history,
@@ -93,11 +94,15 @@ module ifu
 
   // ---------------------------------------------------------------- pipeline control
   logic flush;
+  logic invalidate;
   logic stall;
   logic stall_next;
   logic br_redirect;
 
   assign flush = be_redirect_valid & ~core_reset;
+
+  // cache invalidate, taken only with a redirect
+  assign invalidate = flush & be_redirect_invalidate;
 
   // ---------------------------------------------------------------- F0
   logic                f0_valid;
@@ -163,6 +168,7 @@ module ifu
   logic                r1_restart;
   logic [3:0]          r1_offset;
   logic [1:0]          r1_mode;
+  logic                r1_long_mode;
   logic                r1_fault;
   logic                count_block;
   logic                count_miss;
@@ -171,6 +177,7 @@ module ifu
     .clk           (clk),
     .core_reset    (core_reset),
     .flush         (flush),
+    .invalidate    (invalidate),
     .stall         (stall),
     .br_redirect   (br_redirect),
     .scan_en       (scan_en),
@@ -194,6 +201,7 @@ module ifu
     .r1_restart    (r1_restart),
     .r1_offset     (r1_offset),
     .r1_mode       (r1_mode),
+    .r1_long_mode  (r1_long_mode),
     .r1_fault      (r1_fault),
     .event_retry   (event_retry),
     .event_miss    (event_miss),
@@ -239,6 +247,7 @@ module ifu
     .r1_restart    (r1_restart),
     .r1_offset     (r1_offset),
     .r1_mode       (r1_mode),
+    .r1_long_mode  (r1_long_mode),
     .r1_fault      (r1_fault),
     .r3_valid      (r3_valid),
     .r3_bytes      (r3_bytes),

@@ -8,6 +8,7 @@ module ifu_icache
   input  logic              clk,
   input  logic              core_reset,
   input  logic              flush,
+  input  logic              invalidate,
   input  logic              stall,
   input  logic              br_redirect,
   input  logic              scan_en,
@@ -39,6 +40,7 @@ module ifu_icache
   output logic              r1_restart,
   output logic [3:0]        r1_offset,
   output logic [1:0]        r1_mode,
+  output logic              r1_long_mode,
   output logic              r1_fault,
 
   // F1 outcomes and fill state
@@ -93,7 +95,9 @@ module ifu_icache
   logic [5:0]       touch_set_q;
   logic [1:0]       touch_way_q;
 
+  logic             invalidate_q;
   logic             fill_busy_q;
+  logic             fill_stale_q;
   logic             capture;
   logic [PPN_W-1:0] fill_ppn_q;
   logic [5:0]       fill_set_q;
@@ -112,6 +116,7 @@ module ifu_icache
   logic             r1_restart_q;
   logic [3:0]       r1_offset_q;
   logic [1:0]       r1_mode_q;
+  logic             r1_long_mode_q;
   logic             r1_fault_q;
 
   // ==========================================================================
@@ -241,13 +246,20 @@ module ifu_icache
     r1_fault_q   <= take_fault;
   end
 
-  assign r1_valid   = r1_valid_q;
-  assign r1_bytes   = r1_bytes_q;
-  assign r1_addr    = r1_addr_q;
-  assign r1_restart = r1_restart_q;
-  assign r1_offset  = r1_offset_q;
-  assign r1_mode    = r1_mode_q;
-  assign r1_fault   = r1_fault_q;
+  // The 64-bit flag is decoded a stage early and kept apart from the mode
+  // bits, because it drives the prefix and opcode decode of every F2 position.
+  always_ff @(posedge r1_clk) begin
+    r1_long_mode_q <= (fetch_mode == MODE_64);
+  end
+
+  assign r1_valid     = r1_valid_q;
+  assign r1_bytes     = r1_bytes_q;
+  assign r1_addr      = r1_addr_q;
+  assign r1_restart   = r1_restart_q;
+  assign r1_offset    = r1_offset_q;
+  assign r1_mode      = r1_mode_q;
+  assign r1_long_mode = r1_long_mode_q;
+  assign r1_fault     = r1_fault_q;
 
   // ==========================================================================
   // Replacement
@@ -359,16 +371,33 @@ module ifu_icache
     end
   end
 
+  // ==========================================================================
+  // Valid bits
+  // ==========================================================================
+
+  // The invalidate arrives with the late redirect, so it is registered before
+  // it reaches the 256 valid bits. The clear still comes before the first
+  // lookup of the new path, because F1 is empty in the cycle after a flush.
+  always_ff @(posedge clk) begin
+    invalidate_q <= invalidate;
+  end
+
+  // A fill that is in flight at an invalidate still takes its beats, but its
+  // line is never marked valid.
+  always_ff @(posedge clk) begin
+    fill_stale_q <= fill_busy_q & (fill_stale_q | invalidate_q);
+  end
+
   // The victim is cleared before its first beat can be written, so the old
   // line never hits on new data, and set again once its tag is in.
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset | invalidate_q) begin
       for (int set = 0; set < SETS; set++) begin
         valid_q[set] <= '0;
       end
     end else if (request_q) begin
       valid_q[fill_set_q][fill_way_q] <= 1'b0;
-    end else if (fill_done) begin
+    end else if (fill_done & ~fill_stale_q) begin
       valid_q[fill_set_q][fill_way_q] <= 1'b1;
     end
   end

@@ -18,6 +18,7 @@ module ifu_lendec
   input  logic               r1_restart,
   input  logic [3:0]         r1_offset,
   input  logic [1:0]         r1_mode,
+  input  logic               r1_long_mode,
   input  logic               r1_fault,
 
   // R3
@@ -87,10 +88,10 @@ module ifu_lendec
                                | (window[p] == 8'h2E) | (window[p] == 8'h36) | (window[p] == 8'h3E)
                                | (window[p] == 8'h26) | (window[p] == 8'h64) | (window[p] == 8'h65)
                                | (window[p] == 8'h66) | (window[p] == 8'h67)
-                               | ((r1_mode == MODE_64) & (window[p][7:4] == 4'h4));
+                               | (r1_long_mode & (window[p][7:4] == 4'h4));
       assign operand_prefix[p] = (window[p] == 8'h66);
       assign address_prefix[p] = (window[p] == 8'h67);
-      assign rex_w[p]          = (r1_mode == MODE_64) & (window[p][7:3] == 5'b01001);
+      assign rex_w[p]          = r1_long_mode & (window[p][7:3] == 5'b01001);
     end else begin : g_beyond
       assign prefix[p]         = 1'b0;
       assign operand_prefix[p] = 1'b0;
@@ -136,7 +137,7 @@ module ifu_lendec
 
       ifu_lenop u_op (
         .window          (following),
-        .mode            (r1_mode),
+        .long_mode       (r1_long_mode),
         .length16        (op_length16[q]),
         .length32        (op_length32[q]),
         .immediate_class (op_class[q]),

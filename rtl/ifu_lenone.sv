@@ -2,11 +2,9 @@
 // ifu_lenone.sv : one-byte opcode map, ModRM and immediates
 // ----------------------------------------------------------------------------
 
-module ifu_lenone
-  import ifu_pkg::*;
-(
+module ifu_lenone (
   input  logic [7:0] value,
-  input  logic [1:0] mode,
+  input  logic       long_mode,
 
   output logic       one_modrm,
   output logic [1:0] one_immediate,
@@ -17,10 +15,6 @@ module ifu_lenone
   output logic       one_relative,
   output logic       one_group3
 );
-
-  logic long_mode;
-
-  assign long_mode = (mode == MODE_64);
 
   always_comb begin
     one_modrm     = 1'b0;

@@ -2,12 +2,10 @@
 // ifu_lenop.sv : opcode length and branch class at one position
 // ----------------------------------------------------------------------------
 
-module ifu_lenop
-  import ifu_pkg::*;
-(
+module ifu_lenop (
   // bytes from the opcode on, the last one only as a SIB base
   input  logic [42:0] window,
-  input  logic [1:0]  mode,
+  input  logic        long_mode,
 
   output logic [3:0]  length16,
   output logic [3:0]  length32,
@@ -57,7 +55,7 @@ module ifu_lenop
   // opcode byte
   ifu_lenone u_one (
     .value         (byte_value[0]),
-    .mode          (mode),
+    .long_mode     (long_mode),
     .one_modrm     (one_modrm),
     .one_immediate (one_immediate),
     .one_imm_z     (one_imm_z),
@@ -97,7 +95,7 @@ module ifu_lenop
   logic map38;
   logic map3a;
 
-  assign vex_allowed = (mode == MODE_64) | (byte_value[1][7:6] == 2'b11);
+  assign vex_allowed = long_mode | (byte_value[1][7:6] == 2'b11);
   assign vex3        = (byte_value[0] == 8'hC4) & vex_allowed;
   assign vex2        = (byte_value[0] == 8'hC5) & vex_allowed;
   assign escape      = (byte_value[0] == 8'h0F);

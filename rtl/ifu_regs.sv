@@ -104,14 +104,15 @@ module ifu_regs (
   assign write_enable = capture & reg_write;
 
   // The acknowledge is not reset by core_reset. It rises only out of reset
-  // and falls only with the synchronized request.
+  // and falls only with the synchronized request. core_reset comes from a
+  // flop on clk, so a fall of rst_n at any time cannot make it metastable.
   always_ff @(posedge clk) begin
     core_ack <= req_sync & (core_ack | ~core_reset);
   end
 
-  // Read data loads while a request waits and holds once it is acknowledged.
-  // It has no core_reset term, so it cannot part from core_ack when rst_n
-  // asserts close to a clk edge.
+  // Read data loads while a request waits, for the last time at the edge at
+  // which core_ack rises, and then holds. It has no reset, so the acknowledge
+  // always returns the value read in the cycle of the access.
   always_ff @(posedge clk) begin
     if (capture) begin
       core_rdata <= read_value;

@@ -78,10 +78,14 @@ scheme = "synchroniser"
 from   = ["u_regs.req_q", "u_regs.core_ack"]
 reason = "four-phase request and acknowledge of the register port, each through a two-flop synchronizer"
 
+# The port's address, write flag and write data come from the requester's
+# reg_clk flops with no register of the unit on the reg_clk side, so no
+# synchronizer of their own domain qualifies them for the check. The bench's
+# register runs hold them stable across the whole handshake and test it.
 [[crossing]]
-scheme = "qualified"
+scheme = "other"
 from   = ["reg_addr", "reg_wdata", "reg_write"]
-reason = "the register port holds address, data and write from reg_req until reg_ack, and the core side loads them only while the synchronized request waits unacknowledged"
+reason = "held stable by the requester from reg_req until reg_ack, and loaded on clk only while the synchronized request waits unacknowledged; bounded by a 6222 ps maximum delay in the SDC"
 
 [[crossing]]
 scheme = "qualified"
@@ -93,14 +97,14 @@ scheme = "reset"
 from   = ["rst_n"]
 to     = ["u_core_rstsync.stage1", "u_core_rstsync.stage2"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously into a two-flop reset synchronizer and registered twice more on clk"
+reason = "core reset, asserted asynchronously into a two-flop reset synchronizer whose output is registered twice more on clk"
 
 [[crossing]]
 scheme = "reset"
 from   = ["reg_rst_n"]
 to     = ["u_reg_rstsync.stage1", "u_reg_rstsync.stage2"]
 modes  = ["func"]
-reason = "register port reset, asserted asynchronously into a two-flop reset synchronizer and registered twice more on reg_clk"
+reason = "register port reset, asserted asynchronously into a two-flop reset synchronizer whose output is registered twice more on reg_clk"
 
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]

@@ -19,6 +19,27 @@ module ifu_tb;
   localparam logic [47:0] RESET_PC = 48'h0000_FFFF_FFF0;
   localparam logic [31:0] ID_VALUE = 32'h1F0A_0A00;
 
+  // Both reset edges pass two synchronizer stages and two pipeline flops,
+  // so the logic enters reset by the third edge after rst_n falls and
+  // leaves it by the fifth after rst_n rises.
+  localparam int RESET_ENTRY_EDGES_MAX = 3;
+  localparam int RESET_EXIT_EDGES_MIN  = 2;
+  localparam int RESET_EXIT_EDGES_MAX  = 5;
+  localparam int RESET_CYCLES          = 8;
+
+  // scenario marks of the review case
+  localparam int MARK_RESET_MISS      = 1;
+  localparam int MARK_COLLIDE_BEGIN   = 2;
+  localparam int MARK_COLLIDE_END     = 3;
+  localparam int MARK_WITHDRAW        = 4;
+  localparam int MARK_PATCH           = 5;
+  localparam int MARK_FILL_INVALIDATE = 6;
+  localparam int MARK_FIVE_REDIRECT   = 7;
+  localparam int MARK_FIVE_TAKEN      = 8;
+  localparam int MARK_QUEUE_HOLD      = 9;
+  localparam int MARK_QUEUE_TAKEN     = 10;
+  localparam int MARK_REFETCH         = 11;
+
   // trace flags
   localparam int FLAG_FORCE          = 0;
   localparam int FLAG_PROBE          = 1;
@@ -45,7 +66,8 @@ module ifu_tb;
   localparam logic [3:0] REG_LANES     = 4'd7;
 
   typedef struct packed {
-    logic [20:0] unused;
+    logic [16:0] unused;
+    logic [3:0]  mark;
     logic        must_hit;
     logic        static_taken;
     logic        predicted;
@@ -99,6 +121,7 @@ module ifu_tb;
   info_t       info_memory  [INFO_MAX];
   page_t       page_memory  [PAGE_MAX];
   logic [127:0] image       [BLOCK_MAX];
+  logic [127:0] patch_image [BLOCK_MAX];
 
   info_t       info_by_pc  [logic [47:0]];
   int          page_by_vpn [logic [35:0]];
@@ -123,6 +146,7 @@ module ifu_tb;
   logic [HIST_W-1:0]  be_redirect_history = '0;
   logic [3:0]         be_redirect_ras_ptr = '0;
   logic [4:0]         be_redirect_ras_depth = '0;
+  logic               be_redirect_invalidate = 1'b0;
 
   logic               be_update_valid = 1'b0;
   logic [VA_W-1:0]    be_update_pc = '0;
@@ -177,6 +201,7 @@ module ifu_tb;
     .be_redirect_history   (be_redirect_history),
     .be_redirect_ras_ptr   (be_redirect_ras_ptr),
     .be_redirect_ras_depth (be_redirect_ras_depth),
+    .be_redirect_invalidate(be_redirect_invalidate),
     .be_update_valid       (be_update_valid),
     .be_update_pc          (be_update_pc),
     .be_update_kind        (be_update_kind),
@@ -246,6 +271,8 @@ module ifu_tb;
       return;
     failed = 1'b1;
     $display("[%0t] cycle %0d: %s", $time, cycle, message);
+    if (test == "review" && !review_printed)
+      review_lines();
     $display("BENCH FAIL: %s (test %s)", message, test);
     $finish;
   endtask
@@ -304,6 +331,11 @@ module ifu_tb;
     $readmemh({base, ".image.hex"}, image);
     if (trace_memory[0].pc != RESET_PC)
       fail({"cannot read the case files of ", base});
+    if (test == "review") begin
+      for (int i = 0; i < BLOCK_MAX; i++)
+        patch_image[i] = image[i];
+      $readmemh({base, ".patch.hex"}, patch_image);
+    end
     for (int i = 0; i < INFO_MAX; i++)
       if (info_memory[i].valid)
         info_by_pc[info_memory[i].pc] = info_memory[i];
@@ -370,6 +402,8 @@ module ifu_tb;
 
   bit          redirect_pending = 1'b0;
   longint      redirect_at = 0;
+  int          pending_mark = 0;
+  int          presented_mark = 0;
   logic [47:0] pending_target = '0;
   logic [1:0]  pending_mode = '0;
   logic [12:0] pending_history = '0;
@@ -476,7 +510,72 @@ module ifu_tb;
   // core reset bookkeeping
   int          reset_low_cycles = 0;
   longint      release_cycle = 0;
+  longint      reset_fall_cycle = 0;
   bit          fetch_start_pending = 1'b0;
+
+  // redirect withdrawal, checked in every run
+  bit          withdraw_active = 1'b0;
+  logic [47:0] withdraw_target = '0;
+
+  // review case state
+  int          redirect_mark_next = 0;
+  bit          marks_armed = 1'b0;
+  bit          mark_done [16] = '{default: '0};
+  int          redirect_category_next = 0;
+  int          redirect_category = 0;
+  int          redirect_delay_next = -1;
+
+  bit          reset_miss_slow = 1'b0;
+  bit          reset_miss_trigger = 1'b0;
+  logic [33:0] reset_miss_line = '0;
+  longint      reset_miss_release = -1;
+  int          reset_miss_requests = 0;
+  longint      reset_miss_progress = 0;
+  bit          reset_miss_held = 1'b0;
+  bit          reset_miss_watch = 1'b0;
+  int          reset_miss_lanes = 0;
+  bit          reset_miss_stale = 1'b0;
+  logic [47:0] reset_miss_stale_pc = '0;
+
+  bit          collide_active = 1'b0;
+  logic [33:0] collide_line = '0;
+  logic [33:0] collide_loop_line = '0;
+  logic [35:0] collide_page = '0;
+  longint      collide_beat_at = -10;
+  int          collide_count = 0;
+  int          collide_refetches = 0;
+
+  int          withdraw_held = -1;
+  longint      withdraw_release_at = -1;
+  longint      withdraw_presented_at = 0;
+  int          withdraw_latency = -1;
+  bit          withdraw_watch = 1'b0;
+
+  logic [33:0] patch_line = '0;
+  longint      patch_presented_at = -1;
+  int          patch_requests = 0;
+  int          patch_lanes = 0;
+  logic [33:0] refill_line = '0;
+  longint      refill_presented_at = -1;
+  bit          refill_in_flight = 1'b0;
+  int          refill_requests = 0;
+
+  int          five_taken_worst = -1;
+  int          five_taken_samples = 0;
+  int          five_redirect_worst = -1;
+  int          five_redirect_samples = 0;
+  int          queue_taken_worst = -1;
+  int          queue_taken_samples = 0;
+  int          queue_round = 0;
+  longint      queue_release_at = -1;
+
+  int          register_reads = 0;
+  int          register_early = 0;
+  int          register_late = 0;
+  bit          register_torn = 1'b0;
+  logic [31:0] register_torn_value = '0;
+  int          review_misses = 0;
+  bit          review_printed = 1'b0;
 
   task automatic reset_back_end();
     entry_index = 0;
@@ -487,6 +586,9 @@ module ifu_tb;
     pointer_known = 1'b0;
     awaiting_next = 1'b0;
     redirect_pending = 1'b0;
+    pending_mark = 0;
+    redirect_mark_next = 0;
+    collide_active = 1'b0;
     pending_phase = 1'b0;
     presented_now = 1'b0;
     stop_active = 1'b0;
@@ -544,18 +646,26 @@ module ifu_tb;
   // Redirects and updates
   // ==========================================================================
 
-  task automatic schedule_redirect(input trace_t entry, input logic [REC_W-1:0] record, input int delay);
+  task automatic schedule_redirect(input trace_t entry, input logic [REC_W-1:0] record, input int delay_asked);
+    int delay;
     logic [12:0] history;
     logic [3:0]  pointer;
     logic [4:0]  depth;
+    delay = delay_asked;
     if (redirect_pending)
       return;
+    if (redirect_delay_next >= 0) begin
+      delay = redirect_delay_next;
+      redirect_delay_next = -1;
+    end
     history = record[REC_SPEC_HIST +: HIST_W];
     pointer = record[REC_RAS_PTR +: 4];
     depth = record[REC_RAS_DEPTH +: 5];
     state_after(entry.kind, entry.taken, history, pointer, depth);
     redirect_pending = 1'b1;
     redirect_at = cycle + 1 + delay;
+    pending_mark = redirect_mark_next;
+    redirect_mark_next = 0;
     pending_target = entry.next_pc;
     pending_mode = entry.next_mode;
     pending_history = history;
@@ -610,6 +720,7 @@ module ifu_tb;
     bit sent_update;
     presented_now = 1'b0;
     be_redirect_valid = 1'b0;
+    be_redirect_invalidate = 1'b0;
     be_update_valid = 1'b0;
     be_update_record = {REC_W{1'b1}};
     l2_fill_valid = 1'b0;
@@ -617,7 +728,7 @@ module ifu_tb;
     sent_update = 1'b0;
 
     // transfers offered while the core is in reset must be ignored
-    if (reset_noise && (!rst_n || (fetch_start_pending && cycle < release_cycle + 2))) begin
+    if (reset_noise && (!rst_n || (fetch_start_pending && itlb_va_valid !== 1'b1))) begin
       be_redirect_valid = 1'b1;
       be_redirect_target = {$urandom(), $urandom()};
       be_redirect_mode = 2'($urandom_range(2));
@@ -642,6 +753,7 @@ module ifu_tb;
       arch_pointer = '0;
       pointer_known = 1'b1;
       presented_now = 1'b1;
+      presented_mark = 0;
       pending_target = trace_memory[0].next_pc;
       pending_mode = trace_memory[0].next_mode;
       pending_history = '0;
@@ -663,6 +775,9 @@ module ifu_tb;
       be_redirect_history = pending_history;
       be_redirect_ras_ptr = pending_pointer;
       be_redirect_ras_depth = pending_depth;
+      be_redirect_invalidate = pending_mark == MARK_PATCH || pending_mark == MARK_FILL_INVALIDATE;
+      presented_mark = pending_mark;
+      pending_mark = 0;
       presented_now = 1'b1;
       if (held_valid && held_same) begin
         drive_update(held_update);
@@ -692,6 +807,10 @@ module ifu_tb;
     itlb_fault = next_fault;
     itlb_ppn = next_ppn;
 
+    // the L2 drops a pending request once rst_n is asserted
+    if (!rst_n)
+      l2_busy = 1'b0;
+
     // L2 fill beats
     if (!l2_busy && l2_stray_beats && l2_req_valid !== 1'b1 && $urandom_range(15) == 0)
       l2_fill_valid = 1'b1;
@@ -701,6 +820,8 @@ module ifu_tb;
       l2_fill_valid = 1'b1;
       ring_beat[int'(cycle % RING)] = 1'b1;
       l2_fill_data = image[int'(page_memory[page].slot) * 256 + int'({l2_line[5:0], 2'(l2_beat)})];
+      if (collide_active && l2_line == collide_line)
+        collide_beat_at = cycle;
       l2_beat = l2_beat + 1;
       if (l2_beat == 4) begin
         l2_busy = 1'b0;
@@ -724,17 +845,19 @@ module ifu_tb;
     ring_redirect[slot] = be_redirect_valid;
     ring_not_ready[slot] = !dec_ready;
     ring_beat[int'((cycle + 1) % RING)] = 1'b0;
-    if (be_redirect_valid && rst_n && !(fetch_start_pending && cycle < release_cycle + 2))
+    if (be_redirect_valid && rst_n && !(fetch_start_pending && itlb_va_valid !== 1'b1))
       count_redirects++;
 
-    // nothing valid leaves a unit held in reset
+    // valids fall by the edge at which the logic enters reset
     if (!rst_n) begin
       reset_low_cycles++;
-      if (reset_low_cycles >= 2 && (dec_lane0_valid === 1'b1 || dec_lane1_valid === 1'b1 ||
-                                    l2_req_valid === 1'b1 || itlb_va_valid === 1'b1))
-        fail("a valid output while rst_n is asserted");
+      if (cycle - reset_fall_cycle >= RESET_ENTRY_EDGES_MAX &&
+          (dec_lane0_valid === 1'b1 || dec_lane1_valid === 1'b1 || l2_req_valid === 1'b1 ||
+           itlb_va_valid === 1'b1))
+        fail($sformatf("a valid output %0d edges after rst_n fell", cycle - reset_fall_cycle));
       held_lane_valid[0] = 1'b0;
       held_lane_valid[1] = 1'b0;
+      withdraw_active = 1'b0;
       next_hit = 1'b0;
       next_fault = 1'b0;
       next_ppn = 28'($urandom());
@@ -747,10 +870,11 @@ module ifu_tb;
     if (fetch_start_pending) begin
       if (itlb_va_valid === 1'b1) begin
         fetch_start_pending = 1'b0;
-        if (cycle != release_cycle + 2)
-          fail($sformatf("fetch started %0d cycles after rst_n rose, expected 2", cycle - release_cycle));
-      end else if (cycle > release_cycle + 2) begin
-        fail("fetch did not start 2 cycles after rst_n rose");
+        if (cycle < release_cycle + RESET_EXIT_EDGES_MIN)
+          fail($sformatf("fetch started %0d cycles after rst_n rose, before the reset can end",
+                         cycle - release_cycle));
+      end else if (cycle > release_cycle + RESET_EXIT_EDGES_MAX) begin
+        fail($sformatf("fetch did not start within %0d cycles after rst_n rose", RESET_EXIT_EDGES_MAX));
       end
     end
 
@@ -759,8 +883,14 @@ module ifu_tb;
     sample_itlb(slot);
     sample_l2(slot);
     sample_lanes();
+    if (be_redirect_valid && !fetch_start_pending) begin
+      withdraw_active = 1'b1;
+      withdraw_target = be_redirect_target;
+    end
     if (presented_now)
       redirect_presented();
+    if (test == "review")
+      review_cycle();
     if (pending_phase)
       place_phase_redirect();
     if (stop_release) begin
@@ -882,6 +1012,8 @@ module ifu_tb;
     l2_line = l2_req_addr;
     l2_beat = 0;
     at = cycle + pick(l2_latency_min, l2_latency_max);
+    if (test == "review")
+      review_request(at);
     for (int beat = 0; beat < 4; beat++) begin
       l2_schedule[beat] = at;
       at = at + 1 + pick(0, l2_gap_max);
@@ -892,19 +1024,22 @@ module ifu_tb;
   // beat, or in the cycle of one of the beats, of the fill now outstanding
   task automatic place_phase_redirect();
     int phase;
+    bit collide;
     if (!redirect_pending) begin
       pending_phase = 1'b0;
       return;
     end
-    if (!l2_busy) begin
+    collide = pending_mark == MARK_COLLIDE_BEGIN;
+    if (!l2_busy || (collide && (l2_line != collide_line || l2_beat != 0))) begin
       if (cycle >= phase_deadline)
         pending_phase = 1'b0;
       else
         redirect_at = cycle + 2;
       return;
     end
-    phase = phase_count % 5;
-    phase_count++;
+    phase = collide ? 0 : phase_count % 5;
+    if (!collide)
+      phase_count++;
     pending_phase = 1'b0;
     current_phase = phase;
     phase_redirects++;
@@ -934,6 +1069,13 @@ module ifu_tb;
   task automatic sample_lanes();
     if (dec_lane1_valid === 1'b1 && dec_lane0_valid !== 1'b1)
       fail("lane 1 valid without lane 0");
+
+    // from the edge after a redirect, the first valid lane is the new path's
+    if (withdraw_active && dec_lane0_valid === 1'b1) begin
+      if (dec_lane0_pc !== withdraw_target)
+        fail($sformatf("old-path lane at %h valid after a redirect to %h", dec_lane0_pc, withdraw_target));
+      withdraw_active = 1'b0;
+    end
     if (dec_lane0_valid === 1'b1 && dec_lane0_fault != FAULT_NONE && dec_lane1_valid === 1'b1)
       fail("lane 1 valid beside a faulting lane 0");
 
@@ -986,6 +1128,8 @@ module ifu_tb;
       count_taken_lanes++;
 
     check_lane(pc, length, bytes, fault, record, info, known);
+    if (reset_miss_watch && fault == FAULT_NONE && requested_at.exists(line_of(pc)))
+      reset_miss_lanes++;
     follow_fetch_path(pc, length, fault, record, info, known);
 
     // lanes before a redirect takes effect are off the architectural path
@@ -1076,9 +1220,14 @@ module ifu_tb;
     for (int i = 0; i < count; i++) begin
       if (!read_byte(pc + 48'(i), value))
         fail($sformatf("lane at %h holds byte %0d from a page that faults or is unmapped", pc, i));
-      if (bytes[8 * i +: 8] !== value)
+      if (bytes[8 * i +: 8] !== value) begin
+        if (reset_miss_watch) begin
+          reset_miss_stale = 1'b1;
+          reset_miss_stale_pc = pc;
+        end
         fail($sformatf("lane at %h byte %0d is %h, expected %h (bytes %h)", pc, i,
                        bytes[8 * i +: 8], value, bytes));
+      end
     end
 
     // prediction fields of a branch
@@ -1159,6 +1308,7 @@ module ifu_tb;
     logic [3:0]  pointer;
     logic [4:0]  depth;
     bit mispredicted;
+    int page_index;
 
     if (fault != entry.fault)
       fail($sformatf("lane at %h fault code %0d, expected %0d", entry.pc, fault, entry.fault));
@@ -1191,6 +1341,12 @@ module ifu_tb;
     if (fault != FAULT_NONE)
       checked_faults++;
 
+    if (entry.mark != 4'd0 && marks_armed && !mark_done[entry.mark])
+      review_mark(entry);
+    if (test == "review" && patch_presented_at >= 0 && translate(entry.pc, page_index) &&
+        {page_memory[page_index].ppn, entry.pc[11:6]} == patch_line)
+      patch_lanes++;
+
     count_correct++;
     last_progress = cycle;
     last_entry = entry;
@@ -1198,7 +1354,7 @@ module ifu_tb;
     state_after(entry.kind, entry.taken, arch_history, arch_pointer, arch_depth);
     entry_index++;
     measure_workload(entry);
-    if (entry.flags[FLAG_PROBE] && record[REC_TAKEN] && entry.taken)
+    if ((entry.flags[FLAG_PROBE] || entry.mark == MARK_QUEUE_TAKEN) && record[REC_TAKEN] && entry.taken)
       measure_taken(entry);
 
     // resolution
@@ -1222,6 +1378,7 @@ module ifu_tb;
       awaiting_next = 1'b0;
       schedule_redirect(entry, record, entry.flags[FLAG_FORCE] ? 0 : pick(0, redirect_delay_max));
     end
+    redirect_mark_next = 0;
     if (entry.flags[FLAG_END])
       trace_done = 1'b1;
   endtask
@@ -1281,7 +1438,11 @@ module ifu_tb;
     measure_phase = current_phase;
     current_phase = -1;
     measure_target = pending_target;
-    measure_spoiled = !dec_ready || target_line_filling(pending_target);
+    measure_spoiled = !dec_ready || target_line_filling(pending_target) || be_redirect_invalidate;
+    redirect_category = redirect_category_next;
+    redirect_category_next = 0;
+    if (test == "review")
+      review_presented();
   endtask
 
   // the target block, or the next one that a crossing first instruction needs
@@ -1322,6 +1483,13 @@ module ifu_tb;
     redirect_samples++;
     if (latency > redirect_worst)
       redirect_worst = latency;
+    if (redirect_category == MARK_FIVE_REDIRECT) begin
+      five_redirect_samples++;
+      if (latency > five_redirect_worst)
+        five_redirect_worst = latency;
+    end
+    if (test == "review")
+      return;
     if (latency > 7 && !failed) begin
       failed = 1'b1;
       $display("BENCH FAIL: redirect latency %0d above 7 (target %h, test %s)", latency, measure_target, test);
@@ -1367,18 +1535,36 @@ module ifu_tb;
     to = entry_cycle[target_at % 256];
     if (to - from > 64 || cycle - from > RING / 2)
       return;
+    // A review branch counts the unit's own idle cycles, and the queue case
+    // allows the decode hold that filled its queue before the block's read.
     for (longint c = from - 16; c <= to; c++) begin
       int slot;
       slot = int'(c % RING);
-      if (c >= from && (ring_bubble[slot] || ring_request[slot] || ring_tlb_miss[slot]))
+      if (c >= from && (ring_request[slot] || ring_tlb_miss[slot]))
         return;
-      if (ring_redirect[slot] || ring_not_ready[slot])
+      if (c >= from && ring_bubble[slot] && entry.mark == 4'd0)
+        return;
+      if (ring_redirect[slot])
+        return;
+      if (ring_not_ready[slot] && (c >= from || entry.mark != MARK_QUEUE_TAKEN))
         return;
     end
     latency = int'(to - from);
     taken_samples++;
     if (latency > taken_worst)
       taken_worst = latency;
+    if (entry.mark == MARK_FIVE_TAKEN) begin
+      five_taken_samples++;
+      if (latency > five_taken_worst)
+        five_taken_worst = latency;
+    end
+    if (entry.mark == MARK_QUEUE_TAKEN) begin
+      queue_taken_samples++;
+      if (latency > queue_taken_worst)
+        queue_taken_worst = latency;
+    end
+    if (test == "review")
+      return;
     if (latency > 6 && !failed) begin
       failed = 1'b1;
       $display("BENCH FAIL: taken-branch latency %0d above 6 (branch %h, test %s)", latency, entry.pc, test);
@@ -1529,9 +1715,14 @@ module ifu_tb;
   // ==========================================================================
 
   // rst_n is asserted between edges and released between edges
-  task automatic core_reset(input int cycles);
-    #(period_ns * (0.1 + 0.8 * real'($urandom_range(100)) / 100.0));
+  task automatic core_reset(input int cycles, input real fall_ns = -1.0);
+    if (fall_ns < 0.0)
+      #(period_ns * (0.1 + 0.8 * real'($urandom_range(100)) / 100.0));
+    else
+      #(fall_ns);
     rst_n = 1'b0;
+    reset_fall_cycle = cycle;
+    l2_busy = 1'b0;
     reset_back_end();
     repeat (cycles) @(posedge clk);
     #(period_ns * 0.45);
@@ -1644,15 +1835,15 @@ module ifu_tb;
 
     // a core reset in mid-traffic, then one during a fill
     wait_correct(150);
-    core_reset(4);
+    core_reset(RESET_CYCLES);
     wait_correct(120);
     wait (l2_busy && l2_beat >= 1);
-    core_reset(3);
+    core_reset(RESET_CYCLES);
 
     // a redirect and an update in the first cycle after a core reset
     wait_correct(80);
     first_redirect_armed = 1'b1;
-    core_reset(5);
+    core_reset(RESET_CYCLES + 1);
     wait (!first_redirect_armed);
     wait_correct(100);
 
@@ -1698,7 +1889,7 @@ module ifu_tb;
             while (reg_req !== 1'b1)
               @(posedge reg_clk);
             repeat (delay) @(posedge clk);
-            core_reset(3);
+            core_reset(RESET_CYCLES);
           end
         join
         if (!completed || value !== ID_VALUE)
@@ -1720,6 +1911,260 @@ module ifu_tb;
     join
     static_only_state = 0;
   endtask
+
+
+  // ==========================================================================
+  // Review case: directed scenarios on one trace
+  // ==========================================================================
+
+  function automatic logic [33:0] line_of(input logic [47:0] address);
+    int page;
+    if (!translate(address, page))
+      return '1;
+    return {page_memory[page].ppn, address[11:6]};
+  endfunction
+
+  task automatic review_mark(input trace_t entry);
+    logic [47:0] following;
+    mark_done[entry.mark] = 1'b1;
+    following = entry.pc + 48'(entry.length);
+    case (int'(entry.mark))
+      MARK_RESET_MISS:
+        reset_miss_slow = 1'b1;
+      MARK_COLLIDE_BEGIN: begin
+        redirect_mark_next = MARK_COLLIDE_BEGIN;
+        collide_line = line_of({following[47:6] + 42'd1, 6'd0});
+        if (following[5:0] == 6'd0)
+          collide_line = line_of(following);
+        collide_loop_line = line_of(entry.next_pc);
+        collide_page = entry.next_pc[47:12];
+      end
+      MARK_COLLIDE_END:
+        collide_active = 1'b0;
+      MARK_WITHDRAW: begin
+        dec_hold = 1'b1;
+        redirect_mark_next = MARK_WITHDRAW;
+        redirect_delay_next = 4;
+      end
+      MARK_PATCH: begin
+        for (int i = 0; i < BLOCK_MAX; i++)
+          image[i] = patch_image[i];
+        redirect_mark_next = MARK_PATCH;
+        patch_line = line_of(entry.next_pc);
+      end
+      MARK_FILL_INVALIDATE: begin
+        redirect_mark_next = MARK_FILL_INVALIDATE;
+        refill_line = line_of(following);
+      end
+      MARK_FIVE_REDIRECT: begin
+        mark_done[entry.mark] = 1'b0;
+        if (entry.taken)
+          redirect_category_next = MARK_FIVE_REDIRECT;
+      end
+      MARK_QUEUE_HOLD: begin
+        mark_done[entry.mark] = 1'b0;
+        dec_hold = 1'b1;
+        queue_release_at = cycle + 1 + queue_round % 3;
+        queue_round++;
+      end
+      default: ;
+    endcase
+  endtask
+
+  // An invalidating redirect ends the collision window, because the refetch
+  // of the loop line that it causes is required and is not a fill conflict.
+  task automatic review_presented();
+    if (be_redirect_invalidate)
+      collide_active = 1'b0;
+    case (presented_mark)
+      MARK_COLLIDE_BEGIN:
+        collide_active = 1'b1;
+      MARK_WITHDRAW: begin
+        withdraw_held = (dec_lane0_valid === 1'b1 && dec_ready !== 1'b1) ? 1 + int'(dec_lane1_valid === 1'b1) : 0;
+        withdraw_release_at = cycle + 2;
+        withdraw_presented_at = cycle;
+        withdraw_watch = 1'b1;
+      end
+      MARK_PATCH:
+        patch_presented_at = cycle;
+      MARK_FILL_INVALIDATE: begin
+        refill_presented_at = cycle;
+        refill_in_flight = l2_busy && l2_line == refill_line;
+      end
+      default: ;
+    endcase
+    presented_mark = 0;
+  endtask
+
+  task automatic review_request(inout longint at);
+    if (reset_miss_slow) begin
+      reset_miss_slow = 1'b0;
+      reset_miss_line = l2_req_addr;
+      reset_miss_trigger = 1'b1;
+      at = cycle + 60;
+    end
+    if (reset_miss_watch)
+      reset_miss_requests++;
+    if (collide_active && l2_req_addr == collide_loop_line)
+      collide_refetches++;
+    if (patch_presented_at >= 0 && l2_req_addr == patch_line)
+      patch_requests++;
+    if (refill_presented_at >= 0 && l2_req_addr == refill_line)
+      refill_requests++;
+  endtask
+
+  // a beat is written in the cycle after it arrives, while the loop line is read
+  task automatic review_cycle();
+    if (collide_active && collide_beat_at == cycle - 1 && itlb_va_valid === 1'b1 && itlb_va == collide_page)
+      collide_count++;
+    if (withdraw_watch && dec_lane0_valid === 1'b1 && cycle > withdraw_presented_at) begin
+      withdraw_watch = 1'b0;
+      withdraw_latency = int'(cycle - withdraw_presented_at);
+    end
+    if (cycle == withdraw_release_at)
+      dec_hold = 1'b0;
+    if (cycle == queue_release_at)
+      dec_hold = 1'b0;
+  endtask
+
+  // A read waits for acceptance while rst_n falls 20 ps before one of the
+  // clk edges around it. It returns the whole word read before the reset or,
+  // once the reset ends, the counter restarted from zero.
+  task automatic review_register_reads();
+    localparam logic [31:0] PATTERN = 32'h5AC3_96F0;
+    logic [31:0] value;
+    bit completed;
+    for (int step = 0; step < 8; step++) begin
+      reg_write_word(REG_MISSES, PATTERN);
+      fork
+        reg_access(1'b0, REG_MISSES, '0, value, completed);
+        begin
+          @(posedge reg_clk);
+          while (reg_req !== 1'b1)
+            @(posedge reg_clk);
+          repeat (step) @(posedge clk);
+          @(posedge clk);
+          core_reset(RESET_CYCLES, period_ns - 0.02);
+        end
+      join
+      register_reads++;
+      if (!completed) begin
+        register_torn = 1'b1;
+        register_torn_value = 'x;
+      end else if (value - PATTERN < 32'd256) begin
+        register_early++;
+      end else if (value < 32'd256) begin
+        register_late++;
+      end else begin
+        register_torn = 1'b1;
+        register_torn_value = value;
+      end
+      wait_correct(20);
+    end
+  endtask
+
+  // The scenarios run on the first pass through the trace after a reset of
+  // their own. The reset in the slow request's fourth cycle must find the
+  // request outstanding, or the case has nothing to drop.
+  task automatic run_review();
+    review_register_reads();
+    marks_armed = 1'b1;
+    core_reset(RESET_CYCLES);
+    wait (reset_miss_trigger);
+    repeat (3) @(posedge clk);
+    reset_miss_held = l2_busy && l2_line == reset_miss_line && l2_beat == 0;
+    core_reset(10);
+    reset_miss_release = cycle;
+    reset_miss_watch = 1'b1;
+    wait_correct(40);
+    reset_miss_watch = 1'b0;
+    reset_miss_progress = count_correct;
+  endtask
+
+  task automatic review_line(input string name, input bit pass, input string figure);
+    $display("REVIEW %-22s %s  %s", name, pass ? "PASS" : "FAIL", figure);
+    if (!pass)
+      review_misses++;
+  endtask
+
+  task automatic review_report();
+    review_lines();
+    if (review_misses != 0)
+      fail($sformatf("%0d review cases failed", review_misses));
+  endtask
+
+  task automatic review_lines();
+    real cycles;
+    real ipc;
+    review_printed = 1'b1;
+    review_misses = 0;
+    review_line("register_read_reset", register_reads == 8 && !register_torn,
+                $sformatf("%0d reads, %0d before and %0d after the reset%s", register_reads, register_early,
+                          register_late, register_torn ? $sformatf(", torn word %h", register_torn_value) : ""));
+    review_line("reset_outstanding_miss", reset_miss_held && reset_miss_requests > 0 && reset_miss_lanes > 0 &&
+                !reset_miss_stale && reset_miss_progress > 0,
+                $sformatf("line %h %s at the reset, %0d requests and %0d lanes of new lines checked after it%s",
+                          reset_miss_line, reset_miss_held ? "outstanding" : "not outstanding", reset_miss_requests,
+                          reset_miss_lanes, reset_miss_stale ? $sformatf(", stale bytes at %h", reset_miss_stale_pc) :
+                          reset_miss_progress > 0 ? "" : ", no progress"));
+    review_line("fill_fetch_collision", collide_count >= 2 && collide_refetches == 0,
+                $sformatf("%0d beats written while the way's other line was read, %0d requests for it",
+                          collide_count, collide_refetches));
+    review_line("redirect_withdraw", withdraw_held > 0 && withdraw_latency > 0,
+                $sformatf("%0d lanes held at the redirect, new path on dec_ after %0d cycles", withdraw_held,
+                          withdraw_latency));
+    review_line("invalidate_cached", patch_presented_at >= 0 && patch_requests > 0 && patch_lanes > 0,
+                $sformatf("%0d requests for the rewritten line, %0d lanes of new bytes", patch_requests, patch_lanes));
+    review_line("invalidate_fill", refill_in_flight && refill_requests > 0,
+                $sformatf("fill %s in flight, %0d requests for its line after the invalidate",
+                          refill_in_flight ? "was" : "was not", refill_requests));
+    review_line("five_branch_taken", five_taken_samples > 0 && five_taken_worst <= 6,
+                $sformatf("%0d cycles worst over %0d, limit 6", five_taken_worst, five_taken_samples));
+    review_line("five_branch_redirect", five_redirect_samples > 0 && five_redirect_worst <= 7,
+                $sformatf("%0d cycles worst over %0d, limit 7", five_redirect_worst, five_redirect_samples));
+    cycles = real'(window_end_cycle - window_start_cycle);
+    ipc = window_closed && cycles > 0.0 ? real'(window_instructions) / cycles : 0.0;
+    review_line("branch_stream_rate", window_closed && ipc >= 2.0,
+                $sformatf("%.3f instructions a cycle over %0d cycles, limit 2.0", ipc, window_end_cycle - window_start_cycle));
+    review_line("queued_taken_branch", queue_taken_samples > 0 && queue_taken_worst <= 6,
+                $sformatf("%0d cycles worst over %0d, limit 6", queue_taken_worst, queue_taken_samples));
+  endtask
+
+  // ==========================================================================
+  // Reset and clock-edge rules, checked in every run
+  // ==========================================================================
+
+  realtime clk_rise_at = -1.0;
+  realtime reg_clk_rise_at = -1.0;
+  bit      reg_port_watch = 1'b0;
+
+  always @(posedge clk)
+    clk_rise_at = $realtime;
+  always @(posedge reg_clk)
+    reg_clk_rise_at = $realtime;
+
+  // Outputs move only at their clock's rising edge, so no reset reaches them
+  // between edges. The check waits 1 ps for the edge's own time to be taken.
+  always @(itlb_va_valid or l2_req_valid or dec_lane0_valid or dec_lane1_valid) begin
+    realtime at;
+    at = $realtime;
+    #0.001;
+    if (clk_rise_at >= 0.0 && at != clk_rise_at)
+      fail($sformatf("a clk-domain valid changed at %.3f ns, off the clk edge at %.3f ns", at, clk_rise_at));
+  end
+
+  always @(reg_ack) begin
+    realtime at;
+    at = $realtime;
+    #0.001;
+    if (reg_port_watch && $isunknown(reg_ack))
+      fail("reg_ack is unknown");
+    if (reg_clk_rise_at >= 0.0 && at != reg_clk_rise_at)
+      fail($sformatf("reg_ack changed at %.3f ns, off the reg_clk edge at %.3f ns", at, reg_clk_rise_at));
+  end
+
+  always @(negedge rst_n)
+    reset_fall_cycle = cycle;
 
   // ==========================================================================
   // Start, run and report
@@ -1773,6 +2218,11 @@ module ifu_tb;
         l2_gap_max = 2;
       end
       "predictor", "offsets": ;
+      "review": begin
+        l2_latency_min = 4;
+        l2_latency_max = 8;
+        l2_gap_max = 1;
+      end
       default: fail({"unknown test ", test});
     endcase
 
@@ -1810,6 +2260,8 @@ module ifu_tb;
       fail("no taken branch was measured");
     if (test == "branches")
       $display("FIGURE decode_bubbles %0d", decode_bubbles);
+    if (test == "review")
+      review_report();
     $display("FIGURE redirect_cycles %0d", redirect_worst);
     $display("FIGURE taken_branch_cycles %0d", taken_worst);
   endtask
@@ -1831,11 +2283,15 @@ module ifu_tb;
     @(posedge reg_clk);
     #2.0;
     reg_rst_n = 1'b1;
+    @(posedge reg_clk);
+    #1.0;
+    reg_port_watch = 1'b1;
 
     wait_sweep();
     case (test)
       "registers": run_registers();
       "resets": run_resets();
+      "review": run_review();
       default: ;
     endcase
     wait (trace_done);
