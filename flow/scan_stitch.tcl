@@ -73,11 +73,18 @@ foreach inst [$block getInsts] {
 }
 
 # First stages of synchronizers take their data from the other domain. A
-# chain never ends on one, so that stage feeds its second stage alone.
+# chain never ends on one, so that stage feeds its second stage alone. The
+# flop after a reset synchronizer counts as one too, since its data changes
+# as soon as the reset pin falls.
 set first_stages {}
 dict for {inst domain} $flops {
   foreach source [source_flops [[$inst findITerm D] getNet] 1] {
     if {[dict exists $flops $source] && [dict get $flops $source] ne $domain} {
+      dict set first_stages $inst 1
+    }
+  }
+  foreach iterm [[[$inst findITerm D] getNet] getITerms] {
+    if {[$iterm isOutputSignal] && [string match DFFASRHQN* [[[$iterm getInst] getMaster] getName]]} {
       dict set first_stages $inst 1
     }
   }

@@ -67,6 +67,8 @@ module ifu_nfa
   logic             kill;
   logic             replay_ready;
   logic             replay_hold;
+  logic             f1_loading;
+  (* keep *) logic  hold;
 
   logic [VA_W-1:4]  sequential_q;
   logic [VA_W-1:4]  sequential_next;
@@ -87,18 +89,9 @@ module ifu_nfa
   // F0 address
   // ==========================================================================
 
-  // Own copy of the queue stall, loaded from the same next state. The queue
-  // register drives about a thousand enables, a net too slow for F0, so
-  // synthesis must keep the two apart.
-  (* keep *) logic stall;
-
-  always_ff @(posedge clk) begin
-    stall <= stall_next;
-  end
-
   // A stall re-reads the F1 block in the stall cycle itself and keeps the
   // registered choice for the next cycle, so a stall costs no extra bubble.
-  // The F0 mux reads a copy of the select register with the stall already
+  // The F0 mux reads a copy of the select register with the hold already
   // applied, so its selects come straight from flops.
   assign select = select_f0_q;
 
@@ -130,7 +123,7 @@ module ifu_nfa
   // A registered F1 outcome drops the block in F0, and the cache drops the
   // one in F1.
   assign kill     = event_retry | event_miss | event_fault;
-  assign f0_valid = ~core_reset & ~kill & (stall ? f1_valid_q : fetch_q);
+  assign f0_valid = ~core_reset & ~kill & (hold ? f1_valid_q : fetch_q);
 
   assign itlb_va_valid = f0_valid;
   assign itlb_va       = f0_addr[VA_W-1:12];
@@ -167,7 +160,7 @@ module ifu_nfa
       select_next  = ONEHOT_REPLAY;
       fetch_next   = 1'b1;
       waiting_next = 1'b0;
-    end else if (~stall & fetch_q) begin
+    end else if (~hold & fetch_q) begin
       select_next  = ONEHOT_SEQ;
     end
   end
@@ -186,14 +179,25 @@ module ifu_nfa
     end
   end
 
+  // Only a block that will be in F1 is held. When a taken branch or a
+  // replay leaves F1 empty, its target is fetched during the stall and then
+  // held in F1 until the stall ends.
+  assign f1_loading = f0_valid & ~br_steer;
+
   always_ff @(posedge clk) begin
     if (core_reset | flush) begin
       select_f0_q <= ONEHOT_BE;
-    end else if (stall_next) begin
+    end else if (stall_next & f1_loading) begin
       select_f0_q <= ONEHOT_HOLD;
     end else begin
       select_f0_q <= select_next;
     end
+  end
+
+  // Own copy of the hold bit for the enables and the fetch valid. The mux
+  // select must keep its fanout small, so synthesis must keep the two apart.
+  always_ff @(posedge clk) begin
+    hold <= ~core_reset & ~flush & stall_next & f1_loading;
   end
 
   // ==========================================================================
@@ -237,7 +241,7 @@ module ifu_nfa
   end
 
   always_ff @(posedge clk) begin
-    if (~stall) begin
+    if (~hold) begin
       sequential_q <= sequential_next;
     end
   end
