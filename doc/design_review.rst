@@ -164,11 +164,11 @@ state of each.
 |      |          | a stall cycle would be lost.         | clears the stall. Section 4 now says |                                  |
 |      |          |                                      | so.                                  |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
-| C2   | medium   | A stall set by the push of a taken   | HOLD should apply only while F1      | Open. No bench run fills the     |
-|      |          | branch's block makes F0 wait one     | holds a valid block, so that F0      | queue to 3 before a taken        |
-|      |          | cycle with F1 empty, so a branch     | fetches the target at once.          | branch.                          |
-|      |          | spanning two blocks reaches 7        |                                      |                                  |
-|      |          | cycles when the queue holds 3.       |                                      |                                  |
+| C2   | medium   | A stall set by the push of a taken   | HOLD applies only while F1 holds a   | Fixed at e6482d5. Bench          |
+|      |          | branch's block makes F0 wait one     | block, so that F0 fetches the target | ``+test=review`` case            |
+|      |          | cycle with F1 empty, so a branch     | at once and holds it in F1.          | ``queued_taken_branch``: 6       |
+|      |          | spanning two blocks reaches 7        |                                      | cycles with the queue held at 1  |
+|      |          | cycles when the queue holds 3.       |                                      | to 3 entries. Passed.            |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C3   | high     | The text let only a back-end         | The RTL clears the fetch stop, the   | Text corrected. Bench            |
 |      |          | redirect clear the stop after an     | fill wait and the pending replay on  | ``+test=faults`` passes.         |
@@ -195,3 +195,50 @@ state of each.
 |      |          | band sizes still rested on 48,000    | from the synthesized area.           |                                  |
 |      |          | cells and allowed depth 3.           |                                      |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
+
+==============================
+3. Second reading of the plan
+==============================
+
+A second reading of the plan against the requirements worked six more cases
+through it, with nothing run. Each held for the plan as written. They are
+listed in the following table with the test that shows each on the design and
+its state. The bench cases are sub-cases of ``+test=review``.
+
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| No.  | Failing case in the plan             | Design                               | Test and state                   |
++======+======================================+======================================+==================================+
+| S1   | A fetch read in a cycle in which a   | Already handled: a fill write masks  | ``fill_fetch_collision``. A      |
+|      | fill writes a way could hit in that  | its way from the hit of a read in    | unit bench of the cache with     |
+|      | way, whose 1RW macro never read the  | the same cycle, and with no other    | random fills and fetches passed  |
+|      | block, and pass wrong bytes.         | hit the block is replayed with no    | and failed once the mask was     |
+|      |                                      | line request (fill conflict).        | removed.                         |
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| S2   | After a back-end redirect an         | Already handled: the flush clears    | ``redirect_withdraw``, and an    |
+|      | old-path lane held with              | the A2 valids at the edge that ends  | assertion in every run that no   |
+|      | ``dec_ready`` low stays valid and    | the redirect cycle. The interface    | old lane is valid after that     |
+|      | decode takes it as the first         | specification now states it.         | edge. Passed.                    |
+|      | instruction of the new path.         |                                      |                                  |
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| S3   | No port invalidates the cache, so    | Fixed: ``be_redirect_invalidate``    | ``invalidate_cached`` and        |
+|      | code rewritten in memory runs stale. | clears every valid bit before the    | ``invalidate_fill``. Passed.     |
+|      |                                      | new path's first lookup, and a fill  |                                  |
+|      |                                      | in flight never becomes valid.       |                                  |
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| S4   | A core reset during a miss lets the  | Already handled in the design, which | ``reset_outstanding_miss``, with |
+|      | old line's beats arrive after the    | ignores beats in reset. The          | the bench's L2 dropping its      |
+|      | reset and be written under the next  | interface specification now requires | request on ``rst_n``. Passed.    |
+|      | request's tag.                       | the L2 port to reset with ``rst_n``. |                                  |
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| S5   | A block of five branches, only the   | Still open: F3 handles two branches  | ``five_branch_taken`` (15        |
+|      | fifth taken, redirects fetch late,   | a pass and a continuation the rest.  | cycles against 6) and            |
+|      | and blocks of three untaken branches | Evaluating every position in         | ``branch_stream_rate`` (0.857    |
+|      | halve the decode rate.               | parallel needs changes in F3, F4,    | against 2.0) fail, and are       |
+|      |                                      | the queue entry and the aligner.     | listed as open.                  |
++------+--------------------------------------+--------------------------------------+----------------------------------+
+| S6   | The reset synchronizer's output      | Fixed: two plain flip-flops follow   | ``register_read_reset``, and a   |
+|      | asserts between clock edges into     | each synchronizer, so both edges of  | check in every run that valids   |
+|      | flops with synchronous resets, so a  | the domain reset come from a clock   | and ``reg_ack`` change only at   |
+|      | register read can complete with a    | edge.                                | their clock's edge. Passed.      |
+|      | mixed word.                          |                                      |                                  |
++------+--------------------------------------+--------------------------------------+----------------------------------+

@@ -220,9 +220,12 @@ The select register is loaded by the first of these that applies:
 5. A replay that waited for a fill selects REPLAY once the fill ends.
 6. Outside a stall, SEQ is selected while fetch runs.
 
-In a stall cycle the address sent to the macros is overridden by HOLD, which
-re-reads the block in F1, or reads nothing when F1 is empty, and the registered
-select takes effect in the first cycle without a stall. Rules 1 to 5 still load
+HOLD applies only while F1 holds a block. In a stall cycle with a block in F1,
+the address sent to the macros is overridden by HOLD, which re-reads that
+block, and the registered select takes effect in the first cycle without a
+stall. In a stall cycle with F1 empty, as after a taken branch whose push
+filled the queue, F0 fetches the registered select at once, and that block is
+then held in F1 under HOLD until the stall ends. Rules 1 to 5 still load
 the select register in a stall cycle, and a flush also clears the stall, so a
 redirect or a registered miss is never lost to a stall. Both kinds of redirect
 clear the fetch stop after an ITLB fault, the wait for a fill and any pending

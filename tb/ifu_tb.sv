@@ -1025,20 +1025,25 @@ module ifu_tb;
   task automatic place_phase_redirect();
     int phase;
     bit collide;
+    bit refill;
     if (!redirect_pending) begin
       pending_phase = 1'b0;
       return;
     end
     collide = pending_mark == MARK_COLLIDE_BEGIN;
-    if (!l2_busy || (collide && (l2_line != collide_line || l2_beat != 0))) begin
+    refill = pending_mark == MARK_FILL_INVALIDATE;
+    if (!l2_busy || (collide && (l2_line != collide_line || l2_beat != 0)) ||
+        (refill && (l2_line != refill_line || l2_beat > 1))) begin
       if (cycle >= phase_deadline)
         pending_phase = 1'b0;
       else
         redirect_at = cycle + 2;
       return;
     end
-    phase = collide ? 0 : phase_count % 5;
-    if (!collide)
+    // the review fills take fixed places: the collision loop starts before
+    // the first beat, and the invalidate meets the second beat
+    phase = collide ? 0 : refill ? 2 : phase_count % 5;
+    if (!collide && !refill)
       phase_count++;
     pending_phase = 1'b0;
     current_phase = phase;
@@ -1127,6 +1132,8 @@ module ifu_tb;
     if (known && info.kind != KIND_NONE && record[REC_TAKEN])
       count_taken_lanes++;
 
+    if (reset_miss_watch && fault != FAULT_ITLB && fault != FAULT_CROSS)
+      check_after_reset(pc, length, bytes);
     check_lane(pc, length, bytes, fault, record, info, known);
     if (reset_miss_watch && fault == FAULT_NONE && requested_at.exists(line_of(pc)))
       reset_miss_lanes++;
@@ -1160,6 +1167,37 @@ module ifu_tb;
                      entry_index, last_entry.pc));
     consume(entry, length, fault, record, info);
   endtask
+
+  // Beats of the request dropped by the core reset, written under the tag of
+  // a line requested after it, show as bytes that differ from memory.
+  task automatic check_after_reset(input logic [47:0] pc, input logic [3:0] length, input logic [119:0] bytes);
+    logic [7:0] value;
+    for (int i = 0; i < int'(length); i++)
+      if (read_byte(pc + 48'(i), value) && bytes[8 * i +: 8] !== value) begin
+        reset_miss_stale = 1'b1;
+        reset_miss_stale_pc = pc;
+        fail($sformatf("lane at %h after the core reset holds bytes %h, %s", pc, bytes,
+                       bytes_of_line(reset_miss_line, pc, length, bytes) ?
+                       $sformatf("those of the dropped line %h", reset_miss_line) : "not those of memory"));
+      end
+  endtask
+
+  function automatic bit bytes_of_line(input logic [33:0] line, input logic [47:0] pc, input logic [3:0] length,
+                                       input logic [119:0] bytes);
+    int page;
+    int at;
+    logic [127:0] block;
+    if (!page_by_ppn.exists(line[33:6]))
+      return 1'b0;
+    page = page_by_ppn[line[33:6]];
+    for (int i = 0; i < int'(length) && int'(pc[5:0]) + i < 64; i++) begin
+      at = int'(pc[5:0]) + i;
+      block = image[int'(page_memory[page].slot) * 256 + int'({line[5:0], 2'(at / 16)})];
+      if (bytes[8 * i +: 8] !== block[8 * (at % 16) +: 8])
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
 
   // --------------------------------------------------------------------------
   // Checks that hold for every lane, on any path
@@ -1220,14 +1258,9 @@ module ifu_tb;
     for (int i = 0; i < count; i++) begin
       if (!read_byte(pc + 48'(i), value))
         fail($sformatf("lane at %h holds byte %0d from a page that faults or is unmapped", pc, i));
-      if (bytes[8 * i +: 8] !== value) begin
-        if (reset_miss_watch) begin
-          reset_miss_stale = 1'b1;
-          reset_miss_stale_pc = pc;
-        end
+      if (bytes[8 * i +: 8] !== value)
         fail($sformatf("lane at %h byte %0d is %h, expected %h (bytes %h)", pc, i,
                        bytes[8 * i +: 8], value, bytes));
-      end
     end
 
     // prediction fields of a branch
