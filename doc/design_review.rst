@@ -208,11 +208,11 @@ its state. The bench cases are sub-cases of ``+test=review``.
 +------+--------------------------------------+--------------------------------------+----------------------------------+
 | No.  | Failing case in the plan             | Design                               | Test and state                   |
 +======+======================================+======================================+==================================+
-| S1   | A fetch read in a cycle in which a   | Already handled: a fill write masks  | ``fill_fetch_collision``. A      |
-|      | fill writes a way could hit in that  | its way from the hit of a read in    | unit bench of the cache with     |
-|      | way, whose 1RW macro never read the  | the same cycle, and with no other    | random fills and fetches passed  |
-|      | block, and pass wrong bytes.         | hit the block is replayed with no    | and failed once the mask was     |
-|      |                                      | line request (fill conflict).        | removed.                         |
+| S1   | A fetch read in a cycle in which a   | Already handled: a fill write masks  | ``fill_fetch_collision``: 2      |
+|      | fill writes a way could hit in that  | its way from the hit of a read in    | beats meet reads of the way's    |
+|      | way, whose 1RW macro never read the  | the same cycle, and with no other    | other line, with no line         |
+|      | block, and pass wrong bytes.         | hit the block is replayed with no    | request. Passed.                 |
+|      |                                      | line request (fill conflict).        |                                  |
 +------+--------------------------------------+--------------------------------------+----------------------------------+
 | S2   | After a back-end redirect an         | Already handled: the flush clears    | ``redirect_withdraw``, and an    |
 |      | old-path lane held with              | the A2 valids at the edge that ends  | assertion in every run that no   |
