@@ -15,7 +15,7 @@ include checks/checks.mk
 ci: function place early check-floorplan
 
 function:
-	signoff run signoff/ifu.toml --only lock,design,bench,mutants --out build/signoff/ci-function
+	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 early: place
 	signoff run signoff/ifu.toml --early $(PLACED_ODB) --out build/signoff/ci-early

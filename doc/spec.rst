@@ -925,6 +925,25 @@ delay target of 400 ps the current RTL synthesizes to 61,936 cells and
 7,195.5 um2, and the same stage computes 203.90 x 127.44 um at 55.89%
 (``runs/placement.rst``, last run).
 
+The RTL is frozen at commit e6482d5. Its synthesis at the flow's settings gives
+62,148 cells and 7,219.9 um2 of standard cells, and the floorplan stage sets
+the outline of the following table, which is the block's outline from here on.
+A later RTL change needs a reason from a report, a review or a failing test,
+and must fit this outline.
+
+===========================================  =============================
+Quantity                                     Value
+===========================================  =============================
+Cells and macros                             7,219.9 + 7,326.7 = 14,546.6 um2
+Core                                         203.904 x 127.440 um (472 rows)
+Core area                                    25,985.5 um2
+Starting utilization                         55.98%
+Aspect ratio                                 1.600
+Core margin on each side                     2.160 um
+Die                                          208.224 x 131.760 um
+Die area                                     27,435.6 um2
+===========================================  =============================
+
 12.2 Macro placement
 --------------------
 

@@ -61,3 +61,49 @@ default width; and revisit the placement density of 0.70 if overflow stays. ``fl
 repeats the ``open_stage`` and ``keep_cells`` procedures of ``flow/setup.tcl``
 with both corners loaded; it should be folded into ``flow/setup.tcl`` before
 the next run of these stages.
+
+Second tree, cloned clock gates
+===============================
+
+The second tree was built on the same repaired placement (RTL of commit
+53db2f4) after two changes found from the first. ``flow/clock_gates.tcl``
+splits each of the 25 clock gates of the RTL into clones of about 24
+registers, placed at the centre of their cluster by a k-means on the
+register positions, which gave 108 clones. The tree builder then sees the
+clones as sinks of the register tree, and each gated net is short.
+``repair_design`` buffered ``scan_en`` (429 buffers in 4 nets) with its case
+analysis lifted. The trunk rule keeps double spacing at the layer's own
+width.
+
+The figures from ``flow/clock_report.tcl`` are compared with the first tree
+in the following table (``runs/excerpts/clock_skew_clones.txt``).
+
+=========================  ================  ================
+Figure                     First tree        Second tree
+=========================  ================  ================
+clk skew at SS             142 ps            59.3 ps
+clk skew at FF             105 ps            30.6 ps
+clk insertion at SS        446.8 ps          417.6 ps
+reg_clk skew at SS         26 ps             1.4 ps
+macro advance at FF        29.2 ps           35.7 ps
+macro advance at SS        68.2 ps           86.1 ps
+=========================  ================  ================
+
+Timing after the tree, with placement parasitics, is given in the following
+table.
+
+=====================  ============  ===========  ==========  ===========  ==========
+Stage                  SS setup WNS  SS TNS       SS hold     FF setup     FF hold
+=====================  ============  ===========  ==========  ===========  ==========
+tree, no repair        -159.4 ps     -16.6 ns     -78.3 ps    +109.0 ps    -49.0 ps
+after repair           -63.5 ps      -0.38 ns     +12.7 ps    +147.4 ps    +4.3 ps
+=====================  ============  ===========  ==========  ===========  ==========
+
+Hold repair inserted 2,572 buffers with a margin of 5 ps and finished below
+its cap. The worst setup endpoint before repair was a return-stack gate enable
+(``u_ras.slot[12].entry_gate``), and after repair the length decoder's F2
+registers from ``r1_mode_q``, which the pre-decoded mode flag of commit
+31297d7 addresses. The stage took 24 minutes on 8 threads. The first run of
+this stage stopped in its report after the repair, on a ``report_clock_skew
+-clocks`` option that the installed OpenSTA does not handle, and lost its
+database, so the stage now writes the database before it reports.
