@@ -76,4 +76,7 @@ checks-bad:
 	  json.dump(design, open("$(BAD)/design.json", "w"))'
 	! $(PYTHON) checks/xreset.py --design $(BAD)/design.json --models '$(CHECK_MODELS)' \
 	  --bench checks/xreset_tb.sv --work $(BAD)/xreset
+	# floorplan: a macro turned, a pin on the wrong edge, a chain cut, spares gone
+	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl
+	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 	@echo "checks-bad: every check failed on its bad input"

@@ -12,11 +12,13 @@ set_propagated_clock [all_clocks]
 # Signals keep to M2-M7, so that M1 stays cell wiring and M8-M9 supply.
 # A quarter of M2 to M5 is held back for the detailed router. The macros
 # block M1 to M4, so every horizontal wire that crosses a macro column runs
-# on M6, where the first route had 4,859 of its 5,675 overflow. M6 and
-# M7 keep only a tenth back. A route left with overflow is written all the
-# same, so that the run reaches sign-off and the overflow is reported.
+# on M6, where the first route had 4,859 of its 5,675 overflow. With a
+# tenth held back on M6 and M7, 30 iterations left an overflow of 2 after
+# 50 minutes, so they keep a twentieth. A route left with overflow is
+# written all the same, so that the run reaches sign-off and the overflow
+# is reported.
 set_global_routing_layer_adjustment M2-M5 0.25
-set_global_routing_layer_adjustment M6-M7 0.10
+set_global_routing_layer_adjustment M6-M7 0.05
 pin_access
 file mkdir $build/reports
 global_route \
