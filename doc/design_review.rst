@@ -176,10 +176,10 @@ state of each.
 |      |          | continuation before a faulting page  | and the fill completes.              |                                  |
 |      |          | would hang fetch.                    |                                      |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
-| C4   | medium   | A taken third branch of a block is   | None yet. The latency counted from   | Open. No bench run measures a    |
-|      |          | reached through a continuation, 10   | the re-read of the block is 5        | third branch.                    |
-|      |          | cycles after the first read of its   | cycles. Holding F3 would meet 6 but  |                                  |
-|      |          | block against a limit of 6.          | brings back the late hold signal.    |                                  |
+| C4   | medium   | A taken third branch of a block is   | F3 predicts every branch of a block  | Fixed after RTL freeze. Bench    |
+|      |          | reached through a continuation, 10   | in parallel and hands only the first | ``+test=review`` case            |
+|      |          | cycles after the first read of its   | predicted-taken one to F4, so the    | ``five_branch_taken``: 5 cycles. |
+|      |          | block against a limit of 6.          | continuation is gone.                | Passed.                          |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C5   | medium   | With one target register per slot,   | The continuation address is loaded   | Fixed. Bench ``+test=branches``  |
 |      |          | the continuation address and the     | into the back-end target register,   | and ``+test=offsets`` pass.      |
@@ -230,11 +230,12 @@ its state. The bench cases are sub-cases of ``+test=review``.
 |      | reset and be written under the next  | interface specification now requires | request on ``rst_n``. Passed.    |
 |      | request's tag.                       | the L2 port to reset with ``rst_n``. |                                  |
 +------+--------------------------------------+--------------------------------------+----------------------------------+
-| S5   | A block of five branches, only the   | Still open: F3 handles two branches  | ``five_branch_taken`` (15        |
-|      | fifth taken, redirects fetch late,   | a pass and a continuation the rest.  | cycles against 6) and            |
-|      | and blocks of three untaken branches | Evaluating every position in         | ``branch_stream_rate`` (0.857    |
-|      | halve the decode rate.               | parallel needs changes in F3, F4,    | against 2.0) fail, and are       |
-|      |                                      | the queue entry and the aligner.     | listed as open.                  |
+| S5   | A block of five branches, only the   | Fixed after RTL freeze: F3 predicts  | ``five_branch_taken`` (5 cycles, |
+|      | fifth taken, redirects fetch late,   | every branch position in parallel,   | 15 before) and                   |
+|      | and blocks of three untaken branches | F4 has one target adder, and each    | ``branch_stream_rate`` (2.000    |
+|      | halve the decode rate.               | queue entry carries prediction bits  | instructions a cycle, 0.857      |
+|      |                                      | for every byte. The routed layout is | before). Passed.                 |
+|      |                                      | of the frozen RTL.                   |                                  |
 +------+--------------------------------------+--------------------------------------+----------------------------------+
 | S6   | The reset synchronizer's output      | Fixed: two plain flip-flops follow   | ``register_read_reset``, and a   |
 |      | asserts between clock edges into     | each synchronizer, so both edges of  | check in every run that valids   |

@@ -318,7 +318,8 @@ Register   Bit  Name                Meaning
 CTRL       0    ``static_only``     1 predicts every branch by the static rule alone and
                                     treats the ITB as missing
 CTRL       1    ``force_bimodal``   A0 reads 0 and ignores writes. B0 is RW with reset 0,
-                                    and 1 makes the chooser select bimodal.
+                                    and 1 makes the chooser select bimodal. Records
+                                    then carry a chooser of 0.
 STATUS     0    ``sweep_done``      the predictor sweep after reset has ended
 STATUS     1    ``fill_busy``       a line request is outstanding, until its tag is
                                     written

@@ -77,11 +77,11 @@ Module          Stage    Function                                              C
                          addresses, macro address drive
 ``ifu_icache``  F1       tag compare, valid and LRU bits, way select, miss       4,000
                          request, fill writes
-``ifu_lendec``  F2, F3   lengths over a 31-byte window, end marks, first two    14,000
-                         branches of a block
-``ifu_branch``  F4       target adders, static rule, direction, redirect and     3,500
-                         select registers
-``ifu_bpred``   F0, F4   bimodal, gshare, chooser, global history, update        3,000
+``ifu_lendec``  F2, F3   lengths over a 31-byte window, end marks, direction    14,000
+                         of every branch, first predicted-taken branch
+``ifu_branch``  F4       target adder, redirect and select registers, history    3,500
+                         shift, block record
+``ifu_bpred``   F0, F3   bimodal, gshare, chooser, global history, update        3,000
                          writes, sweep after reset
 ``ifu_itb``     F0, F4   indirect target buffer lookup and update                  800
 ``ifu_ras``     F4       16-entry return stack, recovery on redirect             3,000
@@ -96,7 +96,7 @@ flow            none     spare cell groups (section 14)                         
 
 The length decoder is built from ``ifu_lenbyte`` (tables of one byte),
 ``ifu_lenop`` (opcode at one position), ``ifu_lenpos`` (instruction at one
-start) and ``ifu_lenwalk`` (walk and branches), and the aligner uses
+start) and ``ifu_lenwalk`` (walk and branch directions), and the aligner uses
 ``ifu_rotate`` for its byte rotators. The macros, clock gates and synchronizers
 are reached only through wrappers: ``ifu_sram_data`` (``fakeram_256x128``),
 ``ifu_sram_tag`` (``fakeram7_64x28``), ``ifu_rf_128x64``
@@ -121,11 +121,13 @@ F0     next-fetch select, address to all 13 macros and to ``itlb_va``
 F1     ITLB answer, tag compare of 4 ways, 4-way select of the 128-bit block,
        block and predictor rows into R1
 F2     length and branch class of an instruction starting at each of 31 window
-       positions (last 15 bytes of the previous block and this block), into R2
-F3     end marks from the carried start, first two branches with kind,
-       condition and displacement, into R3
-F4     target adders, static and dynamic direction, return stack push and pop,
-       redirect and select registers, push into the byte queue
+       positions (last 15 bytes of the previous block and this block), gshare
+       counters put in byte order, into R2
+F3     end marks from the carried start, static and dynamic direction of every
+       branch, first predicted-taken branch with kind, displacement and end,
+       into R3
+F4     target adder, return stack push and pop, history shift, redirect and
+       select registers, block record, push into the byte queue
 Q      byte queue of ``QUEUE_DEPTH`` entries, bypassed when empty
 A1     aligner picks and rotates two instructions, in the same cycle as F4
 A2     decode output registers, ``dec_lane0_*`` and ``dec_lane1_*``
@@ -142,9 +144,9 @@ the pipeline as a whole:
   bits of F1, R1, R2, R3, the queue and A2 at the edge that ends the cycle in
   which the redirect is presented, and restores the global history and the
   return stack from the redirect.
-* ``br_redirect`` is asserted when F4 fires and redirects fetch (a predicted
-  taken branch, or a continuation, section 8.4). It drops every younger
-  block, the ones in R2, R1, F1 and F0, at the edge that ends the F4 cycle.
+* ``br_redirect`` is asserted when F4 fires with a predicted-taken branch in
+  its block (section 8.4). It drops every younger block, the ones in R2, R1,
+  F1 and F0, at the edge that ends the F4 cycle.
   It is never asserted with ``flush`` or ``stall``.
 
 F4 fires when R3 is valid and neither ``stall`` nor ``flush`` is asserted.
@@ -179,6 +181,10 @@ Case ending in the next block       7 cycles                   6 cycles
 Limit                               7 cycles                   6 cycles
 ==================================  =========================  =================
 
+The taken-branch latency does not depend on how many branches the block holds
+or on the position of the taken one among them, because F3 predicts every
+branch of the block in the same cycle (section 8.4).
+
 The redirect cannot enter F0 in its own cycle. It arrives 610 ps after the
 clock, and ``itlb_va`` must leave the block by 578 ps (section 13.4).
 
@@ -187,7 +193,7 @@ clock, and ``itlb_va`` must leave the block by 578 ps (section 13.4).
 =====================
 
 The next-fetch unit drives one 48-bit fetch address each cycle through
-a 7-input one-hot mux. Every input of the mux is a register, and the select is
+a 6-input one-hot mux. Every input of the mux is a register, and the select is
 a register too, so the address settles early in the cycle. The inputs are
 listed in the following table with their select bit (``ifu_pkg`` ``SEL_*``).
 
@@ -195,14 +201,10 @@ listed in the following table with their select bit (``ifu_pkg`` ``SEL_*``).
 Select        Source
 ============  ==================================================================
 SEQ           previous F0 address plus 16, computed a cycle ahead
-TARGET0       target register of the first branch slot of F4
-              (``br_target0_q``)
-TARGET1       target register of the second branch slot of F4
-              (``br_target1_q``)
+TARGET        target register of F4 (``br_target_q``)
 RAS           return target register of F4 (``ras_target_q``)
 BE            back-end redirect target register, loaded from
-              ``be_redirect_target``, or with the continuation address
-              while a block with a third branch is in R3
+              ``be_redirect_target``
 REPLAY        address of a block that missed, met an ITLB miss or a fill
               conflict
 HOLD          address of the block now in F1, fetched again in a stall cycle
@@ -211,8 +213,7 @@ HOLD          address of the block now in F1, fetched again in a stall cycle
 The select register is loaded by the first of these that applies:
 
 1. ``flush`` selects BE.
-2. ``br_redirect`` selects the register of the taken slot (TARGET0 or
-   TARGET1), RAS for a return, and BE for a continuation.
+2. ``br_redirect`` selects TARGET, or RAS for a return.
 3. A registered ITLB miss or fill conflict selects REPLAY at once.
 4. A registered cache miss selects REPLAY and stops fetch until the fill
    ends. An ITLB fault stops fetch until the next redirect, from the back end
@@ -237,7 +238,7 @@ address that trails it by one cycle and freezes while a replay is owed.
 Each fetch carries a descriptor from F0 through F1, R1, R2, R3 and the queue:
 the block address ``[47:4]``, the first byte to use (``offset[3:0]``, 0 for a
 sequential block), the code size mode, and a restart bit that marks the first
-block after a redirect, a taken branch or a continuation. The code size mode is
+block after a redirect or a taken branch. The code size mode is
 loaded from ``be_redirect_mode`` on every back-end redirect.
 
 The fetch valid (``f0_valid``, seen at the port as ``itlb_va_valid``) is 0
@@ -382,8 +383,9 @@ followed by the 16 bytes of this block. At each window position it computes the
 length of an instruction that starts there (1 to 15, or long) in the code size
 of the block, and its branch class. F3 walks the instruction ends from the
 carried start, which is the start of the first instruction not yet handled. It
-marks every end that falls in this block (``end_mark[15:0]``) and finds the
-first two branches among the instructions that end in this block.
+marks every end that falls in this block (``end_mark[15:0]``), predicts the
+direction of every branch that ends in this block (section 8.3), and finds the
+first of them that is predicted taken.
 
 A block with its restart bit set ignores the previous block, and the walk
 starts at its offset. The carried start moves on only when F3 passes a block to
@@ -537,10 +539,12 @@ KIND_JMP_IND      FF /4
 KIND_CALL_IND     FF /2
 ================  ==================================================
 
-F3 passes for each of the two branches its kind, condition,
-sign-extended 32-bit displacement (0 for returns and indirect branches), length
-and the position of its last byte. A flag tells F4 that a third branch ends in
-the block after the second.
+F3 passes F4 the first predicted-taken branch of the block with its kind,
+sign-extended 32-bit displacement (0 for returns and indirect branches) and the
+position of its last byte. For every byte position it also passes whether a
+branch ends there, whether that branch is a JCC or LOOP, and its predicted
+direction, static direction, use of the tables and ITB hit. A branch that ends
+in this block but starts in the previous one is handled like the others.
 
 =====================
 8. Branch prediction
@@ -553,11 +557,13 @@ The predictor macros are read in F0 with the fetch address and with the global
 history as it stands in that cycle (``hist_f0``, kept in the record as
 ``idx_hist``). In F1 the half row selected by ``addr[4]`` (for gshare by
 ``addr[4] ^ hist[4]``) and the ITB entry are registered, and they travel with
-the block through R2 and R3. The bits of each index are used as the following
-table gives.
+the block through R2 and R3. On the way into R2 the gshare half row is put in
+byte order, moving the counter at column ``i ^ hist[3:0]`` to column ``i``, so
+that in every table the counter of a branch is the one at the position of its
+last byte. The bits of each index are used as the following table gives.
 
 ===========  ==========================  ============================  ==========================
-Table        Macro (F0)                  Row (F0)                      Counter (F1 and F4)
+Table        Macro (F0)                  Row (F0)                      Counter (F1 and F2)
 ===========  ==========================  ============================  ==========================
 Bimodal      one                         ``addr[11:5]``                ``addr[4]``, last byte
                                                                        ``[3:0]``
@@ -610,19 +616,26 @@ direction is the static one when the counter agrees and the opposite one when
 it does not. A chooser counter of 2 or more selects gshare, and a lower one
 selects bimodal. The record keeps the source of the prediction (``SRC_*``).
 
+The direction of every branch of a block is found in F3, in parallel, from the
+branch class of its start and the three counters at its last byte. The sign of
+the displacement, which decides backward, is bit 7 of that last byte.
+
 While ``static_only`` is set in the control register, every branch is predicted
 by the static rule alone, and the ITB is treated as missing. The same holds for
 a block whose rows were read before the sweep after reset ended, because they
 may not have been written yet. In revision B0 the ``force_bimodal`` control bit
-forces the chooser of both branches to bimodal.
+gates the chooser half select in F1, so every chooser counter of the block
+reads 0 and every branch is predicted from the bimodal table. The records of
+such branches carry a chooser of 0, and their updates step the chooser from
+that value.
 
 8.4 Redirect and targets
 ------------------------
 
-F4 examines the first branch of the block, and the second only when the first
-is not predicted taken. The first branch predicted taken redirects fetch. Its
-target is formed from ``next``, the address of the byte after the branch (block
-address times 16, plus its last byte position, plus 1).
+The first branch of the block that F3 predicts taken redirects fetch from F4,
+wherever it lies among the branches of the block. Its target is formed from
+``next``, the address of the byte after the branch (block address times 16,
+plus its last byte position, plus 1).
 
 * A direct branch goes to ``next`` plus the displacement. In 16-bit code only
   bits ``[15:0]`` are summed and bits ``[47:16]`` of ``next`` are kept, and in
@@ -634,37 +647,38 @@ address times 16, plus its last byte position, plus 1).
 * A return takes the return stack target (select RAS).
 * An indirect branch takes the ITB target.
 
-When no branch is taken and a third branch ends in the block, F4 redirects
-fetch to the byte after the second branch with restart set (a continuation).
-The rest of the block is then fetched again and handled as a new block. A
-continuation changes neither the history nor the return stack.
+A block without a predicted-taken branch goes on to the next sequential block,
+however many branches it holds.
 
 8.5 Global history
 ------------------
 
 The global history holds 13 bits. It shifts in the predicted direction of every
-JCC and LOOP branch that F4 examines, the first branch and the second when it
-is reached. The record of each instruction keeps the history before it
-(``spec_hist``). A back-end redirect loads the history from
-``be_redirect_history``.
+JCC and LOOP branch of the block up to and including the first predicted-taken
+branch, or of all of them when none is taken. All of these but the taken one
+shift in 0, so F4 shifts the history left by their count (at most 8) and sets
+bit 0 when the taken branch is a JCC or LOOP. The record of each instruction
+keeps the history before it (``spec_hist``). A back-end redirect loads the
+history from ``be_redirect_history``.
 
 8.6 Return stack
 ----------------
 
-The return stack has 16 entries, a top pointer and a depth from 0 to 16. A CALL,
-or a CALL_IND that hits the ITB, pushes the address of the byte after it when
-F4 predicts it taken, and a predicted RET pops. A CALL_IND that misses the ITB
-is predicted not taken and pushes nothing. The back end's redirect restores the
-pointer and depth past the call, but the entry stays unwritten, so the matching
-return is mispredicted. A block makes at most one return stack operation, because a
-taken branch ends it. The pointer points to the top entry. A push writes the
-entry above it and moves the pointer up, and a pop moves it down. A push at
-depth 16 overwrites the oldest entry and leaves the depth at 16. A pop at
-depth 0 changes neither the pointer nor the depth, and revision A0 then takes
-the stale top entry as the target. The entries are cleared by the core reset,
-so a return from an empty stack after reset goes to address 0. The popped entry
-is registered (``ras_target_q``) when the RET is predicted and must hold until
-F0 takes it in the first cycle without a stall.
+The return stack has 16 entries, a top pointer and a depth from 0 to 16. A
+CALL, or a CALL_IND that hits the ITB, pushes the address of the byte after it
+in F4 when it is the predicted-taken branch of its block, and a predicted RET
+pops. A CALL_IND that misses the ITB is predicted not taken and pushes nothing.
+The back end's redirect restores the pointer and depth past the call, but the
+entry stays unwritten, so the matching return is mispredicted. A block makes at
+most one return stack operation, because a taken branch ends it. The pointer
+points to the top entry. A push writes the entry above it and moves the pointer
+up, and a pop moves it down. A push at depth 16 overwrites the oldest entry and
+leaves the depth at 16. A pop at depth 0 changes neither the pointer nor the
+depth, and revision A0 then takes the stale top entry as the target. The
+entries are cleared by the core reset, so a return from an empty stack after
+reset goes to address 0. The popped entry is registered (``ras_target_q``) when
+the RET is predicted and must hold until F0 takes it in the first cycle without
+a stall.
 
 A back-end redirect restores the pointer and the depth from
 ``be_redirect_ras_ptr`` and ``be_redirect_ras_depth``. The entries are not
@@ -679,8 +693,8 @@ the block that holds the last byte of the branch. An entry holds a valid bit
 target (``[47:0]``). The tag is compared in F1 with ``[24:10]`` of the fetch
 block address, and the result travels with the block to F4. The valid bit is
 kept in the entry, so the sweep after reset clears it. For every RET, revision
-A0 also loads the target register of the RET's slot with the ITB target, which
-the select ignores (section 15).
+A0 also loads the target register with the ITB target, which the select
+ignores (section 15).
 
 8.8 Update
 ----------
@@ -732,11 +746,20 @@ Fetch does not wait for it.
 
 The byte queue holds ``QUEUE_DEPTH`` entries (4 by default, 3 to 6 allowed).
 Each F4 firing pushes one entry with the bytes, address, mode, restart bit,
-offset, end marks, long marks, fault bit, ``pend_start``, the two branch end
-positions, and three prediction records. The end marks past the taken branch,
-or past the second branch of a continuation, are cleared. The records serve, in
-order, the instructions that end at or before the first branch, those after it
-up to the second branch, and those after the second branch.
+offset, end marks, long marks, fault bit, ``pend_start``, the ends of JCC and
+LOOP branches (``cond_mark[15:0]``) and the block record. The end marks past
+the taken branch are cleared. The block record holds the fields of the
+following table, 211 bits in all.
+
+=============================  ========  ==================================================
+Field                          Bits      Content
+=============================  ========  ==================================================
+``idx_hist``                   13        history that indexed the gshare row of the block
+``spec_hist``                  13        history before the first instruction of the block
+``ras_ptr``, ``ras_depth``     9         return stack before the block
+Prediction fields by byte      16 x 11   ``bimodal`` to ``itb_hit`` of the branch that
+                                         ends at the byte, 0 where none ends
+=============================  ========  ==================================================
 
 The back-pressure ``stall`` is registered and conservative. It is asserted for
 the next cycle when the entries present after this cycle's push, with no credit
@@ -755,11 +778,21 @@ first 13 bytes of the third. Two instructions of 15 bytes that start at the
 last byte of the head entry end at byte 15 + 30 - 1 = 44, so the window always
 holds the pair.
 
-An entry cut by a taken branch or a continuation is dropped once its last
+An entry cut by a taken branch is dropped once its last
 marked instruction has been taken, in a cycle that delivers no lane. The next
 entry then restarts the stream at its offset. Lane 1 never takes an instruction
 from an entry that restarts the stream, and never one from R3 that ends past
-the taken branch of F4. Each lane takes the record of its segment of the block.
+the taken branch of F4.
+
+Each lane takes the prediction fields of its last byte and the shared fields of
+the entry that holds that byte. Its ``spec_hist`` is the history of the block
+shifted left, with zeros, by the number of JCC and LOOP branches that end ahead
+of it in the block, because all of them are predicted not taken. The count of
+the head entry is a register kept beside the byte pointer: the number of JCC
+and LOOP lanes already taken from that entry, which returns to 0 whenever the
+head moves on. Lane 0 uses it when it ends in the head entry, and lane 1 adds
+lane 0 itself when both end in one entry. A lane that ends in a later entry
+than the one before it counts from 0.
 
 A faulting entry gives one lane with its fault code and the PC of
 ``pend_start``, and a long instruction gives one FAULT_LONG lane. Nothing
@@ -931,6 +964,10 @@ the outline of the following table, which is the block's outline from here on.
 A later RTL change needs a reason from a report, a review or a failing test,
 and must fit this outline.
 
+The parallel branch prediction that followed the freeze (section 3, plan review
+S5) synthesizes to 64,209 cells and 7,300.0 um2, which gives 56.29% in this
+outline.
+
 ===========================================  =============================
 Quantity                                     Value
 ===========================================  =============================
@@ -1090,8 +1127,8 @@ The slack is kept for the long wires of a 56% floorplan with macros on two
 sides. The same mux output feeds the sequential increment, a 44-bit carry tree
 of six AND levels and an XOR, which adds about 250 ps after the mux and ends
 near (65 + 80 + 250) x 1.05 = 415 ps at the SEQ register. The logic that loads
-the select register, and the chooser select in F4, keep 100 ps of setup slack
-in A0 as the ECO margin for B0.
+the select register, and the chooser half select in F1, keep 100 ps of setup
+slack in A0 as the ECO margin for B0.
 
 13.4 Fetch address to the ITLB
 ------------------------------
@@ -1174,8 +1211,9 @@ No point of a standard-cell row may lie more than 30 um from a group. Groups
 are first added at the worst-covered row point until every point lies
 within 27 um of one, which leaves 3 um for legalization. A grid at that reach
 needs a pitch of 27 x 1.41 = 38 um, about 16 groups over the core. The rest
-stand in the busiest 4 um bins of the F0 select logic, the F4 branch unit and
-the register block, where the B0 changes land, at least 3 um apart.
+stand in the busiest 4 um bins of the F0 select logic, the F4 branch unit, the
+predictor's F1 chooser select and the register block, where the B0 changes
+land, at least 3 um apart.
 
 The groups are placed after global placement. Their inputs are tied through tie
 cells that are reached from M2, so that connecting a spare later changes no M1.
@@ -1196,19 +1234,19 @@ logic that serves only B0, as the following table gives.
 +------------------------+----------------------------------------------+----------------------------------------------+
 | Change                 | What A0 holds                                | What B0 adds                                 |
 +========================+==============================================+==============================================+
-| Return predicted from  | The slot's target register is loaded with    | The logic that loads the one-hot select      |
-| the ITB when the       | the ITB target for every RET, and the select | register in F4 selects that slot's TARGET in |
-| return stack is empty  | ignores it. The return stack decodes a depth | place of RAS for a RET at depth 0. On        |
+| Return predicted from  | The target register is loaded with the ITB   | The logic that loads the one-hot select      |
+| the ITB when the       | target for every RET, and the select ignores | register in F4 selects TARGET in place of    |
+| return stack is empty  | it. The return stack decodes a depth         | RAS for a RET at depth 0. On                 |
 |                        | of zero (a kept net) to stop a pop at empty. | update, a RET whose record depth is 0        |
 |                        | The update path registers the kind, address  | enables the ITB write, through a depth       |
 |                        | and target of every update, and the record   | decode at the port and a spare flop.         |
 |                        | depth arrives on ``be_update_record``.       | Estimated at 8 gates and one flop.           |
 +------------------------+----------------------------------------------+----------------------------------------------+
 | Force bimodal          | Bit 1 of the control register reads 0 and    | A spare flop on an ungated ``clk`` leaf, its |
-| prediction             | ignores writes. The chooser select of each   | synchronous reset and load from spare gates, |
-|                        | of the two branches in F4 is one kept net.   | the read-back gate, and a gate on each of    |
-|                        |                                              | the two chooser selects. Estimated at 8      |
-|                        |                                              | gates and one flop.                          |
+| prediction             | ignores writes. The chooser half select of   | synchronous reset and load from spare gates, |
+|                        | F1 is two kept nets, one for each half, each | the read-back gate, and a NOR2 on each half  |
+|                        | the complement of the other.                 | select, fed by the other half select and the |
+|                        |                                              | bit. Estimated at 7 gates and one flop.      |
 +------------------------+----------------------------------------------+----------------------------------------------+
 
 The B0 route holds every net that the changes do not touch and splices in the
@@ -1224,12 +1262,13 @@ following table.
 +----------------------------+--------------------------------+----------------------------------------------------+
 | Point                      | Architecture plan              | This design, and the reason                        |
 +============================+================================+====================================================+
-| Block with more than two   | F3 holds the block one more    | F4 redirects fetch to the byte after the second    |
-| branches                   | cycle for each further pair of | branch (continuation, section 8.4). The hold would |
-|                            | branches.                      | be known late in F3 and would have to reach the F0 |
-|                            |                                | select register and the F2 enables in the same     |
-|                            |                                | cycle. A continuation reuses the taken-branch      |
-|                            |                                | path.                                              |
+| Block with more than two   | F3 holds the block one more    | F3 predicts every branch of the block in parallel  |
+| branches                   | cycle for each further pair of | and passes only the first predicted-taken one to   |
+|                            | branches.                      | F4 (section 8.4), so a block is never held. The    |
+|                            |                                | hold would be known late in F3 and would have to   |
+|                            |                                | reach the F0 select register and the F2 enables in |
+|                            |                                | the same cycle, and every further pair would cost  |
+|                            |                                | the taken-branch latency a cycle.                  |
 +----------------------------+--------------------------------+----------------------------------------------------+
 | Byte queue back-pressure   | not stated                     | ``stall`` is registered and takes no credit for a  |
 |                            |                                | pop in the same cycle, so that ``dec_ready`` (555  |

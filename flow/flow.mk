@@ -28,7 +28,7 @@ export PLACE_DENSITY   ?= 0.70
 # the clock tree and hold buffers add about a fifth to it later, so 2.6% here
 # leaves at least the 2% of the specification in the final layout.
 export SPARE_FRACTION  ?= 0.026
-export SPARE_DENSE     ?= u_nfa* u_branch* u_regs*
+export SPARE_DENSE     ?= u_nfa* u_branch* u_bpred* u_regs*
 
 OPENROAD := openroad -no_init -no_splash -exit -threads 8
 B        := $(BUILD_DIR)

@@ -123,10 +123,7 @@ module ifu
   logic                fill_done;
   logic                br_steer;
   logic [SEL_W-1:0]    br_sel;
-  logic [VA_W-1:0]     br_target0_q;
-  logic [VA_W-1:0]     br_target1_q;
-  logic                br_next_load;
-  logic [VA_W-1:0]     br_next_addr;
+  logic [VA_W-1:0]     br_target_q;
   logic [VA_W-1:0]     ras_target_q;
 
   ifu_nfa u_nfa (
@@ -138,10 +135,7 @@ module ifu
     .be_redirect_mode   (be_redirect_mode),
     .br_steer           (br_steer),
     .br_sel             (br_sel),
-    .br_target0_q       (br_target0_q),
-    .br_target1_q       (br_target1_q),
-    .br_next_load       (br_next_load),
-    .br_next_addr       (br_next_addr),
+    .br_target_q        (br_target_q),
     .ras_target_q       (ras_target_q),
     .event_retry        (event_retry),
     .event_miss         (event_miss),
@@ -225,57 +219,68 @@ module ifu
   /* verilator lint_on UNUSEDSIGNAL */
   logic [15:0]         r3_end_mark;
   logic [15:0]         r3_long_mark;
-  logic [1:0]          r3_br_valid;
-  logic [5:0]          r3_br_kind;
-  logic [7:0]          r3_br_cond;
-  logic [63:0]         r3_br_disp;
-  logic [7:0]          r3_br_end;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0]          r3_br_len;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic                r3_br_more;
+  logic                r3_br_valid;
+  logic [2:0]          r3_br_kind;
+  logic [31:0]         r3_br_disp;
+  logic [3:0]          r3_br_end;
+  logic [15:0]         r3_br_at;
+  logic [15:0]         r3_cond_at;
+  logic [15:0]         r3_taken_at;
+  logic [15:0]         r3_static_at;
+  logic [15:0]         r3_tables_at;
+  logic [15:0]         r3_itb_at;
+  logic [15:0]         r2_agree;
+  logic                r2_swept;
+  logic                r2_itb_hit;
+  logic                ctrl_static_only;
 
   ifu_lendec u_lendec (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .flush         (flush),
-    .stall         (stall),
-    .br_redirect   (br_redirect),
-    .r1_valid      (r1_valid),
-    .r1_bytes      (r1_bytes),
-    .r1_addr       (r1_addr),
-    .r1_restart    (r1_restart),
-    .r1_offset     (r1_offset),
-    .r1_mode       (r1_mode),
-    .r1_long_mode  (r1_long_mode),
-    .r1_fault      (r1_fault),
-    .r3_valid      (r3_valid),
-    .r3_bytes      (r3_bytes),
-    .r3_addr       (r3_addr),
-    .r3_mode       (r3_mode),
-    .r3_restart    (r3_restart),
-    .r3_offset     (r3_offset),
-    .r3_fault      (r3_fault),
-    .r3_pend_start (r3_pend_start),
-    .r3_end_mark   (r3_end_mark),
-    .r3_long_mark  (r3_long_mark),
-    .r3_br_valid   (r3_br_valid),
-    .r3_br_kind    (r3_br_kind),
-    .r3_br_cond    (r3_br_cond),
-    .r3_br_disp    (r3_br_disp),
-    .r3_br_end     (r3_br_end),
-    .r3_br_len     (r3_br_len),
-    .r3_br_more    (r3_br_more)
+    .clk              (clk),
+    .core_reset       (core_reset),
+    .flush            (flush),
+    .stall            (stall),
+    .br_redirect      (br_redirect),
+    .r1_valid         (r1_valid),
+    .r1_bytes         (r1_bytes),
+    .r1_addr          (r1_addr),
+    .r1_restart       (r1_restart),
+    .r1_offset        (r1_offset),
+    .r1_mode          (r1_mode),
+    .r1_long_mode     (r1_long_mode),
+    .r1_fault         (r1_fault),
+    .r2_agree         (r2_agree),
+    .r2_swept         (r2_swept),
+    .r2_itb_hit       (r2_itb_hit),
+    .ctrl_static_only (ctrl_static_only),
+    .r3_valid         (r3_valid),
+    .r3_bytes         (r3_bytes),
+    .r3_addr          (r3_addr),
+    .r3_mode          (r3_mode),
+    .r3_restart       (r3_restart),
+    .r3_offset        (r3_offset),
+    .r3_fault         (r3_fault),
+    .r3_pend_start    (r3_pend_start),
+    .r3_end_mark      (r3_end_mark),
+    .r3_long_mark     (r3_long_mark),
+    .r3_br_valid      (r3_br_valid),
+    .r3_br_kind       (r3_br_kind),
+    .r3_br_disp       (r3_br_disp),
+    .r3_br_end        (r3_br_end),
+    .r3_br_at         (r3_br_at),
+    .r3_cond_at       (r3_cond_at),
+    .r3_taken_at      (r3_taken_at),
+    .r3_static_at     (r3_static_at),
+    .r3_tables_at     (r3_tables_at),
+    .r3_itb_at        (r3_itb_at)
   );
 
   // ---------------------------------------------------------------- predictors and F4
   logic               sweep_done;
   logic               count_taken;
-  logic               br_taken;
-  logic [3:0]         br_taken_end;
-  logic [3*REC_W-1:0] br_rec;
-  logic               ctrl_static_only;
-  logic               ctrl_force_bimodal;
+  logic                   br_taken;
+  logic [3:0]             br_taken_end;
+  logic [BLOCK_REC_W-1:0] br_rec;
+  logic                   ctrl_force_bimodal;
 
   logic [HIST_W-1:0] history;
   logic              history_write;
@@ -284,10 +289,8 @@ module ifu
   logic [31:0]       r3_gshare;
   logic [31:0]       r3_chooser;
   logic [HIST_W-1:0] r3_idx_hist;
-  logic              r3_swept;
   logic              sweep_busy;
   logic [5:0]        sweep_row;
-  logic              r3_itb_hit;
   logic [VA_W-1:0]   r3_itb_target;
   logic              ras_push;
   logic              ras_pop;
@@ -317,11 +320,13 @@ module ifu
     .be_update_chooser   (be_update_record[REC_CHOOSER +: 2]),
     .be_update_source    (be_update_record[REC_SOURCE +: 2]),
     .be_update_static    (be_update_record[REC_STATIC]),
+    .ctrl_force_bimodal  (ctrl_force_bimodal),
+    .r2_agree            (r2_agree),
+    .r2_swept            (r2_swept),
     .r3_bimodal          (r3_bimodal),
     .r3_gshare           (r3_gshare),
     .r3_chooser          (r3_chooser),
     .r3_idx_hist         (r3_idx_hist),
-    .r3_swept            (r3_swept),
     .sweep_busy          (sweep_busy),
     .sweep_row           (sweep_row),
     .sweep_done          (sweep_done)
@@ -339,7 +344,7 @@ module ifu
     .be_update_target    (be_update_target),
     .sweep_busy          (sweep_busy),
     .sweep_row           (sweep_row),
-    .r3_hit              (r3_itb_hit),
+    .r2_hit              (r2_itb_hit),
     .r3_target           (r3_itb_target)
   );
 
@@ -360,114 +365,105 @@ module ifu
   );
 
   ifu_branch u_branch (
-    .clk                (clk),
-    .flush              (flush),
-    .stall              (stall),
-    .r3_valid           (r3_valid),
-    .r3_addr            (r3_addr),
-    .r3_mode            (r3_mode),
-    .r3_br_valid        (r3_br_valid),
-    .r3_br_kind         (r3_br_kind),
-    .r3_br_cond         (r3_br_cond),
-    .r3_br_disp         (r3_br_disp),
-    .r3_br_end          (r3_br_end),
-    .r3_br_more         (r3_br_more),
-    .r3_bimodal         (r3_bimodal),
-    .r3_gshare          (r3_gshare),
-    .r3_chooser         (r3_chooser),
-    .r3_idx_hist        (r3_idx_hist),
-    .r3_swept           (r3_swept),
-    .r3_itb_hit         (r3_itb_hit),
-    .r3_itb_target      (r3_itb_target),
-    .history            (history),
-    .ras_ptr            (ras_ptr),
-    .ras_depth          (ras_depth),
-    .ctrl_static_only   (ctrl_static_only),
-    .ctrl_force_bimodal (ctrl_force_bimodal),
-    .history_write      (history_write),
-    .history_next       (history_next),
-    .ras_push           (ras_push),
-    .ras_pop            (ras_pop),
-    .ras_push_addr      (ras_push_addr),
-    .br_redirect        (br_redirect),
-    .br_steer           (br_steer),
-    .br_sel             (br_sel),
-    .br_target0_q       (br_target0_q),
-    .br_target1_q       (br_target1_q),
-    .br_next_load       (br_next_load),
-    .br_next_addr       (br_next_addr),
-    .br_taken           (br_taken),
-    .br_taken_end       (br_taken_end),
-    .br_rec             (br_rec),
-    .count_taken        (count_taken)
+    .clk           (clk),
+    .flush         (flush),
+    .stall         (stall),
+    .r3_valid      (r3_valid),
+    .r3_addr       (r3_addr),
+    .r3_mode       (r3_mode),
+    .r3_br_valid   (r3_br_valid),
+    .r3_br_kind    (r3_br_kind),
+    .r3_br_disp    (r3_br_disp),
+    .r3_br_end     (r3_br_end),
+    .r3_br_at      (r3_br_at),
+    .r3_cond_at    (r3_cond_at),
+    .r3_taken_at   (r3_taken_at),
+    .r3_static_at  (r3_static_at),
+    .r3_tables_at  (r3_tables_at),
+    .r3_itb_at     (r3_itb_at),
+    .r3_bimodal    (r3_bimodal),
+    .r3_gshare     (r3_gshare),
+    .r3_chooser    (r3_chooser),
+    .r3_idx_hist   (r3_idx_hist),
+    .r3_itb_target (r3_itb_target),
+    .history       (history),
+    .ras_ptr       (ras_ptr),
+    .ras_depth     (ras_depth),
+    .history_write (history_write),
+    .history_next  (history_next),
+    .ras_push      (ras_push),
+    .ras_pop       (ras_pop),
+    .ras_push_addr (ras_push_addr),
+    .br_redirect   (br_redirect),
+    .br_steer      (br_steer),
+    .br_sel        (br_sel),
+    .br_target_q   (br_target_q),
+    .br_taken      (br_taken),
+    .br_taken_end  (br_taken_end),
+    .br_rec        (br_rec),
+    .count_taken   (count_taken)
   );
 
   // ---------------------------------------------------------------- byte queue, A1 and A2
-  logic [1:0]                     lanes_delivered;
-  logic [2:0]                     pop_select;
-  logic [2:0]                     win_bypass;
-  logic [2:0]                     win_restart;
-  logic [2:0]                     win_fault;
-  logic                           win_cut;
-  logic [3*QUEUE_DEPTH-1:0]       win_entry;
-  logic [359:0]                   win_bytes;
-  logic [2*BLK_W-1:0]             win_addr;
-  logic [3:0]                     win_offset;
-  logic [44:0]                    win_end_mark;
-  logic [44:0]                    win_long_mark;
-  logic [5:0]                     win_br_valid;
-  logic [23:0]                    win_br_end;
-  logic [15:0]                    r3_keep;
-  logic [QUEUE_DEPTH*3*REC_W-1:0] entry_rec;
+  logic [1:0]                         lanes_delivered;
+  logic [2:0]                         pop_select;
+  logic [2:0]                         win_bypass;
+  logic [2:0]                         win_restart;
+  logic [2:0]                         win_fault;
+  logic                               win_cut;
+  logic [359:0]                       win_bytes;
+  logic [2*BLK_W-1:0]                 win_addr;
+  logic [3:0]                         win_offset;
+  logic [44:0]                        win_end_mark;
+  logic [44:0]                        win_long_mark;
+  logic [15:0]                        r3_keep;
+  logic [3*REC_BIMODAL-1:0]           win_base;
+  logic [45*PRED_W-1:0]               win_prediction;
+  logic [44:0]                        win_cond_mark;
 
   ifu_byteq #(
     .QUEUE_DEPTH (QUEUE_DEPTH)
   ) u_byteq (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .flush         (flush),
-    .scan_en       (scan_en),
-    .r3_valid      (r3_valid),
-    .r3_bytes      (r3_bytes),
-    .r3_addr       (r3_addr),
-    .r3_restart    (r3_restart),
-    .r3_offset     (r3_offset),
-    .r3_fault      (r3_fault),
-    .r3_end_mark   (r3_end_mark),
-    .r3_long_mark  (r3_long_mark),
-    .r3_br_valid   (r3_br_valid),
-    .r3_br_end     (r3_br_end),
-    .br_taken      (br_taken),
-    .br_taken_end  (br_taken_end),
-    .br_rec        (br_rec),
-    .stall         (stall),
-    .stall_next    (stall_next),
-    .pop_select    (pop_select),
-    .win_bypass    (win_bypass),
-    .win_entry     (win_entry),
-    .win_bytes     (win_bytes),
-    .win_addr      (win_addr),
-    .win_restart   (win_restart),
-    .win_offset    (win_offset),
-    .win_cut       (win_cut),
-    .win_fault     (win_fault),
-    .win_end_mark  (win_end_mark),
-    .win_long_mark (win_long_mark),
-    .win_br_valid  (win_br_valid),
-    .win_br_end    (win_br_end),
-    .r3_keep       (r3_keep),
-    .entry_rec     (entry_rec)
+    .clk            (clk),
+    .core_reset     (core_reset),
+    .flush          (flush),
+    .scan_en        (scan_en),
+    .r3_valid       (r3_valid),
+    .r3_bytes       (r3_bytes),
+    .r3_addr        (r3_addr),
+    .r3_restart     (r3_restart),
+    .r3_offset      (r3_offset),
+    .r3_fault       (r3_fault),
+    .r3_end_mark    (r3_end_mark),
+    .r3_long_mark   (r3_long_mark),
+    .r3_cond_at     (r3_cond_at),
+    .br_taken       (br_taken),
+    .br_taken_end   (br_taken_end),
+    .br_rec         (br_rec),
+    .stall          (stall),
+    .stall_next     (stall_next),
+    .pop_select     (pop_select),
+    .win_bypass     (win_bypass),
+    .win_bytes      (win_bytes),
+    .win_addr       (win_addr),
+    .win_restart    (win_restart),
+    .win_offset     (win_offset),
+    .win_cut        (win_cut),
+    .win_fault      (win_fault),
+    .win_end_mark   (win_end_mark),
+    .win_long_mark  (win_long_mark),
+    .r3_keep        (r3_keep),
+    .win_base       (win_base),
+    .win_prediction (win_prediction),
+    .win_cond_mark  (win_cond_mark)
   );
 
-  ifu_align #(
-    .QUEUE_DEPTH (QUEUE_DEPTH)
-  ) u_align (
+  ifu_align u_align (
     .clk              (clk),
     .core_reset       (core_reset),
     .flush            (flush),
     .scan_en          (scan_en),
     .win_bypass       (win_bypass),
-    .win_entry        (win_entry),
     .win_bytes        (win_bytes),
     .win_addr         (win_addr),
     .win_restart      (win_restart),
@@ -476,11 +472,10 @@ module ifu
     .win_fault        (win_fault),
     .win_end_mark     (win_end_mark),
     .win_long_mark    (win_long_mark),
-    .win_br_valid     (win_br_valid),
-    .win_br_end       (win_br_end),
     .r3_keep          (r3_keep),
-    .entry_rec        (entry_rec),
-    .br_rec           (br_rec),
+    .win_base         (win_base),
+    .win_prediction   (win_prediction),
+    .win_cond_mark    (win_cond_mark),
     .pop_select       (pop_select),
     .dec_lane0_valid  (dec_lane0_valid),
     .dec_lane0_bytes  (dec_lane0_bytes),

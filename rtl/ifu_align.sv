@@ -4,9 +4,6 @@
 
 module ifu_align
   import ifu_pkg::*;
-#(
-  parameter int QUEUE_DEPTH = 4
-)
 (
   input  logic                               clk,
   input  logic                               core_reset,
@@ -15,7 +12,6 @@ module ifu_align
 
   // window from the byte queue
   input  logic [2:0]                         win_bypass,
-  input  logic [3*QUEUE_DEPTH-1:0]           win_entry,
   input  logic [359:0]                       win_bytes,
   input  logic [2*BLK_W-1:0]                 win_addr,
   input  logic [2:0]                         win_restart,
@@ -24,11 +20,10 @@ module ifu_align
   input  logic [2:0]                         win_fault,
   input  logic [44:0]                        win_end_mark,
   input  logic [44:0]                        win_long_mark,
-  input  logic [5:0]                         win_br_valid,
-  input  logic [23:0]                        win_br_end,
   input  logic [15:0]                        r3_keep,
-  input  logic [QUEUE_DEPTH*3*REC_W-1:0]     entry_rec,
-  input  logic [3*REC_W-1:0]                 br_rec,
+  input  logic [3*REC_BIMODAL-1:0]           win_base,
+  input  logic [45*PRED_W-1:0]               win_prediction,
+  input  logic [44:0]                        win_cond_mark,
   output logic [2:0]                         pop_select,
 
   // decode, lane 0
@@ -55,6 +50,7 @@ module ifu_align
   // A1 state
   logic [3:0]  pointer;
   logic        stopped;
+  logic [3:0]  head_count;
 
   // events in the window
   logic [15:0]      from_pointer;
@@ -92,19 +88,26 @@ module ifu_align
   logic [1:0][119:0]      masked;
 
   // records
-  logic [44:0]                 past_first_branch;
-  logic [44:0]                 past_second_branch;
-  logic [1:0][44:0]            end_hot;
-  logic [1:0][2:0]             end_slot;
-  logic [1:0][2:0]             segment;
-  logic [1:0][QUEUE_DEPTH-1:0] from_entry;
-  logic [1:0]                  from_bypass;
-  logic [1:0][REC_W-1:0]       record;
+  logic [1:0][44:0]             end_hot;
+  logic [1:0][2:0]              end_slot;
+  logic [2:0][HIST_W-1:0]       slot_history;
+  logic [HIST_W-1:0]            head_history;
+  logic                         first_conditional;
+  logic                         second_conditional;
+  logic [1:0][HIST_W-1:0]       spec_history;
+  logic [1:0][REC_BIMODAL-1:0]  base;
+  logic [1:0][PRED_W-1:0]       prediction;
+  logic [1:0][REC_W-1:0]        record;
 
   // A2 control
   logic        load;
   logic [1:0]  take;
   logic [3:0]  next_pointer;
+  logic [3:0]  count_lane0_head;
+  logic        first_next_entry;
+  logic [3:0]  count_lane0;
+  logic [3:0]  count_both;
+  logic [3:0]  next_head_count;
   logic        stop_next;
   logic [1:0]  lane_enable;
   logic [1:0]  lane_clk;
@@ -281,43 +284,47 @@ module ifu_align
     end
   end
 
-  // Prediction record by the end's position against the block's branches.
-  // Segment n serves instructions past n of the valid branch ends.
-  always_comb begin
-    for (int j = 0; j < 3; j++) begin
-      for (int i = 0; i < 16; i++) begin
-        if (j*16 + i < 45) begin
-          past_first_branch[j*16 + i] = win_br_valid[j*2] & (4'(i) > win_br_end[j*8 +: 4]);
-          past_second_branch[j*16 + i] = win_br_valid[j*2 + 1] & (4'(i) > win_br_end[j*8 + 4 +: 4]);
-        end
-      end
-    end
-  end
-
   // end slot straight from the running count at the slot boundaries
   assign end_slot[0] = {1'b0, ~seen_one[15], seen_one[15]};
   assign end_slot[1] = {~seen_two[31], seen_two[31] & ~seen_two[15], seen_two[15]};
 
+  // History before each lane. Every JCC and LOOP branch ahead of a lane in
+  // its block is predicted not taken, so the lane's history is the block's
+  // shifted left by their count. The count for the head entry is kept in a
+  // register, because a popcount below the pointer would sit in series with
+  // the shift. Lane 1 adds lane 0 itself when both end in one entry, and a lane
+  // that ends in a later entry counts from 0.
+  for (genvar j = 0; j < 3; j++) begin : slot_record
+    assign slot_history[j] = win_base[j*REC_BIMODAL + REC_SPEC_HIST +: HIST_W];
+  end
+
+  assign head_history = slot_history[0] << head_count;
+  assign first_conditional = |(first_hot & win_cond_mark[29:0]);
+  assign second_conditional = |(second_hot & win_cond_mark[44:1]);
+
+  always_comb begin
+    spec_history[0] = end_slot[0][0] ? head_history : slot_history[1];
+    spec_history[1] = ({HIST_W{end_slot[1][0]}} & (first_conditional ? head_history << 1 : head_history))
+                    | ({HIST_W{end_slot[1][1] & end_slot[0][1]}} & (first_conditional ? slot_history[1] << 1 : slot_history[1]))
+                    | ({HIST_W{end_slot[1][1] & end_slot[0][0]}} & slot_history[1])
+                    | ({HIST_W{end_slot[1][2]}} & slot_history[2]);
+  end
+
+  // Shared fields by the slot of the lane's end, prediction fields by its byte.
   for (genvar k = 0; k < 2; k++) begin : lane_record
     always_comb begin
-      segment[k][2] = |(end_hot[k] & past_first_branch & past_second_branch);
-      segment[k][1] = |(end_hot[k] & (past_first_branch ^ past_second_branch));
-      segment[k][0] = ~segment[k][2] & ~segment[k][1];
-
-      from_bypass[k] = 1'b0;
-      from_entry[k] = '0;
+      base[k] = '0;
       for (int j = 0; j < 3; j++) begin
-        from_bypass[k] = from_bypass[k] | (win_bypass[j] & end_slot[k][j]);
-        from_entry[k] = from_entry[k] | (win_entry[j*QUEUE_DEPTH +: QUEUE_DEPTH] & {QUEUE_DEPTH{end_slot[k][j]}});
+        base[k] = base[k] | (win_base[j*REC_BIMODAL +: REC_BIMODAL] & {REC_BIMODAL{end_slot[k][j]}});
       end
 
-      record[k] = '0;
-      for (int s = 0; s < 3; s++) begin
-        record[k] = record[k] | (br_rec[s*REC_W +: REC_W] & {REC_W{from_bypass[k] & segment[k][s]}});
-        for (int i = 0; i < QUEUE_DEPTH; i++) begin
-          record[k] = record[k] | (entry_rec[(i*3 + s)*REC_W +: REC_W] & {REC_W{from_entry[k][i] & segment[k][s]}});
-        end
+      prediction[k] = '0;
+      for (int p = 0; p < 45; p++) begin
+        prediction[k] = prediction[k] | (win_prediction[p*PRED_W +: PRED_W] & {PRED_W{end_hot[k][p]}});
       end
+
+      record[k] = {prediction[k], base[k]};
+      record[k][REC_SPEC_HIST +: HIST_W] = spec_history[k];
     end
   end
 
@@ -349,17 +356,56 @@ module ifu_align
   assign pop_select[2] = ~skip & take[1] & second_after[5];
   assign pop_select[1] = skip | (take[1] & second_after[4]) | (~take[1] & take[0] & first_after[4]);
   assign pop_select[0] = ~pop_select[2] & ~pop_select[1];
+  // Count of the head entry for the next cycle, for each number of lanes
+  // taken. A lane that ends in the next entry starts that entry's count, and
+  // one that ends on the last byte of its entry moves the head on with a count
+  // of 0. The cases follow the running event count, like the pointer.
+  assign count_lane0_head = head_count + 4'(first_conditional);
+  assign first_next_entry = first_conditional & ~seen_one[15];
+
+  always_comb begin
+    if (seen_one[14]) begin
+      count_lane0 = count_lane0_head;
+    end else if (~seen_one[15]) begin
+      count_lane0 = 4'(first_conditional);
+    end else begin
+      count_lane0 = 4'd0;
+    end
+
+    if (seen_two[14]) begin
+      count_both = count_lane0_head + 4'(second_conditional);
+    end else if (seen_two[30] & ~seen_two[15]) begin
+      count_both = 4'(first_next_entry) + 4'(second_conditional);
+    end else if (~seen_two[31]) begin
+      count_both = 4'(second_conditional);
+    end else begin
+      count_both = 4'd0;
+    end
+
+    if (skip) begin
+      next_head_count = 4'd0;
+    end else if (take[1]) begin
+      next_head_count = count_both;
+    end else if (take[0]) begin
+      next_head_count = count_lane0;
+    end else begin
+      next_head_count = head_count;
+    end
+  end
+
   assign stop_next = stopped | (take[0] & (fault_hit[0] | long_hit[0])) | (fresh_valid[1] & load & (fault_hit[1] | long_hit[1]));
 
   always_ff @(posedge clk) begin
     if (core_reset | flush) begin
       pointer <= 4'd0;
       stopped <= 1'b0;
+      head_count <= 4'd0;
       dec_lane0_valid <= 1'b0;
       dec_lane1_valid <= 1'b0;
     end else begin
       pointer <= next_pointer;
       stopped <= stop_next;
+      head_count <= next_head_count;
       if (load) begin
         dec_lane0_valid <= fresh_valid[0];
         dec_lane1_valid <= fresh_valid[1];

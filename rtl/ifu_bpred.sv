@@ -33,12 +33,20 @@ module ifu_bpred
   input  logic [1:0]        be_update_source,
   input  logic              be_update_static,
 
-  // counter halves of the block in R3
+  // control register, force_bimodal is unused until the B0 chooser gate
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic              ctrl_force_bimodal,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  // direction inputs of the block in R2, by the position of the last byte
+  output logic [15:0]       r2_agree,
+  output logic              r2_swept,
+
+  // counter halves of the block in R3, by the position of the last byte
   output logic [31:0]       r3_bimodal,
   output logic [31:0]       r3_gshare,
   output logic [31:0]       r3_chooser,
   output logic [HIST_W-1:0] r3_idx_hist,
-  output logic              r3_swept,
 
   // sweep after reset
   output logic              sweep_busy,
@@ -47,7 +55,6 @@ module ifu_bpred
 );
 
   typedef struct packed {
-    logic              swept;
     logic [HIST_W-1:0] idx_hist;
     logic [31:0]       chooser;
     logic [31:0]       gshare;
@@ -231,8 +238,13 @@ module ifu_bpred
   logic [63:0]       f1_gshare_row;
   rows_t             f1_rows;
 
+  // The two chooser half selects stay as nets, because the B0 change gates
+  // them to force bimodal prediction.
+  (* keep *) logic f1_chooser_high;
+  (* keep *) logic f1_chooser_low;
+
   // A block read before the last sweep write may hold unwritten rows, so it
-  // carries its own swept bit to F4.
+  // carries its own swept bit to F3.
   always_ff @(posedge clk) begin
     f1_history <= history;
     f1_half <= f0_addr[4];
@@ -243,18 +255,34 @@ module ifu_bpred
 
   assign f1_gshare_row = f1_gshare_high ? gshare_high_data : gshare_low_data;
 
-  assign f1_rows.swept = f1_swept;
   assign f1_rows.idx_hist = f1_history;
   assign f1_rows.bimodal = f1_half ? bimodal_data[63:32] : bimodal_data[31:0];
-  assign f1_rows.chooser = f1_half ? chooser_data[63:32] : chooser_data[31:0];
+  assign f1_chooser_high = f1_half;
+  assign f1_chooser_low = ~f1_half;
+  assign f1_rows.chooser = ({32{f1_chooser_high}} & chooser_data[63:32]) | ({32{f1_chooser_low}} & chooser_data[31:0]);
   assign f1_rows.gshare = f1_gshare_half ? f1_gshare_row[63:32] : f1_gshare_row[31:0];
 
   // ---------------------------------------------------------------- R1, R2, R3
 
-  logic  stage_clk;
-  rows_t r1_rows;
-  rows_t r2_rows;
-  rows_t r3_rows;
+  logic             stage_clk;
+  logic             r1_swept;
+  logic             r2_swept_q;
+  rows_t            r1_rows;
+  logic [4:0][31:0] gshare_order;
+  rows_t            r2_rows;
+  rows_t            r3_rows;
+
+  // The gshare half row is read at byte position XOR idx_hist[3:0]. It is put
+  // back in byte order on the way into R2, one history bit a stage, so every
+  // table gives the counter of byte position i at column i.
+  assign gshare_order[0] = r1_rows.gshare;
+
+  for (genvar k = 0; k < 4; k++) begin : order
+    for (genvar i = 0; i < 16; i++) begin : position
+      assign gshare_order[k+1][2*i +: 2] = r1_rows.idx_hist[k] ? gshare_order[k][2*(i ^ (1 << k)) +: 2]
+                                                               : gshare_order[k][2*i +: 2];
+    end
+  end
 
   ifu_clkgate stage_gate (
     .clk         (clk),
@@ -264,15 +292,23 @@ module ifu_bpred
   );
 
   always_ff @(posedge stage_clk) begin
+    r1_swept <= f1_swept;
+    r2_swept_q <= r1_swept;
     r1_rows <= f1_rows;
-    r2_rows <= r1_rows;
+    r2_rows <= {r1_rows.idx_hist, r1_rows.chooser, gshare_order[4], r1_rows.bimodal};
     r3_rows <= r2_rows;
   end
+
+  // agree bit of the table that the chooser picks, at every position
+  for (genvar i = 0; i < 16; i++) begin : position
+    assign r2_agree[i] = r2_rows.chooser[2*i+1] ? r2_rows.gshare[2*i+1] : r2_rows.bimodal[2*i+1];
+  end
+
+  assign r2_swept = r2_swept_q;
 
   assign r3_bimodal = r3_rows.bimodal;
   assign r3_gshare = r3_rows.gshare;
   assign r3_chooser = r3_rows.chooser;
   assign r3_idx_hist = r3_rows.idx_hist;
-  assign r3_swept = r3_rows.swept;
 
 endmodule

@@ -22,13 +22,12 @@ module ifu_byteq
   input  logic                               r3_fault,
   input  logic [15:0]                        r3_end_mark,
   input  logic [15:0]                        r3_long_mark,
-  input  logic [1:0]                         r3_br_valid,
-  input  logic [7:0]                         r3_br_end,
+  input  logic [15:0]                        r3_cond_at,
 
   // F4 decision
   input  logic                               br_taken,
   input  logic [3:0]                         br_taken_end,
-  input  logic [3*REC_W-1:0]                 br_rec,
+  input  logic [BLOCK_REC_W-1:0]             br_rec,
 
   // back-pressure to F1 to F4
   output logic                               stall,
@@ -37,7 +36,6 @@ module ifu_byteq
   // A1 window of 45 bytes in three slots
   input  logic [2:0]                         pop_select,
   output logic [2:0]                         win_bypass,
-  output logic [3*QUEUE_DEPTH-1:0]           win_entry,
   output logic [359:0]                       win_bytes,
   output logic [2*BLK_W-1:0]                 win_addr,
   output logic [2:0]                         win_restart,
@@ -46,16 +44,20 @@ module ifu_byteq
   output logic [2:0]                         win_fault,
   output logic [44:0]                        win_end_mark,
   output logic [44:0]                        win_long_mark,
-  output logic [5:0]                         win_br_valid,
-  output logic [23:0]                        win_br_end,
   output logic [15:0]                        r3_keep,
-  output logic [QUEUE_DEPTH*3*REC_W-1:0]     entry_rec
+
+  // records of the window: shared fields by slot, prediction fields by byte,
+  // and the ends of JCC and LOOP branches
+  output logic [3*REC_BIMODAL-1:0]           win_base,
+  output logic [45*PRED_W-1:0]               win_prediction,
+  output logic [44:0]                        win_cond_mark
 );
 
   localparam int COUNT_W = $clog2(QUEUE_DEPTH + 1);
 
-  // queue state
+  // queue state, and the entry in each window slot
   logic [QUEUE_DEPTH-1:0]          head;
+  logic [3*QUEUE_DEPTH-1:0]        win_entry;
   logic [COUNT_W-1:0]              count;
   logic [2:0]                      count_is;
   logic                            fill;
@@ -74,24 +76,27 @@ module ifu_byteq
   logic [2:0]                          count_is_next;
 
   // entry storage
-  logic [QUEUE_DEPTH-1:0]            entry_clk;
-  logic [QUEUE_DEPTH-1:0][127:0]     entry_bytes;
-  logic [QUEUE_DEPTH-1:0][BLK_W-1:0] entry_addr;
-  logic [QUEUE_DEPTH-1:0]            entry_restart;
-  logic [QUEUE_DEPTH-1:0][3:0]       entry_offset;
-  logic [QUEUE_DEPTH-1:0]            entry_cut;
-  logic [QUEUE_DEPTH-1:0]            entry_fault;
-  logic [QUEUE_DEPTH-1:0][15:0]      entry_end_mark;
-  logic [QUEUE_DEPTH-1:0][15:0]      entry_long_mark;
-  logic [QUEUE_DEPTH-1:0][1:0]       entry_br_valid;
-  logic [QUEUE_DEPTH-1:0][7:0]       entry_br_end;
+  logic [QUEUE_DEPTH-1:0]                  entry_clk;
+  logic [QUEUE_DEPTH-1:0][127:0]           entry_bytes;
+  logic [QUEUE_DEPTH-1:0][BLK_W-1:0]       entry_addr;
+  logic [QUEUE_DEPTH-1:0]                  entry_restart;
+  logic [QUEUE_DEPTH-1:0][3:0]             entry_offset;
+  logic [QUEUE_DEPTH-1:0]                  entry_cut;
+  logic [QUEUE_DEPTH-1:0]                  entry_fault;
+  logic [QUEUE_DEPTH-1:0][15:0]            entry_end_mark;
+  logic [QUEUE_DEPTH-1:0][15:0]            entry_long_mark;
+  logic [QUEUE_DEPTH-1:0][15:0]            entry_cond_mark;
+  logic [QUEUE_DEPTH-1:0][REC_BIMODAL-1:0] entry_base;
+  logic [QUEUE_DEPTH-1:0][16*PRED_W-1:0]   entry_prediction;
 
   // the third window slot takes bytes 0 to 12 only
-  logic [QUEUE_DEPTH-1:0][103:0]     third_bytes;
-  logic [QUEUE_DEPTH-1:0][12:0]      third_end_mark;
-  logic [QUEUE_DEPTH-1:0][12:0]      third_long_mark;
+  logic [QUEUE_DEPTH-1:0][103:0]         third_bytes;
+  logic [QUEUE_DEPTH-1:0][12:0]          third_end_mark;
+  logic [QUEUE_DEPTH-1:0][12:0]          third_long_mark;
+  logic [QUEUE_DEPTH-1:0][12:0]          third_cond_mark;
+  logic [QUEUE_DEPTH-1:0][13*PRED_W-1:0] third_prediction;
 
-  // marks up to the taken branch or continuation point
+  // marks up to the taken branch
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       r3_keep[i] = ~br_taken | (4'(i) <= br_taken_end);
@@ -116,17 +121,16 @@ module ifu_byteq
 
   // entries
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : entry
-    logic [127:0]       bytes;
-    logic [BLK_W-1:0]   addr;
-    logic               restart;
-    logic [3:0]         offset;
-    logic               cut;
-    logic               fault;
-    logic [15:0]        end_mark;
-    logic [15:0]        long_mark;
-    logic [1:0]         br_valid;
-    logic [7:0]         br_end;
-    logic [3*REC_W-1:0] record;
+    logic [127:0]           bytes;
+    logic [BLK_W-1:0]       addr;
+    logic                   restart;
+    logic [3:0]             offset;
+    logic                   cut;
+    logic                   fault;
+    logic [15:0]            end_mark;
+    logic [15:0]            long_mark;
+    logic [15:0]            cond_mark;
+    logic [BLOCK_REC_W-1:0] record;
 
     ifu_clkgate u_gate (
       .clk         (clk),
@@ -144,8 +148,7 @@ module ifu_byteq
       fault <= r3_fault;
       end_mark <= r3_end_mark & r3_keep;
       long_mark <= r3_long_mark;
-      br_valid <= r3_br_valid;
-      br_end <= r3_br_end;
+      cond_mark <= r3_cond_at;
       record <= br_rec;
     end
 
@@ -157,12 +160,14 @@ module ifu_byteq
     assign entry_fault[i] = fault;
     assign entry_end_mark[i] = end_mark;
     assign entry_long_mark[i] = long_mark;
-    assign entry_br_valid[i] = br_valid;
-    assign entry_br_end[i] = br_end;
-    assign entry_rec[i*3*REC_W +: 3*REC_W] = record;
+    assign entry_cond_mark[i] = cond_mark;
+    assign entry_base[i] = record[REC_BIMODAL-1:0];
+    assign entry_prediction[i] = record[REC_BIMODAL +: 16*PRED_W];
     assign third_bytes[i] = bytes[103:0];
     assign third_end_mark[i] = end_mark[12:0];
     assign third_long_mark[i] = long_mark[12:0];
+    assign third_cond_mark[i] = cond_mark[12:0];
+    assign third_prediction[i] = record[REC_BIMODAL +: 13*PRED_W];
   end
 
   // Head, count and slot sources are formed for every pop count ahead of
@@ -238,11 +243,16 @@ module ifu_byteq
     win_long_mark[0 +: 16] = r3_long_mark & {16{win_bypass[0]}};
     win_long_mark[16 +: 16] = r3_long_mark & {16{win_bypass[1]}};
     win_long_mark[32 +: 13] = r3_long_mark[12:0] & {13{win_bypass[2]}};
+    win_cond_mark[0 +: 16] = r3_cond_at & {16{win_bypass[0]}};
+    win_cond_mark[16 +: 16] = r3_cond_at & {16{win_bypass[1]}};
+    win_cond_mark[32 +: 13] = r3_cond_at[12:0] & {13{win_bypass[2]}};
+    win_prediction[0 +: 16*PRED_W] = br_rec[REC_BIMODAL +: 16*PRED_W] & {16*PRED_W{win_bypass[0]}};
+    win_prediction[16*PRED_W +: 16*PRED_W] = br_rec[REC_BIMODAL +: 16*PRED_W] & {16*PRED_W{win_bypass[1]}};
+    win_prediction[32*PRED_W +: 13*PRED_W] = br_rec[REC_BIMODAL +: 13*PRED_W] & {13*PRED_W{win_bypass[2]}};
     for (int j = 0; j < 3; j++) begin
       win_restart[j] = r3_restart & win_bypass[j];
       win_fault[j] = r3_fault & win_bypass[j];
-      win_br_valid[j*2 +: 2] = r3_br_valid & {2{win_bypass[j]}};
-      win_br_end[j*8 +: 8] = r3_br_end & {8{win_bypass[j]}};
+      win_base[j*REC_BIMODAL +: REC_BIMODAL] = br_rec[REC_BIMODAL-1:0] & {REC_BIMODAL{win_bypass[j]}};
     end
 
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
@@ -259,11 +269,20 @@ module ifu_byteq
       win_long_mark[0 +: 16] = win_long_mark[0 +: 16] | (entry_long_mark[i] & {16{win_entry[i]}});
       win_long_mark[16 +: 16] = win_long_mark[16 +: 16] | (entry_long_mark[i] & {16{win_entry[QUEUE_DEPTH + i]}});
       win_long_mark[32 +: 13] = win_long_mark[32 +: 13] | (third_long_mark[i] & {13{win_entry[2*QUEUE_DEPTH + i]}});
+      win_cond_mark[0 +: 16] = win_cond_mark[0 +: 16] | (entry_cond_mark[i] & {16{win_entry[i]}});
+      win_cond_mark[16 +: 16] = win_cond_mark[16 +: 16] | (entry_cond_mark[i] & {16{win_entry[QUEUE_DEPTH + i]}});
+      win_cond_mark[32 +: 13] = win_cond_mark[32 +: 13] | (third_cond_mark[i] & {13{win_entry[2*QUEUE_DEPTH + i]}});
+      win_prediction[0 +: 16*PRED_W] = win_prediction[0 +: 16*PRED_W]
+                                     | (entry_prediction[i] & {16*PRED_W{win_entry[i]}});
+      win_prediction[16*PRED_W +: 16*PRED_W] = win_prediction[16*PRED_W +: 16*PRED_W]
+                                             | (entry_prediction[i] & {16*PRED_W{win_entry[QUEUE_DEPTH + i]}});
+      win_prediction[32*PRED_W +: 13*PRED_W] = win_prediction[32*PRED_W +: 13*PRED_W]
+                                             | (third_prediction[i] & {13*PRED_W{win_entry[2*QUEUE_DEPTH + i]}});
       for (int j = 0; j < 3; j++) begin
         win_restart[j] = win_restart[j] | (entry_restart[i] & win_entry[j*QUEUE_DEPTH + i]);
         win_fault[j] = win_fault[j] | (entry_fault[i] & win_entry[j*QUEUE_DEPTH + i]);
-        win_br_valid[j*2 +: 2] = win_br_valid[j*2 +: 2] | (entry_br_valid[i] & {2{win_entry[j*QUEUE_DEPTH + i]}});
-        win_br_end[j*8 +: 8] = win_br_end[j*8 +: 8] | (entry_br_end[i] & {8{win_entry[j*QUEUE_DEPTH + i]}});
+        win_base[j*REC_BIMODAL +: REC_BIMODAL] = win_base[j*REC_BIMODAL +: REC_BIMODAL]
+                                               | (entry_base[i] & {REC_BIMODAL{win_entry[j*QUEUE_DEPTH + i]}});
       end
     end
   end

@@ -23,8 +23,8 @@ module ifu_itb
   input  logic            sweep_busy,
   input  logic [5:0]      sweep_row,
 
-  // entry of the block in R3
-  output logic            r3_hit,
+  // hit of the block in R2, its target in R3
+  output logic            r2_hit,
   output logic [VA_W-1:0] r3_target
 );
 
@@ -81,7 +81,7 @@ module ifu_itb
   // ---------------------------------------------------------------- F1 tag compare
 
   // The tag is compared against the block's own fetch address in F1, so only
-  // the hit bit and the target travel on to F4.
+  // the hit bit travels on to F3 and the target to F4.
   logic [24:10] f1_tag;
   lookup_t      f1_lookup;
 
@@ -94,10 +94,10 @@ module ifu_itb
 
   // ---------------------------------------------------------------- R1, R2, R3
 
-  logic    stage_clk;
-  lookup_t r1_lookup;
-  lookup_t r2_lookup;
-  lookup_t r3_lookup;
+  logic            stage_clk;
+  lookup_t         r1_lookup;
+  lookup_t         r2_lookup;
+  logic [VA_W-1:0] r3_lookup_target;
 
   ifu_clkgate stage_gate (
     .clk         (clk),
@@ -109,10 +109,10 @@ module ifu_itb
   always_ff @(posedge stage_clk) begin
     r1_lookup <= f1_lookup;
     r2_lookup <= r1_lookup;
-    r3_lookup <= r2_lookup;
+    r3_lookup_target <= r2_lookup.target;
   end
 
-  assign r3_hit = r3_lookup.hit;
-  assign r3_target = r3_lookup.target;
+  assign r2_hit = r2_lookup.hit;
+  assign r3_target = r3_lookup_target;
 
 endmodule

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ifu_lendec.sv : length decoder, stages F2 and F3
+// ifu_lendec.sv : length decoder and direction, stages F2 and F3
 // ----------------------------------------------------------------------------
 
 module ifu_lendec
@@ -21,6 +21,12 @@ module ifu_lendec
   input  logic               r1_long_mode,
   input  logic               r1_fault,
 
+  // direction inputs of the block in R2
+  input  logic [15:0]        r2_agree,
+  input  logic               r2_swept,
+  input  logic               r2_itb_hit,
+  input  logic               ctrl_static_only,
+
   // R3
   output logic               r3_valid,
   output logic [127:0]       r3_bytes,
@@ -32,13 +38,16 @@ module ifu_lendec
   output logic [4:0]         r3_pend_start,
   output logic [15:0]        r3_end_mark,
   output logic [15:0]        r3_long_mark,
-  output logic [1:0]         r3_br_valid,
-  output logic [5:0]         r3_br_kind,
-  output logic [7:0]         r3_br_cond,
-  output logic [63:0]        r3_br_disp,
-  output logic [7:0]         r3_br_end,
-  output logic [7:0]         r3_br_len,
-  output logic               r3_br_more
+  output logic               r3_br_valid,
+  output logic [2:0]         r3_br_kind,
+  output logic [31:0]        r3_br_disp,
+  output logic [3:0]         r3_br_end,
+  output logic [15:0]        r3_br_at,
+  output logic [15:0]        r3_cond_at,
+  output logic [15:0]        r3_taken_at,
+  output logic [15:0]        r3_static_at,
+  output logic [15:0]        r3_tables_at,
+  output logic [15:0]        r3_itb_at
 );
 
   // ==========================================================================
@@ -258,13 +267,23 @@ module ifu_lendec
   logic [15:0]  end_mark;
   logic [15:0]  long_mark;
   logic [4:0]   pend_start;
-  logic [1:0]   br_valid;
-  logic [5:0]   br_kind;
-  logic [7:0]   br_cond;
-  logic [63:0]  br_disp;
-  logic [7:0]   br_end;
-  logic [7:0]   br_len;
-  logic         br_more;
+  logic         tables;
+  logic         itb_usable;
+  logic         br_valid;
+  logic [2:0]   br_kind;
+  logic [31:0]  br_disp;
+  logic [3:0]   br_end;
+  logic [15:0]  br_at;
+  logic [15:0]  cond_at;
+  logic [15:0]  taken_at;
+  logic [15:0]  static_at;
+  logic [15:0]  tables_at;
+  logic [15:0]  itb_at;
+
+  // Rows read before the sweep ended may be unwritten, so such a block is
+  // predicted by the static rule alone.
+  assign tables = r2_swept & ~ctrl_static_only;
+  assign itb_usable = r2_itb_hit & tables;
 
   ifu_lenwalk u_walk (
     .restart    (r2_restart),
@@ -275,17 +294,23 @@ module ifu_lendec
     .cond       (r2_cond),
     .disp_size  (r2_size),
     .tail_bytes ({r2_bytes, r2_previous_tail}),
+    .agree      (r2_agree),
+    .tables     (tables),
+    .itb_usable (itb_usable),
     .end_mark   (end_mark),
     .long_mark  (long_mark),
     .carry_next (carry_next),
     .pend_start (pend_start),
     .br_valid   (br_valid),
     .br_kind    (br_kind),
-    .br_cond    (br_cond),
     .br_disp    (br_disp),
     .br_end     (br_end),
-    .br_len     (br_len),
-    .br_more    (br_more)
+    .br_at      (br_at),
+    .cond_at    (cond_at),
+    .taken_at   (taken_at),
+    .static_at  (static_at),
+    .tables_at  (tables_at),
+    .itb_at     (itb_at)
   );
 
   // carried start, moves with the block that leaves F3
@@ -318,13 +343,16 @@ module ifu_lendec
       r3_pend_start <= pend_start;
       r3_end_mark   <= r2_fault ? 16'h0000 : end_mark;
       r3_long_mark  <= r2_fault ? 16'h0000 : long_mark;
-      r3_br_valid   <= r2_fault ? 2'b00 : br_valid;
+      r3_br_valid   <= ~r2_fault & br_valid;
       r3_br_kind    <= br_kind;
-      r3_br_cond    <= br_cond;
       r3_br_disp    <= br_disp;
       r3_br_end     <= br_end;
-      r3_br_len     <= br_len;
-      r3_br_more    <= ~r2_fault & br_more;
+      r3_br_at      <= r2_fault ? 16'h0000 : br_at;
+      r3_cond_at    <= r2_fault ? 16'h0000 : cond_at;
+      r3_taken_at   <= r2_fault ? 16'h0000 : taken_at;
+      r3_static_at  <= r2_fault ? 16'h0000 : static_at;
+      r3_tables_at  <= r2_fault ? 16'h0000 : tables_at;
+      r3_itb_at     <= r2_fault ? 16'h0000 : itb_at;
     end
   end
 

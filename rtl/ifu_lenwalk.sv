@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// ifu_lenwalk.sv : instruction end walk and first two branches
+// ifu_lenwalk.sv : instruction end walk and branch directions
 // ----------------------------------------------------------------------------
 
 module ifu_lenwalk
@@ -18,17 +18,29 @@ module ifu_lenwalk
   // window bytes 12 to 30
   input  logic [151:0] tail_bytes,
 
+  // direction inputs, agree by the position of the last byte
+  input  logic [15:0]  agree,
+  input  logic         tables,
+  input  logic         itb_usable,
+
   output logic [15:0]  end_mark,
   output logic [15:0]  long_mark,
   output logic [15:0]  carry_next,
   output logic [4:0]   pend_start,
-  output logic [1:0]   br_valid,
-  output logic [5:0]   br_kind,
-  output logic [7:0]   br_cond,
-  output logic [63:0]  br_disp,
-  output logic [7:0]   br_end,
-  output logic [7:0]   br_len,
-  output logic         br_more
+
+  // first predicted-taken branch
+  output logic         br_valid,
+  output logic [2:0]   br_kind,
+  output logic [31:0]  br_disp,
+  output logic [3:0]   br_end,
+
+  // every branch by the position of its last byte
+  output logic [15:0]  br_at,
+  output logic [15:0]  cond_at,
+  output logic [15:0]  taken_at,
+  output logic [15:0]  static_at,
+  output logic [15:0]  tables_at,
+  output logic [15:0]  itb_at
 );
 
   // ==========================================================================
@@ -79,6 +91,75 @@ module ifu_lenwalk
           end_of[j][i] = (length[15+j] == 6'(i - j + 1));
       end
       branch[j] = (kind[15+j] != KIND_NONE) & ~over[j] & ~((j < 2) && long_start[j % 2]);
+    end
+  end
+
+  // ==========================================================================
+  // Direction of a branch at every start
+  // ==========================================================================
+
+  localparam int DIR_TAKEN       = 4;
+  localparam int DIR_STATIC      = 3;
+  localparam int DIR_TABLES      = 2;
+  localparam int DIR_CONDITIONAL = 1;
+  localparam int DIR_ITB         = 0;
+
+  // static rule and agree counter of one branch
+  function automatic logic [4:0] direction(input logic [2:0] branch_kind, input logic [3:0] code,
+                                           input logic backward, input logic agree_bit,
+                                           input logic tables_on, input logic itb_on);
+    logic       jcc;
+    logic       loop;
+    logic       indirect;
+    logic       flag_test;
+    logic       counted;
+    logic       static_taken;
+    logic       use_tables;
+    logic [4:0] result;
+
+    jcc       = branch_kind == KIND_JCC;
+    loop      = branch_kind == KIND_LOOP;
+    indirect  = (branch_kind == KIND_JMP_IND) | (branch_kind == KIND_CALL_IND);
+    flag_test = (code[3:1] == 3'b000) | (code[3:1] == 3'b101);
+    counted   = ~&code[1:0];
+
+    // O and P are predicted not taken, NO and NP taken, JrCXZ not taken.
+    static_taken = (jcc & (flag_test ? code[0] : backward))
+                 | (loop & counted & backward)
+                 | (branch_kind == KIND_JMP)
+                 | (branch_kind == KIND_CALL)
+                 | (branch_kind == KIND_RET)
+                 | (indirect & itb_on);
+    use_tables   = ((jcc & ~flag_test) | (loop & counted)) & tables_on;
+
+    result[DIR_TAKEN]       = use_tables ? static_taken ^ ~agree_bit : static_taken;
+    result[DIR_STATIC]      = static_taken;
+    result[DIR_TABLES]      = use_tables;
+    result[DIR_CONDITIONAL] = jcc | loop;
+    result[DIR_ITB]         = indirect & itb_on;
+    return result;
+  endfunction
+
+  // The displacement ends with the instruction, so its sign is bit 7 of the
+  // last byte.
+  logic [15:0] sign;
+  logic [4:0]  decision [16];
+  logic [4:0]  pend_decision [15];
+  logic [15:0] taken_branch;
+  logic [14:0] pend_taken;
+
+  for (genvar i = 0; i < 16; i++) begin : g_sign
+    assign sign[i] = tail_bytes[8*i + 31];
+  end
+
+  always_comb begin
+    for (int j = 0; j < 16; j++) begin
+      decision[j]     = direction(kind[15+j], cond[15+j], |(end_of[j] & sign), |(end_of[j] & agree), tables, itb_usable);
+      taken_branch[j] = branch[j] & decision[j][DIR_TAKEN];
+    end
+    for (int c = 0; c < 15; c++) begin
+      pend_decision[c] = direction(kind[c], cond[c], |(pend_end[c] & sign), |(pend_end[c] & agree), tables, itb_usable);
+      pend_taken[c]    = pend_branch[c] & pend_decision[c][DIR_TAKEN];
     end
   end
 
@@ -275,49 +356,37 @@ module ifu_lenwalk
   end
 
   // ==========================================================================
-  // Branches: first and second of each group, then across groups
+  // First predicted-taken branch: in each group, then across groups
   // ==========================================================================
 
   logic [3:0] local_first [4][4];
-  logic [3:0] local_second [4][4];
-  logic [2:0] local_count [4][4];
+  logic       local_any [4][4];
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
       for (int e = 0; e < 4; e++) begin
         logic [3:0] hits;
-        logic       one;
-        logic       two;
-        hits = visit[g][e] & branch[4*g +: 4];
-        one  = 1'b0;
-        two  = 1'b0;
-        local_first[g][e]  = '0;
-        local_second[g][e] = '0;
-        local_count[g][e]  = '0;
+        logic       seen;
+        hits = visit[g][e] & taken_branch[4*g +: 4];
+        seen = 1'b0;
         for (int m = 0; m < 4; m++) begin
-          local_first[g][e][m]  = hits[m] & ~one;
-          local_second[g][e][m] = hits[m] & one & ~two;
-          local_count[g][e][2]  = local_count[g][e][2] | (hits[m] & two);
-          two = two | (hits[m] & one);
-          one = one | hits[m];
+          local_first[g][e][m] = hits[m] & ~seen;
+          seen = seen | hits[m];
         end
-        local_count[g][e][0] = one;
-        local_count[g][e][1] = two;
+        local_any[g][e] = seen;
       end
     end
   end
 
-  // per start: end byte, length and displacement select by size
+  // per start: end byte and displacement select by size
   logic [3:0]  end_index [31];
-  logic [3:0]  start_length [31];
   logic [15:0] short_end [16];
   logic [15:0] word_end [16];
   logic [15:0] double_end [16];
 
   always_comb begin
     for (int p = 0; p < 31; p++) begin
-      start_length[p] = length[p][3:0];
-      end_index[p]    = length[p][3:0] + 4'(p);
+      end_index[p] = length[p][3:0] + 4'(p);
     end
     for (int j = 0; j < 16; j++) begin
       short_end[j]  = end_of[j] & {16{disp_size[15+j] == 2'd1}};
@@ -342,92 +411,65 @@ module ifu_lenwalk
     return value;
   endfunction
 
-  // ends of the first and second branch of each group, by displacement size,
+  // ends of the first taken branch of each group, by displacement size,
   // found for every entry ahead of the walk
-  logic [15:0] local_sized [4][4][2][3];
+  logic [15:0] local_sized [4][4][3];
 
   always_comb begin
     for (int g = 0; g < 4; g++)
-      for (int e = 0; e < 4; e++)
-        for (int b = 0; b < 2; b++) begin
-          local_sized[g][e][b][0] = '0;
-          local_sized[g][e][b][1] = '0;
-          local_sized[g][e][b][2] = '0;
-          for (int m = 0; m < 4; m++) begin
-            logic chosen;
-            chosen = (b == 0) ? local_first[g][e][m] : local_second[g][e][m];
-            local_sized[g][e][b][0] = local_sized[g][e][b][0] | ({16{chosen}} & short_end[4*g+m]);
-            local_sized[g][e][b][1] = local_sized[g][e][b][1] | ({16{chosen}} & word_end[4*g+m]);
-            local_sized[g][e][b][2] = local_sized[g][e][b][2] | ({16{chosen}} & double_end[4*g+m]);
-          end
+      for (int e = 0; e < 4; e++) begin
+        local_sized[g][e][0] = '0;
+        local_sized[g][e][1] = '0;
+        local_sized[g][e][2] = '0;
+        for (int m = 0; m < 4; m++) begin
+          local_sized[g][e][0] = local_sized[g][e][0] | ({16{local_first[g][e][m]}} & short_end[4*g+m]);
+          local_sized[g][e][1] = local_sized[g][e][1] | ({16{local_first[g][e][m]}} & word_end[4*g+m]);
+          local_sized[g][e][2] = local_sized[g][e][2] | ({16{local_first[g][e][m]}} & double_end[4*g+m]);
         end
+      end
   end
 
-  // candidates of each group: its first and second branch
-  logic [3:0]  candidate_select [4][2];
-  logic [2:0]  candidate_kind [4][2];
-  logic [3:0]  candidate_cond [4][2];
-  logic [3:0]  candidate_end [4][2];
-  logic [3:0]  candidate_length [4][2];
-  logic [15:0] candidate_sized [4][2][3];
-  logic [2:0]  group_count [4];
+  // candidate of each group: its first taken branch
+  logic [3:0]  candidate_select [4];
+  logic [2:0]  candidate_kind [4];
+  logic [3:0]  candidate_end [4];
+  logic [15:0] candidate_sized [4][3];
+  logic [3:0]  group_any;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      candidate_select[g][0] = '0;
-      candidate_select[g][1] = '0;
-      group_count[g]         = '0;
-      for (int b = 0; b < 2; b++)
-        for (int z = 0; z < 3; z++)
-          candidate_sized[g][b][z] = '0;
+      candidate_select[g] = '0;
+      group_any[g]        = 1'b0;
+      for (int z = 0; z < 3; z++)
+        candidate_sized[g][z] = '0;
       for (int e = 0; e < 4; e++) begin
-        candidate_select[g][0] = candidate_select[g][0] | ({4{enter[g][e]}} & local_first[g][e]);
-        candidate_select[g][1] = candidate_select[g][1] | ({4{enter[g][e]}} & local_second[g][e]);
-        group_count[g]         = group_count[g] | ({3{enter[g][e]}} & local_count[g][e]);
-        for (int b = 0; b < 2; b++)
-          for (int z = 0; z < 3; z++)
-            candidate_sized[g][b][z] = candidate_sized[g][b][z] | ({16{enter[g][e]}} & local_sized[g][e][b][z]);
+        candidate_select[g] = candidate_select[g] | ({4{enter[g][e]}} & local_first[g][e]);
+        group_any[g]        = group_any[g] | (enter[g][e] & local_any[g][e]);
+        for (int z = 0; z < 3; z++)
+          candidate_sized[g][z] = candidate_sized[g][z] | ({16{enter[g][e]}} & local_sized[g][e][z]);
       end
-      for (int b = 0; b < 2; b++) begin
-        candidate_kind[g][b]   = '0;
-        candidate_cond[g][b]   = '0;
-        candidate_end[g][b]    = '0;
-        candidate_length[g][b] = '0;
-        for (int m = 0; m < 4; m++) begin
-          candidate_kind[g][b]   = candidate_kind[g][b]   | ({3{candidate_select[g][b][m]}} & kind[15+4*g+m]);
-          candidate_cond[g][b]   = candidate_cond[g][b]   | ({4{candidate_select[g][b][m]}} & cond[15+4*g+m]);
-          candidate_end[g][b]    = candidate_end[g][b]    | ({4{candidate_select[g][b][m]}} & end_index[15+4*g+m]);
-          candidate_length[g][b] = candidate_length[g][b] | ({4{candidate_select[g][b][m]}} & start_length[15+4*g+m]);
-        end
+      candidate_kind[g] = '0;
+      candidate_end[g]  = '0;
+      for (int m = 0; m < 4; m++) begin
+        candidate_kind[g] = candidate_kind[g] | ({3{candidate_select[g][m]}} & kind[15+4*g+m]);
+        candidate_end[g]  = candidate_end[g]  | ({4{candidate_select[g][m]}} & end_index[15+4*g+m]);
       end
     end
   end
 
-  // pending branch
-  logic        pending_branch;
+  // pending branch, taken
+  logic        pending_taken;
   logic [2:0]  pending_kind;
-  logic [3:0]  pending_cond;
   logic [3:0]  pending_end_index;
-  logic [3:0]  pending_length;
   logic [15:0] pending_sized [3];
 
   always_comb begin
-    logic [14:0] column;
-    for (int c = 0; c < 15; c++)
-      column[c] = carry[c] & pend_branch[c];
-    pending_branch = ~restart & (|column);
+    pending_taken = ~restart & (|(carry[14:0] & pend_taken));
     for (int b = 0; b < 4; b++) begin
-      logic [14:0] column_cond;
       logic [14:0] column_end;
-      logic [14:0] column_length;
-      for (int c = 0; c < 15; c++) begin
-        column_cond[c]   = carry[c] & cond[c][b];
-        column_end[c]    = carry[c] & end_index[c][b];
-        column_length[c] = carry[c] & start_length[c][b];
-      end
-      pending_cond[b]      = |column_cond;
+      for (int c = 0; c < 15; c++)
+        column_end[c] = carry[c] & end_index[c][b];
       pending_end_index[b] = |column_end;
-      pending_length[b]    = |column_length;
     end
     for (int b = 0; b < 3; b++) begin
       logic [14:0] column_kind;
@@ -444,145 +486,95 @@ module ifu_lenwalk
       end
   end
 
-  // branches met from every start up to each later group, counted to 3
-  function automatic logic [1:0] saturate(input logic [1:0] left, input logic [1:0] right);
-    logic [2:0] sum;
-    sum = {1'b0, left} + {1'b0, right};
-    return sum[2] ? 2'd3 : sum[1:0];
-  endfunction
-
-  logic [1:0] local_total [4][4];
-  logic [1:0] count_to [4][16];
-  logic [1:0] earlier [4];
-  logic [1:0] earlier_clear [4];
-  logic [1:0] earlier_pending [4];
+  // a taken branch met from every start up to each later group
+  logic       any_to [4][16];
+  logic [3:0] earlier;
 
   always_comb begin
-    for (int g = 0; g < 4; g++)
-      for (int e = 0; e < 4; e++)
-        local_total[g][e] = local_count[g][e][2] ? 2'd3 : {local_count[g][e][1], local_count[g][e][0] & ~local_count[g][e][1]};
-
     for (int h = 0; h < 4; h++)
       for (int a = 0; a < 16; a++)
-        count_to[h][a] = '0;
+        any_to[h][a] = 1'b0;
 
     for (int h = 1; h < 4; h++) begin
       for (int g = h - 1; g >= 0; g--) begin
         for (int e = 0; e < 4; e++) begin
-          logic [1:0] later;
-          later = '0;
+          logic later;
+          later = 1'b0;
           for (int f = 4*g + 4; f < 4*h; f++)
-            later = later | ({2{leave[g][e][f]}} & count_to[h][f]);
-          count_to[h][4*g+e] = saturate(local_total[g][e], later);
+            later = later | (leave[g][e][f] & any_to[h][f]);
+          any_to[h][4*g+e] = local_any[g][e] | later;
         end
       end
     end
 
-    // both pending cases are counted ahead, the pending branch picks one late
     for (int h = 0; h < 4; h++) begin
-      logic [15:0] column [2][2];
-      logic        entered_before;
-      entered_before = |(entry & 16'((1 << (4*h)) - 1));
-      for (int pend = 0; pend < 2; pend++)
-        for (int a = 0; a < 16; a++) begin
-          logic [1:0] total;
-          total               = saturate(count_to[h][a], 2'(pend));
-          column[pend][0][a]  = (a < 4*h) & entry[a] & total[0];
-          column[pend][1][a]  = (a < 4*h) & entry[a] & total[1];
-        end
-      earlier_clear[h]   = {|column[0][1], |column[0][0]};
-      earlier_pending[h] = {|column[1][1], (|column[1][0]) | ~entered_before};
-    end
-    for (int h = 0; h < 4; h++)
-      earlier[h] = ({2{pending_branch}} & earlier_pending[h]) | ({2{~pending_branch}} & earlier_clear[h]);
-  end
-
-  // a group without a branch has zero candidates, so the takes need only the
-  // counts ahead of the group, which come early from the lookahead
-  logic [3:0] take0;
-  logic [3:0] take1_first;
-  logic [3:0] take1_second;
-  logic       third;
-
-  always_comb begin
-    third = 1'b0;
-    for (int h = 0; h < 4; h++) begin
-      take0[h]        = (earlier[h] == 2'd0);
-      take1_first[h]  = (earlier[h] == 2'd1);
-      take1_second[h] = (earlier[h] == 2'd0);
-      third = third | ((earlier[h] == 2'd0) & group_count[h][2]) | ((earlier[h] == 2'd1) & group_count[h][1])
-                    | (earlier[h][1] & group_count[h][0]);
+      logic [15:0] column;
+      for (int a = 0; a < 16; a++)
+        column[a] = (a < 4*h) & entry[a] & any_to[h][a];
+      earlier[h] = pending_taken | (|column);
     end
   end
 
-  assign br_more = third;
+  // ==========================================================================
+  // Fields of the first taken branch
+  // ==========================================================================
 
-  // ==========================================================================
-  // Branch fields
-  // ==========================================================================
+  // a group without a taken branch has no candidate, so a group takes part
+  // whenever no taken branch lies ahead of it
+  logic [3:0] take;
+
+  assign take = ~earlier;
 
   // the later groups are entered last but can only end in the last 8 and 4
   // bytes, so their displacements are selected alone and picked afterwards
   always_comb begin
-    logic [2:0]  kind0;
-    logic [3:0]  cond0;
-    logic [3:0]  end0;
-    logic [3:0]  length0;
-    logic [2:0]  kind1;
-    logic [3:0]  cond1;
-    logic [3:0]  end1;
-    logic [3:0]  length1;
-    logic [15:0] sized [2][3];
-    logic [31:0] late_disp [2][2];
-    logic [31:0] disp [2];
+    logic [15:0] sized [3];
+    logic [31:0] late_disp [2];
 
-    kind0   = {3{pending_branch}} & pending_kind;
-    cond0   = {4{pending_branch}} & pending_cond;
-    end0    = {4{pending_branch}} & pending_end_index;
-    length0 = {4{pending_branch}} & pending_length;
-    kind1   = '0;
-    cond1   = '0;
-    end1    = '0;
-    length1 = '0;
-    for (int z = 0; z < 3; z++) begin
-      sized[0][z] = {16{pending_branch}} & pending_sized[z];
-      sized[1][z] = '0;
-    end
+    br_valid = pending_taken;
+    br_kind  = {3{pending_taken}} & pending_kind;
+    br_end   = {4{pending_taken}} & pending_end_index;
+    for (int z = 0; z < 3; z++)
+      sized[z] = {16{pending_taken}} & pending_sized[z];
     for (int g = 0; g < 4; g++) begin
-      kind0   = kind0   | ({3{take0[g]}} & candidate_kind[g][0]);
-      cond0   = cond0   | ({4{take0[g]}} & candidate_cond[g][0]);
-      end0    = end0    | ({4{take0[g]}} & candidate_end[g][0]);
-      length0 = length0 | ({4{take0[g]}} & candidate_length[g][0]);
-      kind1   = kind1   | ({3{take1_first[g]}} & candidate_kind[g][0])   | ({3{take1_second[g]}} & candidate_kind[g][1]);
-      cond1   = cond1   | ({4{take1_first[g]}} & candidate_cond[g][0])   | ({4{take1_second[g]}} & candidate_cond[g][1]);
-      end1    = end1    | ({4{take1_first[g]}} & candidate_end[g][0])    | ({4{take1_second[g]}} & candidate_end[g][1]);
-      length1 = length1 | ({4{take1_first[g]}} & candidate_length[g][0]) | ({4{take1_second[g]}} & candidate_length[g][1]);
+      br_valid = br_valid | (take[g] & group_any[g]);
+      br_kind  = br_kind  | ({3{take[g]}} & candidate_kind[g]);
+      br_end   = br_end   | ({4{take[g]}} & candidate_end[g]);
     end
     for (int g = 0; g < 2; g++)
-      for (int z = 0; z < 3; z++) begin
-        sized[0][z] = sized[0][z] | ({16{take0[g]}} & candidate_sized[g][0][z]);
-        sized[1][z] = sized[1][z] | ({16{take1_first[g]}} & candidate_sized[g][0][z])
-                                  | ({16{take1_second[g]}} & candidate_sized[g][1][z]);
-      end
+      for (int z = 0; z < 3; z++)
+        sized[z] = sized[z] | ({16{take[g]}} & candidate_sized[g][z]);
     for (int g = 2; g < 4; g++)
-      for (int b = 0; b < 2; b++)
-        late_disp[g-2][b] = displacement(candidate_sized[g][b][0], candidate_sized[g][b][1], candidate_sized[g][b][2], tail_bytes);
-    disp[0] = displacement(sized[0][0], sized[0][1], sized[0][2], tail_bytes)
-            | ({32{take0[2]}} & late_disp[0][0]) | ({32{take0[3]}} & late_disp[1][0]);
-    disp[1] = displacement(sized[1][0], sized[1][1], sized[1][2], tail_bytes)
-            | ({32{take1_first[2]}} & late_disp[0][0]) | ({32{take1_second[2]}} & late_disp[0][1])
-            | ({32{take1_first[3]}} & late_disp[1][0]) | ({32{take1_second[3]}} & late_disp[1][1]);
-    br_valid[0] = pending_branch;
-    br_valid[1] = 1'b0;
-    for (int g = 0; g < 4; g++) begin
-      br_valid[0] = br_valid[0] | (take0[g] & group_count[g][0]);
-      br_valid[1] = br_valid[1] | (take1_first[g] & group_count[g][0]) | (take1_second[g] & group_count[g][1]);
+      late_disp[g-2] = displacement(candidate_sized[g][0], candidate_sized[g][1], candidate_sized[g][2], tail_bytes);
+    br_disp = displacement(sized[0], sized[1], sized[2], tail_bytes)
+            | ({32{take[2]}} & late_disp[0]) | ({32{take[3]}} & late_disp[1]);
+  end
+
+  // ==========================================================================
+  // Every branch by the position of its last byte
+  // ==========================================================================
+
+  // Each byte is the end of at most one instruction of the walk, so the
+  // direction of every start is folded onto the byte where it ends.
+  logic [5:0] at_end [16];
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      at_end[i] = '0;
+      for (int j = 0; j <= i; j++)
+        at_end[i] = at_end[i] | ({6{visited[j] & end_of[j][i] & branch[j]}} & {1'b1, decision[j]});
+      for (int c = i + 1; c < 15; c++)
+        at_end[i] = at_end[i] | ({6{~restart & carry[c] & pend_end[c][i] & pend_branch[c]}} & {1'b1, pend_decision[c]});
     end
-    br_kind  = {kind1, kind0};
-    br_cond  = {cond1, cond0};
-    br_end   = {end1, end0};
-    br_len   = {length1, length0};
-    br_disp  = {disp[1], disp[0]};
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_at_end
+    assign br_at[i]     = at_end[i][5];
+    assign taken_at[i]  = at_end[i][DIR_TAKEN];
+    assign static_at[i] = at_end[i][DIR_STATIC];
+    assign tables_at[i] = at_end[i][DIR_TABLES];
+    assign cond_at[i]   = at_end[i][DIR_CONDITIONAL];
+    assign itb_at[i]    = at_end[i][DIR_ITB];
   end
 
 endmodule

@@ -17,10 +17,7 @@ module ifu_nfa
   // F4 redirect
   input  logic              br_steer,
   input  logic [SEL_W-1:0]  br_sel,
-  input  logic [VA_W-1:0]   br_target0_q,
-  input  logic [VA_W-1:0]   br_target1_q,
-  input  logic              br_next_load,
-  input  logic [VA_W-1:0]   br_next_addr,
+  input  logic [VA_W-1:0]   br_target_q,
   input  logic [VA_W-1:0]   ras_target_q,
 
   // F1 outcomes and fill state
@@ -96,28 +93,25 @@ module ifu_nfa
   assign select = select_f0_q;
 
   always_comb begin
-    f0_addr = ({(VA_W-4){select[SEL_SEQ]}}     & sequential_q)
-            | ({(VA_W-4){select[SEL_TARGET0]}} & br_target0_q[VA_W-1:4])
-            | ({(VA_W-4){select[SEL_TARGET1]}} & br_target1_q[VA_W-1:4])
-            | ({(VA_W-4){select[SEL_RAS]}}     & ras_target_q[VA_W-1:4])
-            | ({(VA_W-4){select[SEL_BE]}}      & be_target_q[VA_W-1:4])
-            | ({(VA_W-4){select[SEL_REPLAY]}}  & replay_addr_q)
-            | ({(VA_W-4){select[SEL_HOLD]}}    & f1_addr_q);
+    f0_addr = ({(VA_W-4){select[SEL_SEQ]}}    & sequential_q)
+            | ({(VA_W-4){select[SEL_TARGET]}} & br_target_q[VA_W-1:4])
+            | ({(VA_W-4){select[SEL_RAS]}}    & ras_target_q[VA_W-1:4])
+            | ({(VA_W-4){select[SEL_BE]}}     & be_target_q[VA_W-1:4])
+            | ({(VA_W-4){select[SEL_REPLAY]}} & replay_addr_q)
+            | ({(VA_W-4){select[SEL_HOLD]}}   & f1_addr_q);
   end
 
   always_comb begin
-    f0_restart = select[SEL_TARGET0]
-               | select[SEL_TARGET1]
+    f0_restart = select[SEL_TARGET]
                | select[SEL_RAS]
                | select[SEL_BE]
                | (select[SEL_REPLAY] & replay_restart_q)
                | (select[SEL_HOLD] & f1_restart_q);
-    f0_offset  = ({4{select[SEL_TARGET0]}} & br_target0_q[3:0])
-               | ({4{select[SEL_TARGET1]}} & br_target1_q[3:0])
-               | ({4{select[SEL_RAS]}}     & ras_target_q[3:0])
-               | ({4{select[SEL_BE]}}      & be_target_q[3:0])
-               | ({4{select[SEL_REPLAY]}}  & replay_offset_q)
-               | ({4{select[SEL_HOLD]}}    & f1_offset_q);
+    f0_offset  = ({4{select[SEL_TARGET]}} & br_target_q[3:0])
+               | ({4{select[SEL_RAS]}}    & ras_target_q[3:0])
+               | ({4{select[SEL_BE]}}     & be_target_q[3:0])
+               | ({4{select[SEL_REPLAY]}} & replay_offset_q)
+               | ({4{select[SEL_HOLD]}}   & f1_offset_q);
   end
 
   // A registered F1 outcome drops the block in F0, and the cache drops the
@@ -204,16 +198,12 @@ module ifu_nfa
   // Address sources
   // ==========================================================================
 
-  // Back-end target and code size. The target register also takes the
-  // continuation address of a block with a third branch, because no back-end
-  // target can be pending while a valid block is in R3.
+  // back-end target and code size
   always_ff @(posedge clk) begin
     if (core_reset) begin
       be_target_q <= RESET_VECTOR;
     end else if (flush) begin
       be_target_q <= be_redirect_target;
-    end else if (br_next_load) begin
-      be_target_q <= br_next_addr;
     end
   end
 

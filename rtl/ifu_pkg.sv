@@ -57,15 +57,19 @@ package ifu_pkg;
   localparam int REC_ITB_HIT   = 45;
   localparam int REC_W         = 46;
 
+  // block record of a queue entry: the shared fields at their places in the
+  // prediction record, then the prediction fields of every byte position
+  localparam int PRED_W      = REC_W - REC_BIMODAL;
+  localparam int BLOCK_REC_W = REC_BIMODAL + 16 * PRED_W;
+
   // next-fetch select, one-hot
-  localparam int SEL_SEQ     = 0;
-  localparam int SEL_TARGET0 = 1;
-  localparam int SEL_TARGET1 = 2;
-  localparam int SEL_RAS     = 3;
-  localparam int SEL_BE      = 4;
-  localparam int SEL_REPLAY  = 5;
-  localparam int SEL_HOLD    = 6;
-  localparam int SEL_W       = 7;
+  localparam int SEL_SEQ    = 0;
+  localparam int SEL_TARGET = 1;
+  localparam int SEL_RAS    = 2;
+  localparam int SEL_BE     = 3;
+  localparam int SEL_REPLAY = 4;
+  localparam int SEL_HOLD   = 5;
+  localparam int SEL_W      = 6;
 
   // weak counter written by the sweep after reset
   localparam logic [1:0] COUNTER_WEAK = 2'b10;
