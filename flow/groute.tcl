@@ -14,15 +14,15 @@ set_propagated_clock [all_clocks]
 # block M1 to M4, so every horizontal wire that crosses a macro column runs
 # on M6, where the first route had 4,859 of its 5,675 overflow. With a
 # tenth held back on M6 and M7, 30 iterations left an overflow of 2 after
-# 50 minutes, so they keep a twentieth. A route left with overflow is
-# written all the same, so that the run reaches sign-off and the overflow
-# is reported.
+# 50 minutes, so they keep a twentieth. Each later iteration took minutes
+# for a handful of overflows that the detailed router can take, so the
+# route stops after 10 and writes what it has, with its overflow reported.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 pin_access
 file mkdir $build/reports
 global_route \
-  -congestion_iterations 30 \
+  -congestion_iterations 10 \
   -congestion_report_file $build/reports/5_2_congestion.rpt \
   -allow_congestion \
   -verbose

@@ -2,7 +2,9 @@
 # ifu.toml : sign-off configuration of the instruction fetch unit
 # ----------------------------------------------------------------------------
 
-include = "signoff/ifu.limits.toml"
+# The IR-drop feed points of the bump model are generated from the M9 straps
+# by flow/bump_sources.tcl (make power-sources).
+include = ["signoff/ifu.limits.toml", "signoff/ifu.power.toml"]
 design  = "design.json"
 
 [files]
