@@ -10,6 +10,12 @@ export DESIGN_SOURCES  ?= $(shell $(PYTHON) -c 'import json; print(" ".join(f fo
 export DESIGN_INCLUDES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["inc"]))')
 export MACROS          ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
 
+# Expanded once here, since every recipe's environment would run them again.
+DESIGN_TOP      := $(DESIGN_TOP)
+DESIGN_SOURCES  := $(DESIGN_SOURCES)
+DESIGN_INCLUDES := $(DESIGN_INCLUDES)
+MACROS          := $(MACROS)
+
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export BUILD_DIR    := build/ifu
 export FLOW_DIR     := flow

@@ -14,41 +14,45 @@ set_propagated_clock [all_clocks]
 # block M1 to M4, so every horizontal wire that crosses a macro column runs
 # on M6, where the first route had 4,859 of its 5,675 overflow. With a
 # tenth held back on M6 and M7, 30 iterations left an overflow of 2 after
-# 50 minutes, so they keep a twentieth. Each later iteration took minutes
-# for a handful of overflows that the detailed router can take, so the
-# route stops after 10 and writes what it has, with its overflow reported.
+# 50 minutes, so they keep a twentieth. The route stops after 10 iterations
+# and writes what it has, with its overflow reported.
 set_global_routing_layer_adjustment M2-M5 0.25
 set_global_routing_layer_adjustment M6-M7 0.05
 pin_access
 file mkdir $build/reports
+
+# The installed global router drops a trunk's non-default rule when the
+# trunk meets overflow and then restarts all its iterations, one trunk at a
+# time (GRT-0273): two runs spent over an hour so. The rule is therefore
+# taken off for the global route and put back before the database is
+# written, so the detailed router still spaces the trunks.
+set block [ord::get_db_block]
+set trunk_rules {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend trunk_rules $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "trunk nets with a non-default rule: [expr {[llength $trunk_rules] / 2}]"
+
 global_route \
   -congestion_iterations 10 \
   -congestion_report_file $build/reports/5_2_congestion.rpt \
   -allow_congestion \
   -verbose
 
+foreach {net rule} $trunk_rules {
+  $net setNonDefaultRule $rule
+}
+
 estimate_parasitics -global_routing
 report_corners groute
 
-# ================================================================ repair
-# Wire loads from the route move some paths. Cells that repair adds or
-# resizes are legalized, and only their nets are routed again.
-set worst [expr {min([sta::worst_slack_scene [sta::find_scene ss] max], \
-                     [sta::worst_slack_scene [sta::find_scene ff] min])}]
-if {$worst < 0} {
-  global_route -start_incremental
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2
-  set_dont_use *_ASAP7_75t_SL
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 5
-  unset_dont_use *_ASAP7_75t_SL
-  keep_cells
-  detailed_placement
-  global_route -end_incremental \
-    -congestion_report_file $build/reports/5_2_congestion_repair.rpt
-  estimate_parasitics -global_routing
-  report_corners repaired
-}
-
+# Timing is repaired after the clock tree. Repair here would route
+# incrementally with the trunk rules back in place, so what the route leaves
+# is mended by an ECO on the routed database.
 write_db $build/5_2_groute.odb
 
 # ================================================================ report
