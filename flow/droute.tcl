@@ -10,12 +10,15 @@ set_propagated_clock [all_clocks]
 
 # ================================================================ route
 file mkdir $build/reports
+# The layers come from set_routing_layers in open_stage (M2 to M7). The
+# router stops after 30 iterations, and what it leaves is reported.
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
+  -droute_end_iter 30 \
   -output_drc $build/reports/5_3_droute_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
+
+write_db $build/5_3_droute.odb
 
 # ================================================================ antennas
 # The kit's LEF states no antenna rule, so this finds nothing on ASAP7 and
@@ -23,4 +26,3 @@ detailed_route \
 check_antennas -report_file $build/reports/5_3_antennas.rpt
 
 report_design_area
-write_db $build/5_3_droute.odb

@@ -107,3 +107,22 @@ registers from ``r1_mode_q``, which the pre-decoded mode flag of commit
 this stage stopped in its report after the repair, on a ``report_clock_skew
 -clocks`` option that the installed OpenSTA does not handle, and lost its
 database, so the stage now writes the database before it reports.
+
+Frozen RTL
+==========
+
+The same stage on the frozen RTL (``build/ifu``, commit e6482d5) took 19
+minutes. The macro branch was hung on the root net ``clknet_0_clk``, 2.9 ps
+from its target at FF. Its timing with placement parasitics is given in the
+following table.
+
+=====================  ============  ===========  ==========  ===========  ==========
+Stage                  SS setup WNS  SS TNS       SS hold     FF setup     FF hold
+=====================  ============  ===========  ==========  ===========  ==========
+tree, no repair        -135.4 ps     -9.32 ns     -86.1 ps    +123.1 ps    -60.7 ps
+after repair           -24.6 ps      -0.21 ns     +10.6 ps    +165.6 ps    +3.6 ps
+=====================  ============  ===========  ==========  ===========  ==========
+
+Hold repair inserted 3,046 buffers. The worst hold endpoint before repair was a
+fill beat register (``u_icache.beat_data_q``), whose input budget starts at
+0 ps against a clock that reaches the registers about 400 ps late at SS.

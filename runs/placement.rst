@@ -95,3 +95,32 @@ select copy. The select register, whose cone the B0 changes alter, keeps
 +86 ps and its F0 copy +74 ps of setup slack, short of the 100 ps ECO margin of
 the specification. The duplicated tag compares for the 4-way select were not
 made, since ``r1_bytes`` now passes with +3 ps.
+
+Frozen RTL
+==========
+
+The RTL frozen at commit e6482d5 was placed with ``make gds`` in
+``build/ifu``, with the flow of that commit: ABC at 400 ps, 56% starting
+utilization at 1.6:1, clock gates cloned beside their register clusters
+(``flow/clock_gates.tcl``, 25 gates of the RTL and 108 clones) and
+``scan_en`` buffered before repair. Its figures are given in the following
+table.
+
+=======================================  ================================
+Figure                                   Value
+=======================================  ================================
+Synthesized cells, area                  62,148, 7,219.9 um2
+Core, starting utilization               203.904 x 127.440 um, 55.98%
+Spare groups                             167, 214.3 um2, 2.61% of cells
+Scan chains                              7 x 854 to 855 on clk, 38 on reg_clk
+Global placement slack (ideal clocks)    +3.05 ps
+Repaired WNS, TNS (ideal clocks)         -1.43 ps, -3.06 ps
+SLVT cells after repair                  7 of 67,584
+Area after repair                        15,889 um2, 61%
+=======================================  ================================
+
+The pre-decoded 64-bit flag of commit 31297d7 removed the length decoder's F2
+paths, which had failed by 67.9 ps on the RTL before. The one failing endpoint
+left is a return-stack clock gate enable from ``be_redirect_valid`` at
+-1.4 ps. Five synchronizer first stages, the flops after each reset
+synchronizer among them, were kept off the chain ends.

@@ -17,4 +17,9 @@ place, target split    400 ps       repair         -223.4      -44.0       -    
 place, select copy     400 ps       repair         -67.9       -0.306      -           -         -      8,423             ``placement.rst``
 clock tree, run 1      520 ps       tree, repair   -204.5      -33.8       -90.3 SS    -         -      -                 ``clock_tree.rst``
 global route, run 1    520 ps       stopped        -           -           -81.3 FF    yes       -      -                 ``clock_tree.rst``
+route probe, M6 0.25   400 ps       global route   -           -           -           5,675     -      -                 ``routing.rst``
+route probe, M6 0.10   400 ps       global route   -           -           -           2         -      -                 ``routing.rst``
+clock tree, clones     400 ps       tree, repair   -63.5       -0.379      +4.3 FF     -         -      -                 ``clock_tree.rst``
+place, frozen RTL      400 ps       repair         -1.4        -0.003      -           -         -      7,220 synth       ``placement.rst``
+clock tree, frozen     400 ps       tree, repair   -24.6       -0.205      +3.6 FF     -         -      -                 ``clock_tree.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

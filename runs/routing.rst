@@ -1,0 +1,76 @@
+#################
+Routing of ``ifu``
+#################
+
+Global routing
+==============
+
+The first global route of the full design stopped with overflow on the
+clock-tree database (``runs/clock_tree.rst``). Two probes then routed the
+repaired placement of the RTL of 53db2f4 without a clock tree, to find where
+the overflow lies. The first kept a quarter of every layer back for the
+detailed router, as the stage did, and stopped after 5 iterations; the second
+kept a tenth back on M6 and M7 and ran 30. Their final reports are given in
+``runs/excerpts/groute_first_overflow.txt`` and
+``runs/excerpts/groute_probe_m6.txt``, and their totals in the following
+table.
+
+=======================  ========  ========  ========  ========  ========  ========  ========
+Probe                    M2        M3        M4        M5        M6        M7        Total
+=======================  ========  ========  ========  ========  ========  ========  ========
+a quarter held back      247       3         539       12        4,859     15        5,675
+M6 and M7 a tenth        1         0         0         0         1         0         2
+=======================  ========  ========  ========  ========  ========  ========  ========
+
+The overflow of the first probe is drawn in ``runs/congestion_first.png``
+(``flow/congestion_map.py``, overflow summed in squares of 2 um, yellow to
+red). It lies over the data macros of ways 1, 2 and 3 and in the channel
+below ways 1 and 2. The macros block M1 to M4, so every horizontal wire that
+crosses a macro column must run on M6: the read data of ways 2 and 3, whose
+pins face the channel east of way 2, has to reach the way select and the
+logic east of way 3, and ways 1 and 2 stand back to back. M6 carried 4,859 of
+the 5,675 overflow while M7 was 11% used.
+
+.. image:: congestion_first.png
+
+The stage now holds back a quarter of M2 to M5 and a twentieth of M6 and M7.
+The second probe needed 50 minutes for its 30 iterations, most of them on
+the last few overflows.
+
+Frozen RTL
+==========
+
+The global route of the frozen RTL (``build/ifu``, commit e6482d5) first ran
+with the clock tree's non-default rules in place. After 30 iterations it
+dropped the rule of one trunk (GRT-0273) and began another 30, and a second
+run stopped after 10 iterations did the same on a third trunk. The clock tree
+stage had put a rule on 322 clock nets, the trunk rule of ``flow/cts.tcl`` on
+52 of them and the tool's own half rule on the rest. Both runs were stopped
+after about an hour. The stage now takes the rules off for the global route
+and puts them back for the detailed router, and it ended after its 10
+iterations in 21 minutes, pin access included. Its report is given in
+``runs/excerpts/groute_frozen.txt``, and the overflow is drawn in
+``runs/congestion_final.png``, again over the data macros of ways 1 to 3.
+
+=======  ========  ========  ========  ========  ========  ========  ========
+Route    M2        M3        M4        M5        M6        M7        Total
+=======  ========  ========  ========  ========  ========  ========  ========
+frozen   5         0         36        0         731       1         773
+=======  ========  ========  ========  ========  ========  ========  ========
+
+Timing with global-route parasitics fell far below the clock-tree stage's,
+as the following table gives (``runs/excerpts/groute_worst_paths.txt``).
+
+=====================  ============  ===========  ==========  ===========  ==========
+Stage                  SS setup WNS  SS TNS       SS hold     FF setup     FF hold
+=====================  ============  ===========  ==========  ===========  ==========
+clock tree, placement  -24.6 ps      -0.21 ns     +10.6 ps    +165.6 ps    +3.6 ps
+global route           -775.2 ps     -135.3 ns    -65.6 ps    -193.4 ps    -78.2 ps
+=====================  ============  ===========  ==========  ===========  ==========
+
+Every one of the worst setup endpoints is an F2 register of the length
+decoder (``r2_size``, ``r2_kind``, ``r2_cond``), reached at 2.2 ns, and the
+worst hold endpoints are scan inputs of R1 (``u_icache.r1_bytes_q``) and of
+the predictor's R3 rows. The length decoder takes the 128 bits of R1 from
+the channel east of way 2, so its inputs cross the macro columns on M6,
+where the overflow lies.
