@@ -4,45 +4,60 @@ The `ifu` block fetches 16-byte blocks of x86 code from a 16 KB, 4-way
 instruction cache, predicts branches with a static rule, bimodal and gshare
 tables, a chooser, an indirect target buffer and a 16-entry return stack, and
 hands two instructions per cycle to decode. It is one flat block in the ASAP7
-PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 50,000
+PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 62,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the repaired placement of `runs/placement.rst`
-(macros in blue-grey, registers coloured by unit), drawn by
-`flow/placement_map.py`. The specification is `doc/spec.rst`, the ports and registers are in
-`doc/interface.rst`, the integration notes in `doc/integration.rst`, and the
-plan review in `doc/design_review.rst`.
+The layout picture shows the repaired placement of the RTL of 856e77f (macros in
+blue-grey, registers coloured by unit), drawn by `flow/placement_map.py`. The specification is
+`doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
+integration notes in `doc/integration.rst`, and the plan reviews in
+`doc/design_review.rst`.
 
-![placed layout](runs/layout.png)
+![layout](runs/layout.png)
 
 ## Status
 
-The design is **not signed off**. The RTL of every unit, the reference model,
-the self-checking bench, the constraints and the flow through placement and
-repair are in place, and the bench and its mutants pass in sign-off. Placed
-setup at SS is 12 ps short of its 5% bound, in the length decoder's F2 stage.
-The clock tree has been built once (`runs/clock_tree.rst`), but hold repair
-and global routing did not finish, so routing, the full sign-off run, RTL
-freeze, B0 and the hand-off views are open.
+The design is **not signed off**. The RTL of every unit, the reference model, the
+self-checking bench with eleven runs, the constraints and the whole flow to
+GDS are in place, and the bench, coverage and mutants pass in sign-off. The
+frozen RTL has been placed, given its clock tree and globally routed
+(`runs/placement.rst`, `runs/clock_tree.rst`, `runs/routing.rst`). Its
+global route left an overflow of 773 over the data macros, and with its
+parasitics setup at SS is -775 ps in the length decoder's F2, so timing
+closure is open.
+
+The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
+127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
+starting utilization and an aspect ratio of 1.600 (specification, section
+12.1). One change followed the freeze, with its reason from failing bench
+cases of the second plan review (S5): commit 3de3695 predicts every branch
+of a block in parallel. The layout was built from the frozen RTL, so the
+routed database and its sign-off figures belong to e6482d5, while the bench,
+coverage and mutant figures below are of the current RTL.
+
 Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Fetch bandwidth on hits | at least 14.4 GB/s | 14.4 GB/s | bench `test=workload`, at 856e77f |
-| Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, at 856e77f |
-| Back-end redirect to decode | at most 7 cycles | 7 | worst of ten bench runs, at 856e77f |
-| Taken branch to redirected fetch | at most 6 cycles | 5 (6 spanning two blocks) | worst of ten bench runs, at 856e77f |
-| Mutants caught | 85% overall, 70% control | 30 of 30, 20 of 20 | `signoff --only mutants`, at 856e77f |
-| Coverage | 90% of lines and branches | 99.9% and 99.7% | `signoff --only coverage`, working tree just before 00d750a; not rerun at HEAD |
-| Placed setup slack at SS, ideal clocks | within -55 ps | -67.9 ps (TNS -0.31 ns), all in the length decoder's F2 | `runs/placement.rst`, RTL of 856e77f |
-| Cells | 96,000 ceiling, 57,000 planned | 57,376 at ABC 520 ps (68e1485), 61,936 at the flow's 400 ps (856e77f) | `runs/sizing.rst`, `runs/placement.rst` |
-| SLVT share | at most 28% | 0% synthesized, 0.63% repaired | `checks/vt_share` on the last run of `runs/placement.rst`, 856e77f |
-| Starting utilization, aspect | 56%, about 1.6:1 | 55.89%, 1.600 (203.90 x 127.44 um) | floorplan stage of the last run of `runs/placement.rst`, 856e77f |
-| Spare cells | at least 2% of cell area, 30 um | 2.49%, 12.0 um after repair; final layout not measured | `checks/spares` on the last run of `runs/placement.rst`, 856e77f |
-| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, a7265b2 |
+| Fetch bandwidth on hits | at least 14.4 GB/s | 14.4 GB/s | bench `test=workload`, 3de3695 |
+| Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, 3de3695 |
+| Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
+| Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
+| Taken branch to redirected fetch | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
+| Mutants caught | 85% overall, 70% control | 30 of 30, 20 of 20 | `signoff --only mutants`, 3de3695 |
+| Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695 |
+| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,209 at 3de3695 | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1 |
+| Starting utilization, aspect | 56%, about 1.6:1 | 55.98%, 1.600 (56.29% at 3de3695) | floorplan stage, e6482d5 |
+| Placed setup at SS, ideal clocks | 0 ps | -1.4 ps (TNS -3.1 ps) | `runs/placement.rst`, frozen RTL |
+| Setup and hold after the clock tree | 0 ps | SS setup -24.6 ps, hold +10.6 ps SS, +3.6 ps FF | `runs/clock_tree.rst`, frozen RTL |
+| Clock skew at the registers | no limit of its own | clk 59.3 ps SS, 30.6 ps FF | `flow/clock_report.tcl`, second tree, 53db2f4 |
+| Macro clock advance at FF | about 40 ps | 35.7 ps | `flow/clock_report.tcl`, second tree, 53db2f4 |
+| Global route overflow | 0 | 773 (731 on M6) | `runs/routing.rst`, frozen RTL |
+| Setup at SS, global-route parasitics | 0 ps | -775.2 ps (TNS -135.3 ns), hold -65.6 ps SS, -78.2 ps FF | `runs/routing.rst`, frozen RTL |
+| Spare cells | at least 2% of cell area, 30 um | 2.61% after placement (167 groups) | spares stage, frozen RTL |
 
 ## Use
 
@@ -55,14 +70,22 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/ifu.toml --only lock,design,bench,mutants`, the
-flow from synthesis through global and detailed placement with its floorplan
-and scan check, and `signoff run --early` on the placed database. A flow stage
-is rebuilt when the content of its inputs changes, not their dates.
+It runs `signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants`,
+the flow from synthesis through global and detailed placement and repair with
+its floorplan and scan check, and `signoff run --early` on the placed
+database. A flow stage is rebuilt when the content of its inputs changes, not
+their dates.
 
-Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
-`make repair`, `make cts`, `make route`, `make final`, `make gds`,
-`make signoff-full`, `make checks` (the project's own checks of the targets
-that `signoff` does not measure) and `make checks-bad` (each of those checks
-on an input made bad on purpose). The `build/` folder holds every generated file and is
-never committed.
+`make signoff` rebuilds the block from a clean checkout to GDS and runs the
+whole `signoff run signoff/ifu.toml`, both modes and both corners, then the
+floorplan check on the final layout and the project's own checks (`make
+checks`: SLVT share, spare cells, scan shift through every chain, and the
+four-state reset simulation in Icarus). It fails if any of them fails.
+`make checks-bad` shows each own check failing on an input made bad on
+purpose. `make views` writes the hand-off views (GDS, abstract LEF, Liberty at
+SS and FF, netlist, SPEF and SDC) under `build/ifu/views`, and `make
+power-sources` writes the IR-drop feed points of the bump model
+(`signoff/ifu.power.toml`). Other targets are `make synth`, `make floorplan`,
+`make pdn`, `make place`, `make repair`, `make cts`, `make groute`, `make
+route`, `make final`, `make gds` and `make clock-report`. The `build/` folder
+holds every generated file and is never committed.
