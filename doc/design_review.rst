@@ -17,10 +17,9 @@ Each finding is listed in the following table with its failing case, its
 severity, the fix or the reason for none, and the bench run or flow run that
 covers it. The mark at the end of the last column gives the state of that
 run. Passed means that the bench run passes in ``signoff run --only
-design,bench`` at commit f876222. Landed means that the figure stands in the
-sizing record (``runs/sizing.rst``). Partly means that the bench part passes
-and the four-state reset simulation does not run yet. Planned means that the
-run has not landed.
+design,bench`` at commit f876222, and again at 3de3695 with eleven runs.
+Landed means that the figure stands in the sizing record
+(``runs/sizing.rst``). Planned means that the run has not landed.
 
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | No.  | Severity | Failing case                         | Fix, or reason for none              | Covered by                       |
@@ -52,10 +51,10 @@ run has not landed.
 |      |          | bytes. Decode and fetch both missed  | head entry end at byte 44.           |                                  |
 |      |          | their rates.                         |                                      |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
-| R4   | medium   | The predictor macros were never      | After reset a 7-bit counter writes   | Four-state reset simulation.     |
-|      |          | written after reset. The first       | every predictor and ITB row with     | Bench ``+test=resets``: a branch |
-|      |          | conditional branch read an unknown   | weak counters and invalid entries.   | in the first cycles after reset. |
-|      |          | counter, and the select, ``itlb_va`` | Prediction is static and updates are | Partly.                          |
+| R4   | medium   | The predictor macros were never      | After reset a 7-bit counter writes   | Four-state reset simulation      |
+|      |          | written after reset. The first       | every predictor and ITB row with     | (``make xreset``, two runs) and  |
+|      |          | conditional branch read an unknown   | weak counters and invalid entries.   | bench ``+test=resets``. Passed   |
+|      |          | counter, and the select, ``itlb_va`` | Prediction is static and updates are | at 3de3695.                      |
 |      |          | and the decode valids went unknown   | dropped until it ends, while fetch   |                                  |
 |      |          | in four-state simulation.            | starts at once.                      |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
@@ -126,10 +125,10 @@ run has not landed.
 |      |          |                                      | own cycle, because ``itlb_va`` must  |                                  |
 |      |          |                                      | leave by 578 ps.                     |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
-| R13  | medium   | Hold at the 1,414 macro input pins   | The macro clock pins are driven      | Placed timing, then routed hold  |
-|      |          | needs 55 ps plus 8 ps of uncertainty | about 40 ps ahead of the mean        | at FF with the hold buffer count |
-|      |          | and the skew. A flip-flop at FF      | arrival of the register tree, which  | and the measured advance.        |
-|      |          | launches in about 30 ps, so 2 or 3   | eases hold and the F1 paths and      | Planned.                         |
+| R13  | medium   | Hold at the 1,414 macro input pins   | The macro clock pins are driven      | Clock tree of the frozen RTL:    |
+|      |          | needs 55 ps plus 8 ps of uncertainty | about 40 ps ahead of the mean        | hold met at FF with 3,046 hold   |
+|      |          | and the skew. A flip-flop at FF      | arrival of the register tree, which  | buffers, advance 35.7 ps on the  |
+|      |          | launches in about 30 ps, so 2 or 3   | eases hold and the F1 paths and      | second tree. Routed hold open.   |
 |      |          | hold buffers an input were needed,   | costs the F0 paths little. The       |                                  |
 |      |          | about 3,000 cells missing from the   | remaining hold buffers are counted   |                                  |
 |      |          | estimate and the outline.            | in the size and the outline.         |                                  |
