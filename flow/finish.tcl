@@ -15,6 +15,17 @@ filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement
 
+# ================================================================ names
+# The macro clock branch named each buffer and its output net alike, and a
+# Verilog reader refuses a net and a cell of one name, so such nets are
+# renamed.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # ================================================================ views
 # Extraction drops the router's patches, so the database and the DEF are
 # written before it.
