@@ -108,6 +108,27 @@ to     = ["u_reg_rstsync.stage1", "u_reg_rstsync.stage2"]
 modes  = ["func"]
 reason = "register port reset, asserted asynchronously into a two-flop reset synchronizer whose output is registered twice more on reg_clk"
 
+# ---------------------------------------------------------------- structure
+# The update port carries the whole branch address and the lane's record as
+# decode saw them. The predictor reads address bits 24 to 0 (tables and the
+# indirect target buffer), and of the record only what indexes and trains
+# the tables, so the rest arrives unread.
+[[allow]]
+what   = "unread_input"
+names  = [
+            "be_update_pc[25]", "be_update_pc[26]", "be_update_pc[27]", "be_update_pc[28]", "be_update_pc[29]",
+            "be_update_pc[30]", "be_update_pc[31]", "be_update_pc[32]", "be_update_pc[33]", "be_update_pc[34]",
+            "be_update_pc[35]", "be_update_pc[36]", "be_update_pc[37]", "be_update_pc[38]", "be_update_pc[39]",
+            "be_update_pc[40]", "be_update_pc[41]", "be_update_pc[42]", "be_update_pc[43]", "be_update_pc[44]",
+            "be_update_pc[45]", "be_update_pc[46]", "be_update_pc[47]", "be_update_record[13]", "be_update_record[14]",
+            "be_update_record[15]", "be_update_record[16]", "be_update_record[17]", "be_update_record[18]", "be_update_record[19]",
+            "be_update_record[20]", "be_update_record[21]", "be_update_record[22]", "be_update_record[23]", "be_update_record[24]",
+            "be_update_record[25]", "be_update_record[26]", "be_update_record[27]", "be_update_record[28]", "be_update_record[29]",
+            "be_update_record[30]", "be_update_record[31]", "be_update_record[32]", "be_update_record[33]", "be_update_record[34]",
+            "be_update_record[44]", "be_update_record[45]"
+]
+reason = "address bits above the indirect target buffer's tag, and record fields (speculative history, return stack pointer and depth, taken, buffer hit) that only the back end uses to rebuild a redirect"
+
 # ---------------------------------------------------------------- coverage
 [[coverage.exclude]]
 module = "ifu_lenpos"
