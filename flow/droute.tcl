@@ -11,9 +11,14 @@ set_propagated_clock [all_clocks]
 # ================================================================ route
 file mkdir $build/reports
 # The layers come from set_routing_layers in open_stage (M2 to M7). The
-# router stops after 30 iterations, and what it leaves is reported.
+# router stops after DROUTE_END_ITER iterations (30 unless set), and what it
+# leaves is reported.
+set end_iteration 30
+if {[info exists ::env(DROUTE_END_ITER)]} {
+  set end_iteration $::env(DROUTE_END_ITER)
+}
 detailed_route \
-  -droute_end_iter 30 \
+  -droute_end_iter $end_iteration \
   -output_drc $build/reports/5_3_droute_drc.rpt \
   -drc_report_iter_step 5 \
   -verbose 1
