@@ -54,9 +54,10 @@ checks-bad:
 	! SPARES_ODB=$(BAD)/spares_thin.odb SPARES_MIN_PERCENT=$(SPARE_MIN_PERCENT) \
 	  SPARES_MAX_DISTANCE_UM=$(SPARE_MAX_DISTANCE_UM) $(CHECK_OPENROAD) -python checks/spares.py
 
-	# clock gates held shut in shift
+	# clock gates held shut in shift, their test enables tied low behind any
+	# scan_en buffer
 	$(PYTHON) -c 'import sys; sys.path.insert(0, "checks"); import netlist; netlist.from_odb("$(CHECK_ODB)", "$(CHECKS)/final.v")'
-	awk '/^ *ICG/ {gate = 1} gate {sub(/\.SE\(scan_en\)/, ".SE(1'"'"'b0)")} /;/ {gate = 0} {print}' \
+	awk '/^ *ICG/ {gate = 1} gate {sub(/\.SE\([^)]*\)/, ".SE(1'"'"'b0)")} /;/ {gate = 0} {print}' \
 	  $(CHECKS)/final.v > $(BAD)/gates_shut.v
 	! cmp -s $(CHECKS)/final.v $(BAD)/gates_shut.v
 	! $(PYTHON) checks/scan_shift.py --netlist $(BAD)/gates_shut.v --models '$(CHECK_MODELS)' --work $(BAD)/gates_shut

@@ -9,9 +9,10 @@ open_stage 5_3_droute.odb
 set_propagated_clock [all_clocks]
 
 # ================================================================ fill
-# Plain fill closes every row. Decap cells placed after routing could break
-# spacing to the wires above them.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Plain fill of both Vt flavours closes every row, since a gap between SLVT
+# cells needs SLVT fill. Decap cells placed after routing could break spacing
+# to the wires above them.
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement
 
@@ -31,7 +32,7 @@ foreach net [$block getNets] {
 # written before it.
 write_db      $build/6_final.odb
 write_def     $build/6_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L} \
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL} \
   $build/6_final.v
 
 # ================================================================ timing

@@ -74,3 +74,26 @@ worst hold endpoints are scan inputs of R1 (``u_icache.r1_bytes_q``) and of
 the predictor's R3 rows. The length decoder takes the 128 bits of R1 from
 the channel east of way 2, so its inputs cross the macro columns on M6,
 where the overflow lies.
+
+Finish stage and own checks on the global route
+===============================================
+
+The detailed route of the frozen RTL ran its first iteration in about 67
+minutes on 8 threads, with 42,867 violations at 80% of it, so the finish
+stage was tried on a copy of the global-route database in the place of the
+routed one (``build/fintest``). Fill failed first, since SLVT cells need
+SLVT fill (DPL-0050), and the stage now fills with both flavours. Fill, the
+net renaming, the database, the DEF and the netlist then came out, and the
+GDS streamed with no orphan cell. Extraction found no routed net, as
+expected. The project's own checks ran on that database, whose cells are
+those of the final layout, with the results of the following table
+(``make checks``), and each failed on its bad input (``make checks-bad``).
+
+==============  =======================================================  ======
+Check           Result                                                   Limit
+==============  =======================================================  ======
+vt_share        0.47% SLVT (336 of 72,123 cells), 0% synthesized         28%
+spares          2.32% of cell area, every row point within 11.7 um       2%, 30 um
+scan_shift      8 chains, 6,017 flops, longest 855, every bit right      pass
+xreset          2 runs, no unknown control output after reset            pass
+==============  =======================================================  ======
