@@ -25,7 +25,11 @@ frozen RTL has been placed, given its clock tree and globally routed
 (`runs/placement.rst`, `runs/clock_tree.rst`, `runs/routing.rst`). Its
 global route left an overflow of 773 over the data macros, and with its
 parasitics setup at SS is -775 ps in the length decoder's F2, so timing
-closure is open.
+closure is open. The detailed route of that database had not ended when
+these figures were written: its first iteration left 65,012 violations. The
+finish stage, the GDS stream and the project's own checks were run on the
+global-route database (`runs/routing.rst`), and no full sign-off run exists
+yet.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
@@ -57,7 +61,10 @@ The following table compares the targets with the latest measured results.
 | Macro clock advance at FF | about 40 ps | 35.7 ps | `flow/clock_report.tcl`, second tree, 53db2f4 |
 | Global route overflow | 0 | 773 (731 on M6) | `runs/routing.rst`, frozen RTL |
 | Setup at SS, global-route parasitics | 0 ps | -775.2 ps (TNS -135.3 ns), hold -65.6 ps SS, -78.2 ps FF | `runs/routing.rst`, frozen RTL |
-| Spare cells | at least 2% of cell area, 30 um | 2.61% after placement (167 groups) | spares stage, frozen RTL |
+| Spare cells | at least 2% of cell area, 30 um | 2.32%, every row point within 11.7 um (167 groups) | `checks/spares` on the global-route database with fill, frozen RTL |
+| SLVT share | at most 28% of cells | 0.47% (336 of 72,123) | `checks/vt_share`, same database |
+| Scan shift | every chain | 8 chains, 6,017 flops, every bit right | `checks/scan_shift`, same database |
+| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, 3de3695 |
 
 ## Use
 
