@@ -904,6 +904,19 @@ the predictor and ITB copies of R1 to R3, which hold in a stall. Their test
 enable is driven by ``scan_en``, so every gated flop shifts in ``shift`` mode.
 The spare flops and the flop that B0 adds hang on ungated ``clk`` leaves.
 
+11.6 Clock tree
+---------------
+
+Each clock has one tree from a BUFx12 root. A clock gate of the RTL drives up
+to 330 registers spread over the block, so before the tree is built each gate
+is split into clones of about 24 registers, each placed at the centre of its
+cluster. The clones are sinks of the register tree like the registers, and
+every gated net stays short, which keeps the gated registers near the
+ungated ones in arrival and gives each gate enable nearly the whole cycle.
+The trunks, the clock nets that drive only buffers, and the macro branch of
+section 13.2 are routed with double spacing. The measured skew, insertion
+delay and macro advance are given in the run records.
+
 =============
 12. Floorplan
 =============
