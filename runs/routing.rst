@@ -97,3 +97,35 @@ spares          2.32% of cell area, every row point within 11.7 um       2%, 30 
 scan_shift      8 chains, 6,017 flops, longest 855, every bit right      pass
 xreset          2 runs, no unknown control output after reset            pass
 ==============  =======================================================  ======
+
+Detailed route of the frozen RTL
+================================
+
+The detailed route of the frozen RTL's global route (``flow/droute.tcl``, 8
+threads) took 67 minutes for its first iteration, which ended with 65,012
+violations, and its second iteration reached 10% after about 15 minutes. The
+run was stopped in its second iteration, so no routed database exists. A
+second run capped at 4 iterations (``DROUTE_END_ITER=4``) was started beside
+it and stopped during its first iteration, when the two together neared the
+machine's 47 GB.
+
+What failed or went unchecked: no routed database, extraction, routed
+timing, DRC, LVS, IR drop or full sign-off run of the frozen RTL exists.
+
+What to try next
+================
+
+The overflow, the violations and the setup misses all sit where wires must
+cross the data macro columns on M6 alone. The length decoder's F2 registers
+(2.2 ns arrival at global route) take R1's 128 bits from the channel east of
+way 2 and lie west of the macros. Ways 1 and 2 stand back to back, so the read
+data of ways 2 and 3 and the way select in their channel are cut off from the
+logic west of way 1 by 33 um of macro. The floorplan should give the read data
+a path that does not cross a macro: the four data macros with their pin edges
+facing one another in pairs around the way select, and the length decoder and
+the byte queue placed beside that channel, or the macros turned so that their
+long edges run east to west and only vertical layers (M5 and M7) pass over
+them. Each idea can be judged at global route in about 45 minutes from
+placement. The global route stage's setup repair, left out here, should come
+back once the overflow is gone, and the remaining hold misses on scan inputs
+need the clock tree's hold repair to see the routed clock.
