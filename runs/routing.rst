@@ -68,7 +68,11 @@ clock tree, placement  -24.6 ps      -0.21 ns     +10.6 ps    +165.6 ps    +3.6 
 global route           -775.2 ps     -135.3 ns    -65.6 ps    -193.4 ps    -78.2 ps
 =====================  ============  ===========  ==========  ===========  ==========
 
-Every one of the worst setup endpoints is an F2 register of the length
+The same database timed with placement estimates in place of the route's
+parasitics reads -27.5 ps at SS (TNS -0.26 ns) and +2.0 ps of hold at FF, so
+nearly all of the loss comes from the routes themselves, their detours and
+layers around the congested macro columns. Every one of the worst setup
+endpoints is an F2 register of the length
 decoder (``r2_size``, ``r2_kind``, ``r2_cond``), reached at 2.2 ns, and the
 worst hold endpoints are scan inputs of R1 (``u_icache.r1_bytes_q``) and of
 the predictor's R3 rows. The length decoder takes the 128 bits of R1 from
