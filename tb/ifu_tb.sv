@@ -1722,8 +1722,13 @@ module ifu_tb;
   logic reg_ack_seen = '0;
   logic [31:0] reg_rdata_seen = '0;
   bit rdata_settled = 1'b0;
+  int reg_reset_edges = 0;
   always @(posedge reg_clk) begin
     #0.5;
+    if (reg_rst_n)
+      reg_reset_edges = 0;
+    else if (reg_reset_edges < RESET_ENTRY_EDGES_MAX)
+      reg_reset_edges++;
     if (reg_rst_n) begin
       if (reg_ack === 1'b1 && reg_ack_seen !== 1'b1 && reg_req_seen !== 1'b1)
         fail("reg_ack rises without a request");
@@ -1735,7 +1740,9 @@ module ifu_tb;
         rdata_settled = 1'b1;
     end else begin
       rdata_settled = 1'b0;
-      if (reg_ack_seen === 1'b0 && reg_ack === 1'b1)
+      // The port's logic is in reset only from the third reg_clk edge after
+      // the pin falls, and at power-up the flops hold any value until then.
+      if (reg_reset_edges >= RESET_ENTRY_EDGES_MAX && reg_ack_seen === 1'b0 && reg_ack === 1'b1)
         fail("reg_ack rises while reg_rst_n is asserted");
     end
     reg_req_seen = reg_req;
