@@ -28,8 +28,11 @@ parasitics setup at SS is -775 ps in the length decoder's F2, so timing
 closure is open. The detailed route of that database had not ended when
 these figures were written: its first iteration left 65,012 violations. The
 finish stage, the GDS stream and the project's own checks were run on the
-global-route database (`runs/routing.rst`), and no full sign-off run exists
-yet.
+global-route database (`runs/routing.rst`). The whole `signoff run` was made
+on that database (`runs/signoff.rst`): the logic, placement, macro and grid
+checks pass, routing and LVS fail with every net open, the timing, power and
+IR checks cannot extract, and DRC finds the power grid's via stacks too
+close and too wide on M6.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
@@ -65,6 +68,9 @@ The following table compares the targets with the latest measured results.
 | SLVT share | at most 28% of cells | 0.47% (336 of 72,123) | `checks/vt_share`, same database |
 | Scan shift | every chain | 8 chains, 6,017 flops, every bit right | `checks/scan_shift`, same database |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, 3de3695 |
+| Gate-level simulation | every run, random starts and all ones | 20 of 22 items (both netlists fail +test=review on S5) | `signoff --only gatesim`, frozen RTL's global-route database |
+| Equivalence, RTL match, crossings, structure | pass | pass (47 unread inputs listed) | full `signoff run`, frozen RTL's global-route database |
+| DRC | no marker beyond a stock block's | 437 M6.W.2, 2,312 V6.S.1-2-3 in the power grid | full `signoff run`, same database |
 
 ## Use
 
