@@ -66,3 +66,7 @@ exceptions) pass in the early run on the placement that CI makes, so they
 are not in the pending list. The next full run needs the detailed route of a
 layout without the overflow over the data macros, and the power grid fixes
 above.
+
+``runs/signoff.csv`` is written by ``signoff run signoff/ifu.toml --only
+design,bench,coverage,mutants --record`` and holds the bench figures of commit
+3de3695, against which the record check compares later runs.
