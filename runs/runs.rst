@@ -24,4 +24,5 @@ place, frozen RTL      400 ps       repair         -1.4        -0.003      -    
 clock tree, frozen     400 ps       tree, repair   -24.6       -0.205      +3.6 FF     -         -      -                 ``clock_tree.rst``
 global route, frozen   400 ps       global route   -775.2      -135.3      -78.2 FF    773       -      -                 ``routing.rst``
 droute, frozen         400 ps       stopped        -           -           -           -         65012  -                 ``routing.rst``
+sign-off, frozen       400 ps       global route   -           -           -           773       2749   8,917             ``signoff.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
