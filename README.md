@@ -8,8 +8,8 @@ PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 62,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the repaired placement of the RTL of 856e77f (macros in
-blue-grey, registers coloured by unit), drawn by `flow/placement_map.py`. The specification is
+The layout picture shows the frozen RTL after its clock tree and global route,
+with fill (macros in blue-grey, cells coloured by unit), drawn by `flow/placement_map.py`. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, and the plan reviews in
 `doc/design_review.rst`.
