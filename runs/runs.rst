@@ -22,6 +22,7 @@ route probe, M6 0.10   400 ps       global route   -           -           -    
 clock tree, clones     400 ps       tree, repair   -63.5       -0.379      +4.3 FF     -         -      -                 ``clock_tree.rst``
 place, frozen RTL      400 ps       repair         -1.4        -0.003      -           -         -      7,220 synth       ``placement.rst``
 clock tree, frozen     400 ps       tree, repair   -24.6       -0.205      +3.6 FF     -         -      -                 ``clock_tree.rst``
+groute, trunk rules    400 ps       stopped        -           -           -           yes       -      -                 ``routing.rst``
 global route, frozen   400 ps       global route   -775.2      -135.3      -78.2 FF    773       -      -                 ``routing.rst``
 droute, frozen         400 ps       stopped        -           -           -           -         65012  -                 ``routing.rst``
 sign-off, frozen       400 ps       global route   -           -           -           773       2749   8,917             ``signoff.rst``

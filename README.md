@@ -25,8 +25,8 @@ frozen RTL has been placed, given its clock tree and globally routed
 (`runs/placement.rst`, `runs/clock_tree.rst`, `runs/routing.rst`). Its
 global route left an overflow of 773 over the data macros, and with its
 parasitics setup at SS is -775 ps in the length decoder's F2, so timing
-closure is open. The detailed route of that database had not ended when
-these figures were written: its first iteration left 65,012 violations. The
+closure is open. The detailed route of that database was stopped in its
+second iteration, after the first had left 65,012 violations. The
 finish stage, the GDS stream and the project's own checks were run on the
 global-route database (`runs/routing.rst`). The whole `signoff run` was made
 on that database (`runs/signoff.rst`): the logic, placement, macro and grid
@@ -40,7 +40,7 @@ starting utilization and an aspect ratio of 1.600 (specification, section
 12.1). One change followed the freeze, with its reason from failing bench
 cases of the second plan review (S5): commit 3de3695 predicts every branch
 of a block in parallel. The layout was built from the frozen RTL, so the
-routed database and its sign-off figures belong to e6482d5, while the bench,
+layout and its sign-off figures belong to e6482d5, while the bench,
 coverage and mutant figures below are of the current RTL.
 
 Every known miss is listed in `signoff/pending`.
@@ -68,7 +68,7 @@ The following table compares the targets with the latest measured results.
 | SLVT share | at most 28% of cells | 0.47% (336 of 72,123) | `checks/vt_share`, same database |
 | Scan shift | every chain | 8 chains, 6,017 flops, every bit right | `checks/scan_shift`, same database |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, 3de3695 |
-| Gate-level simulation | every run, random starts and all ones | 20 of 22 items (both netlists fail +test=review on S5) | `signoff --only gatesim`, frozen RTL's global-route database |
+| Gate-level simulation | every run, random starts and all ones | 20 of 22 items (both netlists fail +test=review on S5) | `signoff --only gatesim` with the bench of 2ab7076, frozen RTL's global-route database |
 | Equivalence, RTL match, crossings, structure | pass | pass (47 unread inputs listed) | full `signoff run`, frozen RTL's global-route database |
 | DRC | no marker beyond a stock block's | 437 M6.W.2, 2,312 V6.S.1-2-3 in the power grid | full `signoff run`, same database |
 
@@ -100,5 +100,6 @@ SS and FF, netlist, SPEF and SDC) under `build/ifu/views`, and `make
 power-sources` writes the IR-drop feed points of the bump model
 (`signoff/ifu.power.toml`). Other targets are `make synth`, `make floorplan`,
 `make pdn`, `make place`, `make repair`, `make cts`, `make groute`, `make
-route`, `make final`, `make gds` and `make clock-report`. The `build/` folder
+route` (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless
+set), `make final`, `make gds` and `make clock-report`. The `build/` folder
 holds every generated file and is never committed.
