@@ -30,7 +30,7 @@ session 5_4_extract extract.tcl
 # must be routed again.
 set ::env(ECO_ODB)  5_3_droute.odb
 set ::env(ECO_SPEF) $build/5_4_routed.spef
-set rounds 4
+set rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }
@@ -55,8 +55,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   set ::env(ECO_SPEF) $build/5_4_eco_round.spef
 }
 # Swaps alone may leave a miss, and the last round's database then stands,
-# with its timing in the last repair log.
-if {[info exists ::env(ECO_SWAPS_ONLY)]} {
+# with its timing in the last repair log. The finish stage and sign-off
+# report the miss.
+if {![info exists ::env(ECO_FULL_REPAIR)]} {
   file copy -force $build/$::env(ECO_ODB) $build/5_4_eco.odb
   file copy -force $::env(ECO_SPEF) $build/5_4_eco.spef
   puts "eco: timing still missed after $rounds rounds of swaps, the last round stands"

@@ -105,10 +105,12 @@ foreach corner $flow_corners {
     set missed 1
   }
 }
-# With ECO_SWAPS_ONLY set, the swaps stand even when a miss remains, so that
-# the routed database is never routed again (a routed repair of this block
-# takes over 27 GB and most of an hour).
-if {!$missed || [info exists ::env(ECO_SWAPS_ONLY)]} {
+# By default the swaps stand even when a miss remains, so that the routed
+# database is never routed again: a routed repair of this block took over
+# 27 GB and reworked the whole die in the closure run (runs/closure.rst).
+# ECO_FULL_REPAIR=1 lets a round that swaps cannot close go on to buffers
+# and an incremental route.
+if {!$missed || ![info exists ::env(ECO_FULL_REPAIR)]} {
   set swaps [open $build/5_4_eco_swaps.txt w]
   foreach inst [$block getInsts] {
     set name [$inst getName]

@@ -54,10 +54,15 @@ report_corners routed
 # Slew, setup and hold are repaired on the route's parasitics, each followed
 # by an incremental route, while the trunk rules are still off. Hold buffers
 # stay LVT, as at the clock tree.
-# The first routed extraction read one spare flop's chain link 1% over the
-# slew limit that this estimate had met, so slew and load keep a tenth back.
+# The closure run's routed layout read four nets of 47 to 66 loads up to
+# 0.384 ns at FF, where this estimate gave 0.251 ns (1.53 times less), so
+# slew keeps 35% back and load a tenth (runs/closure.rst). On that run's
+# global route this added 220 buffers, 0.2% of the area.
 set_placement_padding -global -left 0 -right 0
-repair_design -slew_margin 10 -cap_margin 10
+set held [held_cells]
+release_held $held 0
+repair_design -slew_margin 35 -cap_margin 10
+release_held $held 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_design.rpt
@@ -67,10 +72,43 @@ estimate_parasitics -global_routing
 # still read 17 to 49 ps better here than extracted (30 ps on average), so
 # setup is repaired with that much in hand (runs/correlation.rst).
 repair_timing -setup -setup_margin 30 -repair_tns 100 -max_passes 4
+# The closure run's routed layout lost 5.5 ps of this estimate's hold slack
+# at FF on a scan link (+4.8 ps here, -0.7 ps extracted), so hold keeps
+# 12 ps in hand (runs/closure.rst).
 set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin 5 -max_buffer_percent 20
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 unset_dont_use *_ASAP7_75t_SL
 keep_cells
+
+# Every output whose net also feeds the block's own logic leaves through a
+# buffer at its pin, so that the load outside does not reach that logic.
+# Repair may regroup a net after the chains stage (the closure run's five
+# scan outputs ended on nets with logic), so this comes after the last
+# repair.
+set dbu [$block getDbUnitsPerMicron]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[[$iterm getInst] getMaster] getName]
+    }
+  }
+  if {[regexp {^(BUF|INV)} $driver]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set name [string map {[ _ ] {}} [$bterm getName]]
+  insert_buffer -net [sta::find_net [$net getName]] -load_pins [get_ports [$bterm getName]] \
+    -buffer_cell BUFx4_ASAP7_75t_L -buffer_name out_$name -net_name out_${name}_net \
+    -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  incr output_buffers
+}
+puts "output buffers: $output_buffers ports"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_2_congestion_timing.rpt

@@ -18,7 +18,10 @@ estimate_parasitics -placement
 # while the nets are buffered.
 set_dont_use *_ASAP7_75t_SL
 unset_case_analysis [get_ports scan_en]
+set held [held_cells]
+release_held $held 0
 repair_design
+release_held $held 1
 
 # Every input but the clocks meets only buffers, so that the loads behind it
 # are the block's own and not the driver's outside. An input that still

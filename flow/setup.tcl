@@ -77,3 +77,22 @@ proc report_corners {stage} {
       $stage $corner [sta::time_sta_ui $setup] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
   }
 }
+
+# Cells held out of repair for revision B0 (the chooser half-select buffers
+# and the buffers of kept nets). repair_design stops with RSZ-3006 when it
+# must buffer a net that feeds one, so they are freed for it alone. It adds
+# buffers and resizes, and removes none, so every kept net keeps its name.
+proc held_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch] && ![string match spare_* [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc release_held {cells state} {
+  foreach inst $cells {
+    $inst setDoNotTouch $state
+  }
+}
