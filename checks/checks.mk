@@ -12,12 +12,17 @@ CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads 4
 SLVT_MAX_PERCENT      := 28
 SPARE_MIN_PERCENT     := 2
 SPARE_MAX_DISTANCE_UM := 30
+ECO_MARGIN_MIN_PS     := 100
 
-.PHONY: checks vt_share spares scan_shift xreset checks-bad
+# B0 insertion points, as the finish stage names them
+ECO_POINTS := sel_target,sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
+CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
+
+.PHONY: checks vt_share spares scan_shift xreset eco_margin checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset; do \
+	for check in vt_share spares scan_shift xreset eco_margin; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -33,6 +38,9 @@ spares:
 scan_shift:
 	$(PYTHON) checks/scan_shift.py --netlist $(CHECK_ODB) --verilog $(CHECKS)/final.v \
 	  --models '$(CHECK_MODELS)' --work $(CHECKS)/scan
+
+eco_margin:
+	$(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) $(CHECK_FINISH_LOG)
 
 xreset:
 	$(PYTHON) checks/xreset.py --models '$(CHECK_MODELS)' --bench checks/xreset_tb.sv --work $(CHECKS)/xreset
@@ -80,4 +88,7 @@ checks-bad:
 	# floorplan: a macro turned, a pin on the wrong edge, a chain cut, spares gone
 	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl
 	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
+
+	# one insertion point under the margin, one without a figure, one missing
+	! $(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) tests/cases/eco_margin_bad.log
 	@echo "checks-bad: every check failed on its bad input"
