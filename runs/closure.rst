@@ -188,3 +188,46 @@ feeds logic, and an output buffer at those ports is the fix. The hold miss
 is a scan link from a spare flop, which a routed repair or one delay cell
 would close. B0 was not made on this layout (``runs/eco_b0.rst``).
 
+
+7. Diagnosis of the open classes
+================================
+
+The 48 slew pins at SS and the 69 at FF all lie on four nets of 47 to 66
+loads, each driven by one BUFx10 of the placement repair: ``net11465`` (59
+loads, 27 of the pins), ``net13081`` (66 loads, 23), ``net13760`` (47, 17)
+and ``net9007`` (49, 2). On the global route of the same run, read again in
+a session of its own, the worst pin of ``net11465`` (``_076812_/A2``) had
+0.251 ns, and the extraction gives it 0.361 ns at SS and 0.384 ns at FF. The
+wire capacitance is nearly the same in both (21.7 and 22.7 fF), and the
+driver's own output slew is lower extracted (58 against 80 ps), so the
+excess comes from the wire resistance along the net's 50 um span to its far
+loads, which the estimate gives 1.53 times too low on such nets.
+
+::
+
+   global route   _076812_/A2  ^ 198.50:250.70   net11465  wire 21.73 fF
+   extracted      _076812_/A2  ^ 294.85:384.26   net11465  wire 22.72 fF
+
+A slew margin of 35% at the global-route repair keeps such a net at 0.208 ns
+estimated or less, and 0.32 ns after the ratio. On this run's global route
+it added 220 buffers and resized 14 cells (+0.2% of the area), and left the
+worst setup slack at -16.6 ps. Its first try stopped:
+
+::
+
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_bpred.f1_chooser_low
+
+That net feeds the chooser's low-half buffer, which is held out of repair
+for B0. With the held cells freed for ``repair_design`` alone, the repair
+ended. A buffer in front of the held cell leaves its name and its input pin
+as B0 finds them.
+
+The five scan outputs leave from the last flop of each chain, whose output
+also feeds logic. The chains stage puts them there, and the repairs after it
+may regroup a port's net. An output buffer is therefore placed at each
+output whose net has other loads, after the last repair at global route. On
+the placement of this run such buffers went on ``scan_out[0]``, ``[4]``,
+``[7]`` and ``itlb_va_valid``. The hold miss is a scan link that the global
+route read at +4.8 ps and the extraction at -0.7 ps, so the global-route
+hold repair now keeps 12 ps in hand. All three changes are in commit 01cc31d,
+whose rebuild from a clean checkout is recorded in ``runs/release.rst``.
