@@ -80,16 +80,16 @@ repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 unset_dont_use *_ASAP7_75t_SL
 keep_cells
 
-# Every output whose net also feeds the block's own logic leaves through a
-# buffer at its pin, so that the load outside does not reach that logic.
-# Repair may regroup a net after the chains stage (the closure run's five
-# scan outputs ended on nets with logic), so this comes after the last
-# repair.
+# Every output leaves through a buffer or an inverter at its pin, so that the
+# load outside reaches no register or logic of the block. The closure run's
+# five scan outputs came straight from their chains' last flops, three of
+# them spare flops. Repair may regroup a port's net, so this comes after the
+# last repair.
 set dbu [$block getDbUnitsPerMicron]
 set output_buffers 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [llength [$net getITerms]] < 2} {
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
     continue
   }
   set driver ""
