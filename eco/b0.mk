@@ -45,7 +45,7 @@ $(B0_DIR)/eco_lib/%_LVT_SS.lib:
 B0_LIBS := $(foreach group,AO INVBUF SIMPLE,$(B0_DIR)/eco_lib/$(group)_LVT_SS.lib)
 
 # ---------------------------------------------------------------- mapping
-$(B0_DIR)/a0.v: $(B0_DIR)/stamps/start.sha $(B0_DIR)/stamps/eco.sha
+$(B0_DIR)/a0.v $(B0_DIR)/a0_places.txt &: $(B0_DIR)/stamps/start.sha $(B0_DIR)/stamps/eco.sha
 	ECO_STEP=netlist $(B0_STEP) -log $(B0_DIR)/eco_netlist.log $(FLOW_DIR)/eco_b0.tcl
 
 $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)
@@ -58,23 +58,39 @@ $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)
 $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
 	ECO_STEP=edit $(B0_STEP) -log $(B0_DIR)/eco_edit.log $(FLOW_DIR)/eco_b0.tcl
 
-# Each batch of nearby nets is routed on the DEF that holds the batches
-# before it, and spliced into it. A batch that the router leaves with
-# violations is routed again in halves, down to single nets, and a single
-# net that fails stops the stage.
-B0_BATCH := 40
+# Each batch of nets is routed on a window of the DEF that holds the batches
+# before it, and spliced into it. Nets within B0_SPAN go in batches of
+# neighbours, and longer ones apart, a few to a batch. A batch that the
+# router leaves with violations, or that fails, is routed again in halves,
+# down to single nets, and a single net that fails stops the stage.
+B0_BATCH     := 40
+B0_SPAN      := 60
+B0_LONG      := 6
+B0_LONG_SPAN := 150
+B0_MARGIN    := 8
 
 $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
-	$(PYTHON) eco/b0_eco.py batches --nets $(B0_DIR)/eco_nets.txt --def $< --size $(B0_BATCH) --out $(B0_DIR)/eco_batch
+	$(PYTHON) eco/b0_eco.py batches --nets $(B0_DIR)/eco_nets.txt --def $< --size $(B0_BATCH) --span $(B0_SPAN) \
+	  --long-size $(B0_LONG) --long-span $(B0_LONG_SPAN) --out $(B0_DIR)/eco_batch
 	cp $< $(B0_DIR)/eco_work.def
 	rm -f $(B0_DIR)/eco_route.rpt
 	queue="$$(ls $(B0_DIR)/eco_batch/batch*.txt)"; \
 	while [ -n "$$queue" ]; do \
 	  nets=$$(echo $$queue | cut -d' ' -f1); queue=$$(echo $$queue | cut -s -d' ' -f2-); \
 	  batch=$$(basename $$nets .txt); \
-	  ECO_STEP=route ECO_DEF=$(B0_DIR)/eco_work.def ECO_NETS=$$nets ECO_ROUTED=$(B0_DIR)/eco_batch/$$batch.def \
-	    $(B0_STEP) -log $(B0_DIR)/eco_batch/$$batch.log $(FLOW_DIR)/eco_b0.tcl > /dev/null || exit 1; \
-	  left=$$(grep "Number of violations" $(B0_DIR)/eco_batch/$$batch.log | tail -1 | grep -oE "[0-9]+\.$$" | tr -d .); \
+	  rm -f $(B0_DIR)/eco_batch/$$batch.def; \
+	  $(PYTHON) eco/b0_eco.py crop --nets $$nets --def $(B0_DIR)/eco_work.def --margin $(B0_MARGIN) \
+	    --out $(B0_DIR)/eco_batch/$$batch.crop.def --window $(B0_DIR)/eco_batch/$$batch.window || exit 1; \
+	  ECO_STEP=route ECO_DEF=$(B0_DIR)/eco_batch/$$batch.crop.def ECO_WINDOW=$(B0_DIR)/eco_batch/$$batch.window \
+	    ECO_NETS=$$nets ECO_ROUTED=$(B0_DIR)/eco_batch/$$batch.def \
+	    $(B0_STEP) -log $(B0_DIR)/eco_batch/$$batch.log $(FLOW_DIR)/eco_b0.tcl > /dev/null; \
+	  if [ -f $(B0_DIR)/eco_batch/$$batch.def ]; then \
+	    left=$$(grep "Number of violations" $(B0_DIR)/eco_batch/$$batch.log | tail -1 | grep -oE "[0-9]+\.$$" | tr -d .); \
+	  else \
+	    left=failed; \
+	  fi; \
+	  peak=$$(grep -oE "peak = [0-9.]+" $(B0_DIR)/eco_batch/$$batch.log | cut -d' ' -f3 | sort -n | tail -1); \
+	  echo "window    $$batch $$(cat $(B0_DIR)/eco_batch/$$batch.window) dbu, router peak $${peak:-unknown} MB" >> $(B0_DIR)/eco_route.rpt; \
 	  line="drc       $$batch $$(wc -l < $$nets) nets, $${left:-unknown} violations left"; \
 	  if [ "$${left:-1}" != 0 ] && [ $$(wc -l < $$nets) -gt 1 ]; then \
 	    echo "$$line, routed again in halves" | tee -a $(B0_DIR)/eco_route.rpt; \
@@ -83,11 +99,12 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	    continue; \
 	  fi; \
 	  echo "$$line" | tee -a $(B0_DIR)/eco_route.rpt; \
+	  if [ "$$left" = failed ]; then exit 1; fi; \
 	  $(PYTHON) eco/b0_eco.py splice --patched $(B0_DIR)/eco_work.def --routed $(B0_DIR)/eco_batch/$$batch.def \
 	    --nets $$nets --landings $(B0_DIR)/eco_landings.txt --out $(B0_DIR)/eco_work_next.def \
 	    --report $(B0_DIR)/eco_batch/$$batch.rpt || exit 1; \
 	  mv $(B0_DIR)/eco_work_next.def $(B0_DIR)/eco_work.def; \
-	  rm -f $(B0_DIR)/eco_batch/$$batch.def; \
+	  rm -f $(B0_DIR)/eco_batch/$$batch.def $(B0_DIR)/eco_batch/$$batch.crop.def; \
 	  cat $(B0_DIR)/eco_batch/$$batch.rpt >> $(B0_DIR)/eco_route.rpt; \
 	done
 	@if grep -E "^drc .* (unknown|[1-9][0-9]*) violations left$$" $(B0_DIR)/eco_route.rpt; then \

@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-KNOWN = {"gate", "flop", "sink", "freed", "open", "end", "net", "routed", "drc", "timing", "design", "verify", "start"}
+KNOWN = {"gate", "flop", "sink", "freed", "open", "end", "net", "routed", "drc", "window", "timing", "design", "verify", "start"}
 
 
 class ReportError(Exception):

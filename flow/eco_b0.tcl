@@ -95,6 +95,18 @@ proc open_design {} {
 if {$step eq "netlist"} {
   read_db $start
   write_verilog -remove_cells $physical_cells $build/a0.v
+
+  # places of instances and ports, in DBU, for the choice of taps
+  set handle [open $build/a0_places.txt w]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set box [$inst getBBox]
+    puts $handle "inst [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set box [$bterm getBBox]
+    puts $handle "port [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
+  }
+  close $handle
   exit
 }
 
@@ -176,6 +188,26 @@ if {$step eq "edit"} {
       return [list [$box xMin] [$box yMin]]
     }
     error "eco_b0: net [$net getName] has no driver"
+  }
+
+  # A redriven net is placed where its loads are, since its old driver
+  # lets go of it.
+  proc loads_place {net} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count == 0} {
+      return [net_place $net]
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
   }
 
   proc is_buffer {inst} {
@@ -302,7 +334,7 @@ if {$step eq "edit"} {
     foreach sink $sinks {
       set target [lindex $sink 1]
       if {[lindex $target 0] eq "net"} {
-        set place [net_place [find_object Net [lindex $target 1]]]
+        set place [loads_place [find_object Net [lindex $target 1]]]
       } else {
         set place [reference_place $target]
       }
@@ -324,8 +356,14 @@ if {$step eq "edit"} {
     puts [format "eco_b0: %s inserted near (%s, %s) um" $change [um [lindex $insertion 0]] [um [lindex $insertion 1]]]
 
     # ---------------------------------------------------------------- assignment
-    # Each gate starts at the insertion point and then moves, a few rounds,
-    # to the free spare of its kind nearest the mean of what it connects.
+    # Every cell is pulled by the A0 pins and nets that it reads or drives,
+    # and by the cells it shares a new net with. A port pulls four times as
+    # hard and an A0 place twice as hard as a cell, so that a gate reading a
+    # port stays by its pin. A flop follows only the gates on its D side, so
+    # that the long net, if any, is the one that it drives. Places are
+    # settled without spares first, because a gate moved to a far spare in
+    # an early round drags its neighbours after it; then each cell takes the
+    # free spare of its kind nearest its place, the most pulled first.
     set cells {}
     foreach gate $gates {
       lassign $gate id master
@@ -335,64 +373,110 @@ if {$step eq "edit"} {
       lassign $flop register master
       dict set cells "flop:$register" [list $master {}]
     }
+    set members {}
+    set pulls {}
+    dict for {id cell} $cells {
+      dict set pulls $id {}
+      foreach connection [lindex $cell 1] {
+        set reference [lindex $connection 1]
+        if {[lindex $reference 0] in {new flop}} {
+          dict lappend members $reference $id
+          if {[dict exists $fixed_places $reference]} {
+            foreach place [dict get $fixed_places $reference] {
+              dict lappend pulls $id [list {*}$place 2]
+            }
+          }
+        } else {
+          set place [reference_place $reference]
+          if {$place ne {}} {
+            dict lappend pulls $id [list {*}$place [expr {[lindex $reference 0] eq "port" ? 4 : 2}]]
+          }
+        }
+      }
+    }
+    set neighbours {}
+    dict for {id cell} $cells {
+      set found {}
+      foreach connection [lindex $cell 1] {
+        set reference [lindex $connection 1]
+        if {[dict exists $members $reference]} {
+          lappend found {*}[dict get $members $reference]
+        }
+        if {[lindex $reference 0] eq "flop"} {
+          lappend found "flop:[lindex $reference 1]"
+        }
+      }
+      if {[string match flop:* $id]} {
+        foreach sink $sinks {
+          if {[lindex $sink 1] eq [list flop [string range $id 5 end] D] && [dict exists $members [lindex $sink 2]]} {
+            lappend found {*}[dict get $members [lindex $sink 2]]
+          }
+        }
+      }
+      dict set neighbours $id [lsearch -all -inline -not -exact [lsort -unique $found] $id]
+    }
+
+    proc settle {id places pulls neighbours insertion} {
+      set sum_x 0.0
+      set sum_y 0.0
+      set weight 0.0
+      foreach pull [dict get $pulls $id] {
+        lassign $pull x y w
+        set sum_x [expr {$sum_x + $w * $x}]
+        set sum_y [expr {$sum_y + $w * $y}]
+        set weight [expr {$weight + $w}]
+      }
+      foreach other [dict get $neighbours $id] {
+        lassign [dict get $places $other] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        set weight [expr {$weight + 1}]
+      }
+      if {$weight == 0} {
+        return $insertion
+      }
+      return [list [expr {round($sum_x / $weight)}] [expr {round($sum_y / $weight)}]]
+    }
+
+    set places {}
+    dict for {id cell} $cells {
+      dict set places $id $insertion
+    }
+    for {set round 0} {$round < 100} {incr round} {
+      dict for {id cell} $cells {
+        dict set places $id [settle $id $places $pulls $neighbours $insertion]
+      }
+    }
+    set order {}
+    dict for {id cell} $cells {
+      set weight 0
+      foreach pull [dict get $pulls $id] {
+        incr weight [lindex $pull 2]
+      }
+      lappend order [list $id $weight]
+    }
+    set order [lsort -integer -decreasing -index 1 $order]
     set assigned {}
     set taken [expr {[info exists ::all_taken] ? $::all_taken : {}}]
-    dict for {id cell} $cells {
-      set inst [nearest_spare [lindex $cell 0] $insertion $taken]
+    foreach entry $order {
+      set id [lindex $entry 0]
+      set inst [nearest_spare [lindex [dict get $cells $id] 0] [dict get $places $id] $taken]
       dict set assigned $id $inst
       dict set taken [$inst getName] 1
     }
-    for {set round 0} {$round < 4} {incr round} {
-      # places of the new nets from their current ends
-      set net_places $fixed_places
-      dict for {id cell} $cells {
-        set place [center [dict get $assigned $id]]
-        foreach connection [lindex $cell 1] {
-          set reference [lindex $connection 1]
-          if {[lindex $reference 0] in {new flop}} {
-            dict lappend net_places $reference $place
-          }
-        }
-        if {[string match flop:* $id]} {
-          dict lappend net_places [list flop [string range $id 5 end] QN] $place
-        }
+
+    # two rounds on the spares' own places
+    for {set round 0} {$round < 2} {incr round} {
+      dict for {id inst} $assigned {
+        dict set places $id [center $inst]
       }
-      dict for {id cell} $cells {
-        set places {}
-        foreach connection [lindex $cell 1] {
-          set reference [lindex $connection 1]
-          if {[lindex $reference 0] in {new flop}} {
-            if {[dict exists $net_places $reference]} {
-              lappend places {*}[dict get $net_places $reference]
-            }
-          } else {
-            set place [reference_place $reference]
-            if {$place ne {}} {
-              lappend places $place
-            }
-          }
-        }
-        if {[string match flop:* $id]} {
-          foreach sink $sinks {
-            if {[lindex $sink 1] eq [list flop [string range $id 5 end] D]} {
-              lappend places {*}[dict get $net_places [lindex $sink 2]]
-            }
-          }
-        }
-        if {[llength $places] == 0} {
-          set places [list $insertion]
-        }
-        set sum_x 0
-        set sum_y 0
-        foreach place $places {
-          set sum_x [expr {$sum_x + [lindex $place 0]}]
-          set sum_y [expr {$sum_y + [lindex $place 1]}]
-        }
-        set target [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+      foreach entry $order {
+        set id [lindex $entry 0]
         dict unset taken [[dict get $assigned $id] getName]
-        set inst [nearest_spare [lindex $cell 0] $target $taken]
+        set inst [nearest_spare [lindex [dict get $cells $id] 0] [settle $id $places $pulls $neighbours $insertion] $taken]
         dict set assigned $id $inst
         dict set taken [$inst getName] 1
+        dict set places $id [center $inst]
       }
     }
     set ::all_taken $taken
@@ -476,8 +560,15 @@ if {$step eq "edit"} {
       set pins {}
       foreach connection $connections {
         lassign $connection pin reference
-        set net [net_of $reference]
-        move_pin [$inst findITerm $pin] $net
+        if {$reference eq {const 1'b0}} {
+          # a tied-low input stays on the tie net of its own group
+          set net [dict get $::tie_of [regsub {_[a-z0-9]+$} [$inst getName] {}]]
+        } else {
+          set net [net_of $reference]
+        }
+        if {[[$inst findITerm $pin] getNet] ne $net} {
+          move_pin [$inst findITerm $pin] $net
+        }
         lappend pins "$pin=[$net getName]"
       }
       lassign [center $inst] x y
@@ -658,8 +749,9 @@ if {$step eq "edit"} {
 # ================================================================ route
 # A scratch session from the patched DEF holds every other net as special
 # wiring, so the router sees it as fixed and routes only the touched nets.
-# The router's memory grows with the area that the routed nets cover, so
-# they come in batches, each routed on the DEF that holds the ones before.
+# The router's memory and time grow with the cells and wires that it loads,
+# so the nets come in batches, each routed on a window of the DEF that holds
+# the ones before.
 if {$step eq "route"} {
   foreach lef $lefs {
     read_lef $lef
@@ -788,6 +880,26 @@ if {$step eq "route"} {
     }
   }
   puts "eco_b0: $caps M1 caps at the pin ends of the routed nets"
+
+  # The DEF holds only a window around the batch, so the die outside it is
+  # blocked on every routing layer, or the router would take it for free.
+  set handle [open $::env(ECO_WINDOW)]
+  lassign [string trim [read $handle]] window_x1 window_y1 window_x2 window_y2
+  close $handle
+  set die [$block getDieArea]
+  set outside [list \
+    [list [$die xMin] [$die yMin] $window_x1 [$die yMax]] \
+    [list $window_x2 [$die yMin] [$die xMax] [$die yMax]] \
+    [list $window_x1 [$die yMin] $window_x2 $window_y1] \
+    [list $window_x1 $window_y2 $window_x2 [$die yMax]]]
+  foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+    foreach box $outside {
+      lassign $box x1 y1 x2 y2
+      if {$x2 > $x1 && $y2 > $y1} {
+        odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+      }
+    }
+  }
 
   set_routing_layers -signal M2-M7
   pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
