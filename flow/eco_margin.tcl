@@ -14,6 +14,9 @@
 # spare flop, and its trial joins the net straight to the nearest spare
 # flop's D pin, so the B0 gates on that path come out of the margin.
 
+# Synthesis folds the kept indirect-update net into the AO21 that drives the
+# ITB write enable and leaves the kept net without a load, so the write
+# enable itself is cut there, with the kept net read.
 # point        net                              spare  loads it takes over
 if {![info exists eco_cuts]} {
 set eco_cuts {
@@ -22,7 +25,7 @@ set eco_cuts {
   chooser_high  u_bpred.chooser_high_buffer/A    nor    {}
   chooser_low   u_bpred.chooser_low_buffer/A     nor    {}
   write_chooser u_bpred.write_chooser            nor    {*}
-  itb_write     u_itb.update_indirect            ao     {*}
+  itb_write     u_itb.buffer.write_enable        ao     {*}
   ctrl_read     u_regs.read_value\[1\]           ao     {*}
 }
 }
