@@ -15,7 +15,7 @@ SPARE_MAX_DISTANCE_UM := 30
 ECO_MARGIN_MIN_PS     := 100
 
 # B0 insertion points, as the finish stage names them
-ECO_POINTS := sel_target,sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
+ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
 .PHONY: checks vt_share spares scan_shift xreset eco_margin checks-bad

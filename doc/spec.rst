@@ -1463,6 +1463,14 @@ The cells of the return change are listed in the following table.
 |      |           | 0 (each AND pair on one net)         |                                   | the ITB write enable                   |
 +------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
 
+In the A0 netlist both select registers read ``u_branch.sel_ras`` alone,
+and ``u_branch.sel_target``, its inverse, reaches only the return stack's
+pointer. The ECO therefore cuts ``u_branch.sel_ras`` at both registers and
+reads ``u_branch.sel_target``. Synthesis also folds ``u_itb.update_indirect``
+into the gate that drives the ITB write enable, so the ECO cuts the write
+enable itself and reads the kept net. The margin of section 13.3 is taken at
+these cuts.
+
 The cells of the force-bimodal change are listed in the following table.
 
 +------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+

@@ -14,13 +14,14 @@
 # spare flop, and its trial joins the net straight to the nearest spare
 # flop's D pin, so the B0 gates on that path come out of the margin.
 
-# Synthesis folds the kept indirect-update net into the AO21 that drives the
-# ITB write enable and leaves the kept net without a load, so the write
-# enable itself is cut there, with the kept net read.
+# Synthesis derives both select registers from sel_ras alone (sel_target is
+# its inverse and reaches only the return stack's pointer), so B0 cuts
+# sel_ras at both registers and reads sel_target. It also folds the kept
+# indirect-update net into the AO21 that drives the ITB write enable, so the
+# write enable itself is cut, with the kept net read.
 # point        net                              spare  loads it takes over
 if {![info exists eco_cuts]} {
 set eco_cuts {
-  sel_target    u_branch.sel_target              nand   {u_nfa.select_q* u_nfa.select_f0_q*}
   sel_ras       u_branch.sel_ras                 nor    {u_nfa.select_q* u_nfa.select_f0_q*}
   chooser_high  u_bpred.chooser_high_buffer/A    nor    {}
   chooser_low   u_bpred.chooser_low_buffer/A     nor    {}
