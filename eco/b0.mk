@@ -101,7 +101,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	  echo "$$line" | tee -a $(B0_DIR)/eco_route.rpt; \
 	  if [ "$$left" = failed ]; then exit 1; fi; \
 	  $(PYTHON) eco/b0_eco.py splice --patched $(B0_DIR)/eco_work.def --routed $(B0_DIR)/eco_batch/$$batch.def \
-	    --nets $$nets --landings $(B0_DIR)/eco_landings.txt --out $(B0_DIR)/eco_work_next.def \
+	    --nets $$nets --landings $(B0_DIR)/eco_landings.txt --stubs $(B0_DIR)/eco_stubs.txt --out $(B0_DIR)/eco_work_next.def \
 	    --report $(B0_DIR)/eco_batch/$$batch.rpt || exit 1; \
 	  mv $(B0_DIR)/eco_work_next.def $(B0_DIR)/eco_work.def; \
 	  rm -f $(B0_DIR)/eco_batch/$$batch.def $(B0_DIR)/eco_batch/$$batch.crop.def; \

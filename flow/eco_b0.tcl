@@ -664,6 +664,7 @@ if {$step eq "edit"} {
   set path [odb::new_dbWirePath]
   set path_shape [odb::new_dbWirePathShape]
   set landings {}
+  set stubs {}
   set open_nets 0
   foreach name [lsort [dict keys $touched]] {
     set net [$block findNet $name]
@@ -696,6 +697,31 @@ if {$step eq "edit"} {
           $inst setDoNotTouch $guarded
           touch $open
           lappend report [format "open      %-8s %-28s %s" - [$inst getName] [$open getName]]
+
+          # The driver keeps its old landing and the M2 under it, since a
+          # patch alone is no path for the extractor and a via alone is
+          # under M2's minimum area.
+          set m2 {}
+          set shapes [odb::new_dbWirePathItr]
+          odb::dbWirePathItr_begin $shapes $wire
+          set stub_path [odb::new_dbWirePath]
+          set stub_shape [odb::new_dbWirePathShape]
+          while {[odb::dbWirePathItr_getNextPath $shapes $stub_path]} {
+            while {[odb::dbWirePathItr_getNextShape $shapes $stub_shape]} {
+              set other [odb::dbWirePathShape_shape_get $stub_shape]
+              if {[$other isVia] || [[$other getTechLayer] getName] ne "M2"} {
+                continue
+              }
+              if {$x >= [$other xMin] && $x <= [$other xMax] && $y >= [$other yMin] && $y <= [$other yMax]} {
+                set m2 [list [$other xMin] [$other yMin] [$other xMax] [$other yMax]]
+              }
+            }
+          }
+          odb::delete_dbWirePathItr $shapes
+          if {$m2 eq {}} {
+            error "eco_b0: no M2 under the landing of [$inst getName] at ($x, $y)"
+          }
+          lappend stubs [list [$open getName] [$via getName] $x $y {*}$m2]
         }
         set enclosure {}
         foreach via_box [$via getBoxes] {
@@ -710,7 +736,12 @@ if {$step eq "edit"} {
   }
   set handle [open $build/eco_landings.txt w]
   foreach landing [lsort -unique $landings] {
-    puts $handle $landing
+    puts $handle [join $landing]
+  }
+  close $handle
+  set handle [open $build/eco_stubs.txt w]
+  foreach stub $stubs {
+    puts $handle [join $stub]
   }
   close $handle
 
@@ -904,6 +935,10 @@ if {$step eq "route"} {
   set_routing_layers -signal M2-M7
   pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
   global_route -verbose
+
+  # The router's stubborn-tiles iteration took 9.4 GB at four threads on a
+  # batch by the east edge, so it runs at two.
+  set_thread_count 2
   detailed_route \
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M1 \
@@ -934,6 +969,7 @@ if {$step eq "finish"} {
   }
   read_def $build/eco_spliced.def
   set block [ord::get_db_block]
+
   set handle [open $build/eco_blockages.tcl]
   foreach line [split [string trim [read $handle]] \n] {
     lassign $line x1 y1 x2 y2 soft density
