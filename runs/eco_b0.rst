@@ -21,8 +21,8 @@ output or named net) whose values differ is changed. Every point that the new
 registers or the newly read inputs of B0 reach, and that compared equal, is
 then proved equal by SAT on both cones.
 
-The changed points are mended where A0 meets them at the least cost. Input
-pins that read a kept net, a buffered copy of one or a named buffer (the
+The changed points are mended where A0 meets them at the least cost.
+Input pins that read a kept net, a buffered copy of one or a named buffer (the
 ECO buffers of the chooser selects) are tried with every value that only B0
 holds, and a named net with a new function may be driven anew as a whole. A
 greedy choice takes the pin and value that mend the most differing bits and
@@ -30,20 +30,36 @@ break no equal point. Where no B0 net holds the value that a pin needs, the
 needed value is worked out from A0's logic behind the pin and built from up
 to three signals (new registers, kept nets, inputs, registers) on which it
 is seen to depend alone. What stays unmended is driven at the point itself.
-
-Before the database is touched, the patch is applied to A0's netlist in
-``b0_eco.py`` and compared with the B0 netlist at every point, and after the
-route the final netlist is compared again (``b0_eco.py verify``).
+A change that random patterns miss, such as a return at stack depth 0 with
+a usable buffer hit, is found by the SAT proof, and its counterexample is
+then planted in a block of patterns, so that the greedy choice sees it.
 
 Each change's cone is cut at A0 nets of equal value (register outputs,
-inputs, macro outputs, kept nets and other nets by value), resynthesized by
-ABC onto a Liberty of the five spare gates alone (NAND2x1, NOR2x1, INVx1,
-AO22x1, XOR2x2), smallest of three scripts, and each mapping is proved equal
-to its cone by SAT before it is taken. New registers take spare SDFHx1 flops,
-which sit on ungated ``clk`` leaves and stay in their scan chains. Spares
-are found by name and master, start at the change's insertion point (the
-mean place of the nets and pins it reads and drives) and move four rounds
-to the free spare nearest the mean of what each connects.
+macro outputs, kept nets and other nets by value) and resynthesized by ABC
+onto a Liberty of the five spare gates alone (NAND2x1, NOR2x1, INVx1,
+AO22x1, XOR2x2). Each gate is given the same area there, because each
+counts once against the limit, and an AO22 is also offered as an OR2 (pins
+paired) and an AND2 (second pair tied low). An inverter behind a NAND2 or
+NOR2 that feeds it alone is folded into one AO22. The smallest of four
+scripts is taken, and each mapping is proved equal to its cone by SAT. An
+input port is read next to its pin: at the output of its first buffer where
+A0 buffers it, and through a spare inverter of its own where A0 leaves it
+unread, because sign-off's electrical check wants a buffer or inverter at
+every port that switches. New registers take spare SDFHx1 flops, which sit
+on ungated ``clk`` leaves and stay in their scan chains.
+
+Before the database is touched, the patch is applied to A0's netlist in
+``b0_eco.py`` and compared with the B0 netlist at every point, and every
+point behind the new registers and newly read ports is proved equal by SAT.
+After the route the final netlist is compared again (``b0_eco.py verify``).
+
+Spares are found by name and master. Every cell of a change is pulled by the
+A0 pins, ports and nets that it reads or drives and by the cells that share
+a new net with it, a port four times and an A0 place twice as hard as a
+cell. A flop follows only the gates on its D side, so that the long net, if
+any, is the one it drives. The places are settled without spares first, and
+each cell then takes the free spare of its kind nearest its place, the most
+pulled first, with two more rounds on the spares' own places.
 
 2. How the touched nets are routed
 ===================================
@@ -66,10 +82,17 @@ threads and again with 2, and was stopped:
     elapsed time = 00:05:53, memory = 12393.14 (MB).
 
 The router's memory grows with the area that the routed nets cover, so the
-nets are now routed in batches of 40 nearby nets, each on the DEF that holds
-the batches before it. A batch peaked at 4.3 to 4.8 GB. A plain incremental
-``detailed_route`` on the whole database was not tried, because the detailed
-route of this design peaks at 25.9 GB, twice the memory an ECO may take.
+nets were then routed in batches of 40 nearby nets, each on the DEF that
+holds the batches before it. A batch peaked at 4.3 to 4.8 GB on 49b31c8 and
+at 6.7 to 11.6 GB on the current A0 (section 5). Each batch is now routed on
+a window of that DEF (``b0_eco.py crop``): the pins of the batch's nets with
+an 8 um margin, with the cells, the net pins and the wiring statements that
+reach it, the supply vias, and the supply wires that cross it. The die
+outside the window is blocked on M1 to M7, so that the router cannot take it
+for free. Nets within 60 um go in batches of neighbours whose pins stay
+within 60 um either way, and longer nets in batches of at most six within
+150 um. A plain incremental ``detailed_route`` on the whole database was not
+tried, because the detailed route of this design peaks at 25.9 GB.
 
 The layout XOR of the first stand-in change below found 12 M1 differences,
 8 added and 4 removed, each a strip of 18 by up to 11 nm. The router lands
@@ -210,11 +233,10 @@ The same net routed alone on the same DEF ended with no violation, so a
 batch that keeps violations is now routed again in halves down to single
 nets, and the stage stops only when a single net fails.
 
-5. B0 on the current A0
-========================
+5. Rehearsal on the closure run's detailed route
+=================================================
 
-The final database of the current A0 was not written when this record was
-closed, so B0 has not been made from it. A rehearsal ran on that A0's
+Before the closure run's final database was written, a rehearsal ran on its
 detailed route (``5_3_droute.odb``, 0 violations), copied into a scratch
 folder. It changed the same 73 points, and the patched A0 netlist matched B0.
 The spare cells taken are counted in the following table, against the limit
@@ -247,25 +269,219 @@ return change's spares are spread over that span because each gate moves to
 the mean of what it connects, and the update decode connects pins all along
 the east edge.
 
-6. What failed or went unchecked
-=================================
 
-``frozen`` fails ``layer/M1`` on every new VIA12, as above, although the XOR
-shows M1 unchanged. ``signoff``'s routing check of the stand-in B0 found one
-marker that the scratch router did not see:
+The shorts of that batch were not looked at, because the router was stopped
+before it wrote its marker file. The rehearsal's mapping also read
+``be_update_record[34:30]`` and ``be_update_kind[1]`` with NOR2 gates on the
+port nets themselves, which sign-off's electrical check refuses (a port must
+meet only buffers or inverters).
+
+6. B0 on the closure run's A0
+==============================
+
+6.1 Cause and fix
+-----------------
+
+The logs and the layout of the rehearsal gave three causes. The update
+decode's gates were spread from x = 57 to 190 um, because each gate moved to
+the mean of everything it connects and the flop of the decode was pulled to
+the write enable on the west side. The port nets were tapped as they stood,
+so each of them was routed again from the east edge to a spare far inside.
+Every batch was routed on the whole die, with all 335,955 components and
+77,592 nets held as special wiring, so a batch whose nets cross the die
+loads the whole die into the router's workers, and a first iteration at 4
+threads took 11.6 GB.
+
+The fix is in sections 1 and 2 (commits 01969eb and 01f373e). Ports are read
+next to their pins, at the hold buffer's output for ``be_update_kind`` and
+``be_update_valid`` and through a spare inverter of their own for
+``be_update_record[34:30]``, which A0 leaves unread. Gates settle by
+weighted pulls before they take spares, and the decode's flop follows its D
+side. Each batch is routed on a window of the DEF. On the resynthesized B0
+netlist the select register's change was no longer met by random patterns
+and the first mapping left it out, so a SAT counterexample is now planted
+in the patterns, and the patch check proves every point behind the new
+registers and ports. With the port inverters ABC alone mapped the return
+change onto 31 gates, and with equal gate areas and an AO22 offered as OR2
+or AND2 onto 25.
+
+6.2 Spare cells
+---------------
+
+B0 was made by ``make b0-eco`` from ``build/ifu/6_final.odb`` of the closure
+run (RTL ce09995, placed at cd4d267, ECO of cc41ecd) and the B0 netlist
+synthesized from ce09995 with ``eco/b0_rtl.patch``. It changed 73 points and
+added 3 registers, and the patched A0 netlist matched B0 at every point, 76
+of them proved by SAT. The spare cells taken are counted by kind in the
+following table (``make b0-count``, limit 30 a change, flops included).
+
+=============  =====  =====  =====  =====  ====  =====  =======
+Change         NAND2  NOR2   INV    AO22   XOR2  Flops  Total
+=============  =====  =====  =====  =====  ====  =====  =======
+return         5      3      6      11     0     2      27
+force bimodal  3      1      2      9      0     1      16
+=============  =====  =====  =====  =====  ====  =====  =======
+
+Each cell is given in the following table with its place (cell centre, um),
+its use, and the A0 nets, ports and cells that it reads. An AO22 serves as an OR2
+with its pins paired, or as an AND2 with its second pair left on the group's
+tie net.
+
+=======  ====  ===============  ======  ============  =========================================================
+Change   Cell  Spare            Use     Place (um)    Reads
+=======  ====  ===============  ======  ============  =========================================================
+return   g1    spare_6_inv      INV     202.4, 45.0   ``be_update_record[30]``
+return   g2    spare_13_inv     INV     189.9, 2.3    ``be_update_record[31]``
+return   g3    spare_17_inv     INV     161.4, 41.2   ``be_update_record[32]``
+return   g4    spare_14_inv     INV     184.3, 86.5   ``be_update_record[33]``
+return   g5    spare_3_inv      INV     143.2, 2.3    ``be_update_record[34]``
+return   g6    spare_176_inv    INV     202.4, 106.2  g4
+return   g7    spare_176_ao     OR2     202.7, 106.0  ``be_update_kind[1]`` (hold buffer output), g6
+return   g8    spare_6_ao       AND2    202.7, 45.5   g1, g2
+return   g9    spare_14_nand    NAND2   183.7, 86.5   ``be_update_kind[0]`` (hold buffer output), g8
+return   g10   spare_176_nand   NAND2   201.9, 106.0  ``be_update_valid``, ``be_update_kind[2]`` (hold buffers)
+return   g11   spare_17_nand    NAND2   160.5, 41.2   g3, g5
+return   g12   spare_14_ao      OR2     184.7, 86.5   g10, g11
+return   g13   spare_5_ao       OR2     140.5, 82.2   g9, g12
+return   g14   spare_16_ao      OR2     158.7, 123.3  g7, g13, to D of F2
+return   g15   spare_165_nor    NOR2    63.1, 95.2    F2, ``u_itb.update_indirect``
+return   g16   spare_95_nand    NAND2   59.2, 94.9    ``sweep_done``, g15, drives ``u_itb.buffer.write_enable``
+return   g17   spare_161_ao     AND2    91.4, 26.1    F1, ``_038676_``
+return   g18   spare_171_ao     OR2     83.4, 17.1    ``u_branch.sel_target``, g17
+return   g19   spare_171_nand   NAND2   82.8, 17.7    ``_026657_``, g18
+return   g20   spare_43_ao      AND2    59.4, 30.1    ``_026918_``, ``_026927_``
+return   g21   spare_156_nor    NOR2    70.8, 22.0    ``_026659_``, g20
+return   g22   spare_137_ao     AND2    63.3, 25.8    g19, g21, to ``_083269_/A`` and ``_083273_/A1``
+return   g23   spare_124_ao     AND2    111.4, 39.0   ``_031960_`` (usable hit), ``u_bpred.stage_gate.enable``
+return   g24   spare_161_nor    NOR2    90.8, 25.8    F1, ``u_bpred.stage_gate.enable``
+return   g25   spare_159_ao     OR2     99.4, 30.6    g23, g24, to D of F1
+return   F2    spare_16_ff0     SDFHx1  160.4, 123.3  ``u_itb.update_return_n``
+return   F1    spare_160_ff1    SDFHx1  98.4, 30.4    ``u_lendec.r3_itb_usable_n``
+bimodal  g1    spare_26_inv     INV     30.3, 50.4    F3
+bimodal  g2    spare_164_nand   NAND2   21.7, 85.7    ``u_bpred.write_chooser``, g1
+bimodal  g3    spare_135_nand   NAND2   21.7, 101.9   ``sweep_done``, g2, to ``_117954_/B``
+bimodal  g4    spare_20_ao      AND2    49.4, 30.4    F3, ``_008521_``
+bimodal  g5    spare_72_ao      OR2     50.5, 6.9     ``_025716_``, g4
+bimodal  g6    spare_61_ao      AND2    66.0, 2.8     ``_027710_``, g5
+bimodal  g7    spare_87_ao      OR2     82.2, 2.3     ``_027746_``, g6, to ``_084369_/A1``
+bimodal  g8    spare_34_ao      AND2    18.6, 69.3    ``u_bpred.f1_chooser_low``, g1, to the low buffer
+bimodal  g9    spare_88_inv     INV     57.9, 3.4     ``reg_wdata[1]`` (input buffer output)
+bimodal  g10   spare_51_ao      AND2    54.1, 6.3     ``_008521_``, ``_008518_``
+bimodal  g11   spare_75_ao      AND2    46.2, 6.9     g9, g10
+bimodal  g12   spare_53_ao      OR2     47.4, 34.7    F3, g10
+bimodal  g13   spare_115_nand   NAND2   41.1, 6.6     ``_000003_``, g12
+bimodal  g14   spare_115_ao     OR2     42.2, 6.3     g11, g13, to D of F3
+bimodal  g15   spare_68_nor     NOR2    30.0, 59.0    F3, ``u_bpred.f1_chooser_low``, to the high buffer
+bimodal  F3    spare_115_ff0    SDFHx1  43.9, 6.6     ``u_regs.force_bimodal_n``
+=======  ====  ===============  ======  ============  =========================================================
+
+Every read of a port passes a buffer or an inverter first, so B0 adds no
+port to sign-off's list of ports that meet logic. The five inverters of
+``be_update_record[34:30]`` lie 25 to 67 um from their pins, because the
+east edge has only the groups at (202, 106), (202, 127), (202, 45), (190, 2)
+and (184, 86) within 35 um and each group holds one inverter.
+
+6.3 Route
+---------
+
+The edit freed the old driver of ``u_itb.buffer.write_enable`` and took 106
+nets for routing: 39 new nets, 32 tie nets of the used groups, 3 output nets
+of the spare flops (each also a scan link), 5 port nets, 26 A0 nets that
+gained or lost a pin, and the freed driver's own net. They were routed in 12
+batches, of which two were routed again in halves. The figures of each
+route session are given in the following table, with the window that it
+loaded and the router's reported peak.
+
+================  ====  ==================  ==========  ==========  ==========
+Batch             Nets  Window (um)         Peak (GB)   Violations  Routed (um)
+================  ====  ==================  ==========  ==========  ==========
+batch01           15    61.6 x 75.4         3.2         0           98.7
+batch02           25    56.1 x 66.9         3.7         0           210.5
+batch03           5     55.7 x 54.7         2.4         0           21.0
+batch04           28    74.3 x 47.1         4.6         0           198.1
+batch05           4     37.6 x 57.3         2.8         0           32.2
+batch06           4     37.0 x 49.3         5.5         0           28.4
+batch07           3     60.1 x 61.4         stopped     in halves   -
+batch07, half 1   2     60.1 x 61.4         9.4         0           62.0
+batch07, half 2   1     60.1 x 20.3         9.1         0           32.7
+batch08           5     57.8 x 52.7         5.8         0           112.8
+batch09           1     32.7 x 57.0         2.9         0           54.4
+batch10           7     54.9 x 53.6         3.5         0           111.7
+batch11           5     14.5 x 21.4         1.7         0           15.8
+batch12           4     153.3 x 131.1       stopped     in halves   -
+batch12, half 1   3     153.3 x 131.1       8.3         0           187.1
+batch12, half 2   1     32.0 x 81.4         5.2         0           42.9
+================  ====  ==================  ==========  ==========  ==========
+
+Every batch ended with no violation, 1,208 um in all. Batches 07 and 12 were
+stopped at 9.8 GB resident by the session's memory watch, outside the flow,
+and the stage routed them again in halves. Both ran past 9 GB in the
+router's stubborn-tiles iteration, not in its first one, at four threads.
+From batch08 on the route ran at two threads (commit 01f373e), and the
+batch of four long nets still reached 8.3 GB on a window of 153 by 131 um.
+
+Three faults were found after the route and mended on the spliced DEF with
+the stage's own ``splice`` and the fixed edit step, without routing again.
+The extractor aborted in ``odb::tmg_conn::findConnections`` on the freed
+driver's one-pin net, whose wiring was an M1 patch and no path, so that net
+now keeps its old VIA12 and the M2 under it. The XOR then found two removed
+M1 strips of 18 by 11 nm at the inverters of ``be_update_record[30]`` and
+``[33]``, because the edit wrote the port nets' landings with Tcl's list
+braces and the splice did not match them, so those enclosures are now
+written plainly and the four that were missing were spliced in. A second
+``make b0-eco``, which did not pass ``-o`` on to its inner make, rebuilt the
+patched DEF and began the route again. It was stopped in its first batch,
+and the patched DEF, landings and edit report that it wrote were the same
+as before, but it deleted the route's report and the batch logs. The route
+report was rebuilt from the console lines and the spliced DEF, and says so.
+
+6.4 Timing
+----------
+
+Timing through each point of the patch, on each revision's own extraction
+(``eco_timing_before.rpt`` and ``eco_timing_after.rpt``), is given in the
+following table in ps. The spare flops' D pins are tied in A0.
+
+===================================  ============  ============  ============  ============
+Point                                Setup SS, A0  Setup SS, B0  Hold FF, A0   Hold FF, B0
+===================================  ============  ============  ============  ============
+``u_itb.buffer.write_enable``        574.1         510.5         98.2          57.5
+``spare_16_ff0/D`` (F2)              tied          -321.3        tied          54.5
+``_083269_/A`` (select register)     676.6         53.2          92.3          104.1
+``_083273_/A1`` (its F0 copy)        697.7         59.0          95.5          106.7
+``spare_160_ff1/D`` (F1)             tied          532.9         tied          68.2
+``_084369_/A1`` (read-back)          710.3         597.3         75.7          70.2
+``_117954_/B`` (chooser write)       579.5         483.5         39.2          54.6
+``chooser_high_buffer/A``            625.8         570.3         93.0          113.6
+``chooser_low_buffer/A``             675.0         503.6         79.5          92.7
+``spare_115_ff0/D`` (F3)             tied          650.3         tied          49.2
+design, worst setup at SS            -5.4          -321.3
+design, total negative slack at SS   -14.3         -1,423.3
+design, worst hold at FF             -0.7          -0.8
+===================================  ============  ============  ============  ============
+
+F2, the registered update of a return at depth 0, misses setup at SS by
+321 ps. Its inputs arrive at 610 ps, and the decode between them and F2
+spans the east region: the record bits' pins at y = 17 to 21 um, the kind
+and valid pins at y = 110 um, inverters up to 67 um from their pins, and
+F2 on the group at (160, 123). The select register's two pins keep 53 and
+59 ps, against the specification's margin of 100 ps. The A0 paths into
+``u_align.dec_lane1_record`` and ``u_lendec.r3_br_disp`` now miss by up to
+47.8 ps (5.4 ps in A0), because the tapped net ``_031960_`` (the usable
+buffer hit, driven at (148, 54)) was routed again whole to reach g23 at
+(111, 39) and grew from 9.4 to 71.4 um. Other tapped nets grew too
+(``u_bpred.stage_gate.enable`` 2.8 to 24.9 um, ``_038676_`` 2.1 to 13.5 um).
+
+6.5 Checks
+----------
+
+The final netlist matched the B0 netlist at every point (``b0_eco.py
+verify``, 0 points differ, 75 points behind the spare flops proved by SAT,
+3 spare flops taken as their registers). ``make b0-count`` passed both
+changes, 27 and 16 of 30. The XOR of A0 and B0 on the 20 layers below M2
+was clean:
 
 ::
 
-    fail rules/Corner_Spacing/M2: 1 ... _028185_ and eco_b0_bimodal_o1 at 15.062 21.537 um
-
-The marker lies between an M2 patch of a held net and the new net, and the
-scratch router, which saw the held net as special wiring, did not report it. Holding the
-other nets as ordinary wired nets instead took 14 GB and was stopped by the
-kernel, so it was dropped. The tapped nets are routed whole and come back
-longer than A0's. No B0 database of the real patch exists yet, so its routing, timing after,
-XOR and sign-off are all unchecked. The route of long nets to the ports
-both exceeds the memory limit and leaves violations, and is the next thing
-to mend, by keeping the change's gates nearer together and by smaller
-batches for long nets. The patch check and ``b0_eco.py verify``
-compare over 8,192 simulated patterns, and only the points behind the new
-registers are proved by SAT when the change is found.
+    xor: M1         19/0          0 differences
+    xor: 20 layers identical
