@@ -45,7 +45,7 @@ $(B0_DIR)/eco_lib/%_LVT_SS.lib:
 B0_LIBS := $(foreach group,AO INVBUF SIMPLE,$(B0_DIR)/eco_lib/$(group)_LVT_SS.lib)
 
 # ---------------------------------------------------------------- mapping
-$(B0_DIR)/a0.v $(B0_DIR)/a0_places.txt &: $(B0_DIR)/stamps/start.sha $(B0_DIR)/stamps/eco.sha
+$(B0_DIR)/a0.v: $(B0_DIR)/stamps/start.sha $(B0_DIR)/stamps/eco.sha
 	ECO_STEP=netlist $(B0_STEP) -log $(B0_DIR)/eco_netlist.log $(FLOW_DIR)/eco_b0.tcl
 
 $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)

@@ -95,18 +95,6 @@ proc open_design {} {
 if {$step eq "netlist"} {
   read_db $start
   write_verilog -remove_cells $physical_cells $build/a0.v
-
-  # places of instances and ports, in DBU, for the choice of taps
-  set handle [open $build/a0_places.txt w]
-  foreach inst [[ord::get_db_block] getInsts] {
-    set box [$inst getBBox]
-    puts $handle "inst [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-  }
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    set box [$bterm getBBox]
-    puts $handle "port [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]"
-  }
-  close $handle
   exit
 }
 
