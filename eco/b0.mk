@@ -177,10 +177,10 @@ b0-checks-bad:
 	@echo "b0-checks-bad: both checks failed on their bad inputs"
 
 # ---------------------------------------------------------------- sign-off
-# Sign-off runs one tool a core unless told otherwise, and on all cores its
-# parallel timing sessions ran the machine out of memory beside a detailed
-# route of A0.
-B0_SIGNOFF_CORES ?= 2
+# Sign-off runs one tool a core unless told otherwise. On all cores, and on
+# two, its timing sessions and C++ builds ran the machine out of memory beside
+# a detailed route of A0.
+B0_SIGNOFF_CORES ?= 1
 
 b0-signoff: $(B0_DIR)/6_final.gds
 	signoff run signoff/ifu_b0.toml --out $(B0_DIR)/so_full -j $(B0_SIGNOFF_CORES)

@@ -485,3 +485,51 @@ was clean:
 
     xor: M1         19/0          0 differences
     xor: 20 layers identical
+
+6.6 Sign-off
+------------
+
+``make b0-signoff`` (``signoff run signoff/ifu_b0.toml --out build/b0/so_full
+-j 1``) was started on this B0 at 07:42 UTC. Two earlier starts, on all
+cores and on two, were stopped when the machine ran short of memory beside
+a detailed route of A0. Of its checks, these had passed when this section
+was written: lock, size, structure, placement, design, crossings, equiv,
+lvs and grid. ``frozen`` failed ``layer/M1`` alone:
+
+::
+
+    fail layer/M1: 103 changes: _000003_ (VIA12 new at 26.973 4.203), _008518_ (VIA12 new at 54.027 6.291), ...
+
+``equiv`` proved the final netlist equal to the B0 synthesis, the three
+spare flops included.
+
+7. What failed or went unchecked
+=================================
+
+B0 misses setup at SS: the update decode's register F2 by 321 ps, and A0
+paths behind the tapped net ``_031960_`` by up to 47.8 ps. The decode cannot
+meet its 610 ps input budget across the east region with one-inverter
+spare groups 25 to 67 um from the record bits' pins and the kind and valid
+pins 90 um away. Registering the depth-0 term by the record pins and the
+valid return term by the kind pins, each on a spare flop, and joining them
+after the flops gives the same function at the same cycle, with the long
+wire in a cycle of its own, but it changes ``eco/b0_rtl.patch`` and was not
+tried. The hold mux of F1 and F1 itself belong by the usable hit's source,
+so that only F1's output crosses to the select logic and ``_031960_`` is not
+stretched. The select register's two pins keep 53 and 59 ps, under the
+specification's 100 ps.
+
+``frozen`` still fails ``layer/M1`` under signoff 1.6d, on every new VIA12,
+although the XOR shows M1 unchanged. The stage as committed was not run from
+end to end in one piece: batches 01 to 07 ran at four threads and the rest at
+two, and the freed driver's landing and the port nets' enclosures were
+spliced in after the route by the fixed stage steps. Two route sessions went
+over 9 GB and were stopped by a memory watch outside the flow, and the batch
+of long nets reached 8.3 GB at two threads on a window of 153 by 131 um, so
+the 10 GB that an ECO may take beside a detailed route of A0 holds with
+little to spare. The route's own report and batch logs were lost to a second
+make and rebuilt as section 6.3 says. Gate g6 inverts the output of the port
+inverter g4 again, a gate that a mapping aware of the port inverters would
+save. ``b0_eco.py verify`` and the patch check compare over 8,192 simulated
+patterns, and prove by SAT only the points behind the new registers and
+newly read ports.
