@@ -492,16 +492,49 @@ was clean:
 ``make b0-signoff`` (``signoff run signoff/ifu_b0.toml --out build/b0/so_full
 -j 1``) was started on this B0 at 07:42 UTC. Two earlier starts, on all
 cores and on two, were stopped when the machine ran short of memory beside
-a detailed route of A0. Of its checks, these had passed when this section
-was written: lock, size, structure, placement, design, crossings, equiv,
-lvs and grid. ``frozen`` failed ``layer/M1`` alone:
+a detailed route of A0. The checks that had ended when this section was
+written are given in the following table.
+
+============  ======  ==============================================================
+Check         Result  Figures
+============  ======  ==============================================================
+lock          pass
+size          pass
+structure     pass    42 listed unread inputs, ``be_update_record[34:30]`` now read
+placement     pass
+design        pass
+crossings     pass
+equiv         pass    final netlist equal to the B0 synthesis, spare flops included
+lvs           pass
+frozen        fail    ``layer/M1``: 103 new VIA12, every other item passes
+grid          pass
+electrical    fail    48 slew misses at SS (0.361 ns) and 5 scan outputs, as A0
+parasitics    pass
+slack         fail    setup -311.7 ps at SS (71 endpoints), -78.9 ps at TT; hold
+                      -0.28 ps at SS, -0.77 ps at FF
+corners       pass
+============  ======  ==============================================================
+
+The worst setup path runs from ``be_update_record[34]`` through the port's
+inverter and four decode gates into F2. Its data part takes 712 ps against
+about 400 ps that the port budget leaves it:
 
 ::
 
-    fail layer/M1: 103 changes: _000003_ (VIA12 new at 26.973 4.203), _008518_ (VIA12 new at 54.027 6.291), ...
+    0.6100    1.0229 ^ input external delay
+    0.0684    1.0913 ^ be_update_record[34] (in)
+    0.0954    1.1867 v spare_3_inv/Y (INVx1_ASAP7_75t_L)
+    0.1805    1.3672 ^ spare_17_nand/Y (NAND2x1_ASAP7_75t_L)
+    0.1697    1.5369 ^ spare_14_ao/Y (AO22x1_ASAP7_75t_L)
+    0.1318    1.6687 ^ spare_5_ao/Y (AO22x1_ASAP7_75t_L)
+    0.0662    1.7349 ^ spare_16_ao/Y (AO22x1_ASAP7_75t_L)
+              1.4233   data required time
+             -0.3117   slack (VIOLATED)
 
-``equiv`` proved the final netlist equal to the B0 synthesis, the three
-spare flops included.
+The hold miss at SS, 0.28 ps from ``itlb_ppn[14]`` into
+``u_icache.fill_ppn_q[14]``, lies on a path that B0 does not touch, and its
+cause was not found. Electrical is A0's, and B0 adds no port to the list of
+ports that meet logic.
 
 7. What failed or went unchecked
 =================================
