@@ -284,11 +284,11 @@ meet only buffers or inverters).
 
 The logs and the layout of the rehearsal gave three causes. The update
 decode's gates were spread from x = 57 to 190 um, because each gate moved to
-the mean of everything it connects and the flop of the decode was pulled to
-the write enable on the west side. The port nets were tapped as they stood,
+the mean of everything it connects and the flop of the decode was pulled
+west towards the write enable. The port nets were tapped as they stood,
 so each of them was routed again from the east edge to a spare far inside.
-Every batch was routed on the whole die, with all 335,955 components and
-77,592 nets held as special wiring, so a batch whose nets cross the die
+Every batch was routed on the whole die, with all 81,569 components and
+77,607 nets held as special wiring, so a batch whose nets cross the die
 loads the whole die into the router's workers, and a first iteration at 4
 threads took 11.6 GB.
 
