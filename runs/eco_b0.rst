@@ -486,6 +486,10 @@ was clean:
     xor: M1         19/0          0 differences
     xor: 20 layers identical
 
+``make b0-checks-bad`` showed both checks failing on their bad inputs: the
+gate count on ``tests/cases/b0_bad_report.rpt`` (31 of 30) and the XOR on
+A0's GDS with a cell moved and an M1 shape added.
+
 6.6 Sign-off
 ------------
 
