@@ -182,5 +182,5 @@ b0-checks-bad:
 # a detailed route of A0.
 B0_SIGNOFF_CORES ?= 1
 
-b0-signoff: $(B0_DIR)/6_final.gds
+b0-signoff: b0-src $(B0_DIR)/6_final.gds
 	signoff run signoff/ifu_b0.toml --out $(B0_DIR)/so_full -j $(B0_SIGNOFF_CORES)

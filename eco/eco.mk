@@ -46,7 +46,7 @@ b0-cases: b0-tb
 
 # The sign-off configuration of B0 names this file as its design. Paths stay
 # relative to the project's root, which is where signoff runs.
-$(B0_SRC)/design.json: design.json
+$(B0_SRC)/design.json: design.json eco/eco.mk
 	@mkdir -p $(@D)
 	sed -e 's#"rtl/#"$(B0_SRC)/rtl/#' -e 's#"tb/#"$(B0_SRC)/tb/#' \
 	  -e 's#^\( *\)"+test=review"$$#&,\n\1"+test=b0_respin"#' design.json > $@
