@@ -494,10 +494,9 @@ A0's GDS with a cell moved and an M1 shape added.
 ------------
 
 ``make b0-signoff`` (``signoff run signoff/ifu_b0.toml --out build/b0/so_full
--j 1``) was started on this B0 at 07:42 UTC. Two earlier starts, on all
-cores and on two, were stopped when the machine ran short of memory beside
-a detailed route of A0. The checks that had ended when this section was
-written are given in the following table.
+-j 1``) ran on this B0 from 07:42 UTC. Two earlier starts, on all cores and
+on two, were stopped when the machine ran short of memory beside a detailed
+route of A0. The checks that it finished are given in the following table.
 
 ============  ======  ==============================================================
 Check         Result  Figures
@@ -517,7 +516,29 @@ parasitics    pass
 slack         fail    setup -311.7 ps at SS (71 endpoints), -78.9 ps at TT; hold
                       -0.28 ps at SS, -0.77 ps at FF
 corners       pass
+exceptions    pass
+clocks        pass
+constrained   pass
+sdc           pass
+coverage      error   the registers run failed: bit 1 of the control register read 1
+power         pass
+macros        pass
 ============  ======  ==============================================================
+
+The coverage run failed because ``build/b0/src`` held a copy of the bench
+made before ``eco/b0_bench.patch`` existed, and ``make b0-signoff`` did not
+rebuild it: the A0 bench expects bit 1 to read 0, and B0 makes it
+read-write.
+
+::
+
+    error run: run test=registers of ifu_tb does not pass: BENCH FAIL: control with
+    every bit written: register 1 reads 00000003, expected 00000001
+
+That run was stopped at 08:56 UTC, before bench, gatesim, mutants, rtl,
+drc, routing, ir and goals had ended. ``b0-signoff`` now builds the patched
+sources first (commit 0e4d5d7), and the whole run was started again at
+08:57 UTC on three cores, into ``build/b0/so_full``.
 
 The worst setup path runs from ``be_update_record[34]`` through the port's
 inverter and four decode gates into F2. Its data part takes 712 ps against
