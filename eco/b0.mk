@@ -179,8 +179,9 @@ b0-checks-bad:
 # ---------------------------------------------------------------- sign-off
 # Sign-off runs one tool a core unless told otherwise. On all cores, and on
 # two, its timing sessions and C++ builds ran the machine out of memory beside
-# a detailed route of A0.
-B0_SIGNOFF_CORES ?= 1
+# a detailed route of A0. In make signoff nothing else runs beside it, and
+# four cores leave it well inside the memory.
+B0_SIGNOFF_CORES ?= 4
 
 b0-signoff: b0-src $(B0_DIR)/6_final.gds
 	signoff run signoff/ifu_b0.toml --out $(B0_DIR)/so_full -j $(B0_SIGNOFF_CORES)

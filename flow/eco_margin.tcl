@@ -27,7 +27,7 @@ set eco_cuts {
   chooser_low   u_bpred.chooser_low_buffer/A     nor    {}
   write_chooser u_bpred.write_chooser            nor    {*}
   itb_write     u_itb.buffer.write_enable        ao     {*}
-  ctrl_read     u_regs.read_value\[1\]           ao     {*}
+  ctrl_read     {u_regs.read_value\[1\]}         ao     {*}
 }
 }
 if {![info exists eco_reads]} {
@@ -205,7 +205,9 @@ foreach {point name role patterns} $eco_cuts {
   set to_spare   [eco_distance [eco_center [$driver getInst]] [eco_center $spare]]
   set from_spare [eco_distance [eco_center $spare] [eco_center [[lindex $loads 0] getInst]]]
 
-  # trial splice, never written
+  # trial splice, never written; a kept net is held from repair, so the hold
+  # is lifted for the trial
+  $net setDoNotTouch 0
   set trial [odb::dbNet_create $block eco_trial_$point]
   foreach iterm [$spare getITerms] {
     if {[$iterm isInputSignal]} {
@@ -244,6 +246,7 @@ foreach {point name} $eco_reads {
   set flop [eco_nearest ff0 [list $from]]
   set length [eco_distance $from [eco_center $flop]]
   set data [$flop findITerm D]
+  $net setDoNotTouch 0
   $data disconnect
   $data connect $net
   set slack [eco_slack [get_pins [$flop getName]/D]]
