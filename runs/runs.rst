@@ -64,4 +64,11 @@ droute, closure 2      400 ps       routed         -30.8       -0.230      -0.7 
 eco, closure repair    400 ps       stopped        -2.9 est.   -0.003      +5.0 FF     -         1,194  -                 ``closure.rst``
 eco, closure swaps     400 ps       routed, ECO    -5.4        -0.014      -0.7 FF     -         0 new  -                 ``closure.rst``
 sign-off, closure      400 ps       routed, GDS    -5.4        -0.014      -0.75 FF    0         0      9,640             ``closure.rst``
+place, release         400 ps       repair         -3.0        -0.011      -           -         -      -                 ``release.rst``
+clock tree, release    400 ps       tree, repair   -14.5       -0.046      +5.0 FF     -         -      -                 ``release.rst``
+global route, release  400 ps       route, repair  -10.0       -0.074      +10.9 FF    0         -      -                 ``release.rst``
+droute, release        400 ps       routed         -34.0       -0.462      -0.5 FF     -         0      -                 ``release.rst``
+eco, release swaps     400 ps       routed, ECO    +2.0        0.000       -0.5 FF     -         0 new  -                 ``release.rst``
+finish, release        400 ps       stopped        +2.0        0.000       -0.5 FF     -         -      -                 ``release.rst``
+sign-off, release      400 ps       routed, GDS    +10.1       0.000       -0.48 FF    0         0      9,792             ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

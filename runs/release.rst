@@ -1,0 +1,134 @@
+##########################################
+Release run of A0 and B0 from a clean clone
+##########################################
+
+This run rebuilt A0 from synthesis to GDS with ``make signoff`` in a fresh
+clone of the repository and an empty build folder, at 8 threads, and went on
+to its sign-off, the project's checks and B0. It carries the fixes of the
+closure run's open classes (``runs/closure.rst``, section 7): a 35% slew
+margin and a 12 ps hold margin at the global-route repair, a buffer at every
+output that a register or logic drives, and an ECO stage that runs up to
+three rounds of Vt swaps on the routed wires and never routes again.
+
+1. How the run went
+===================
+
+The clone was made at commit c4d8131 at 04:22 UTC. B0's synthesis, which
+reads only the patched RTL, was made in the same clone beside it by ``make
+b0-synth`` (3 minutes), so that ``make signoff`` found it up to date later.
+The run reached the ECO stage after 3 h 55 min. During the ECO stage's first
+round the clone was fast-forwarded to commit 9b3266b. The commits between
+them changed the B0 stage's scripts, the margin check of the finish stage
+and the records, and no input of a stage that had run or was running.
+
+The finish stage then stopped in its margin report at the B0 insertion
+points:
+
+::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_branch.sel_ras
+
+The trial splice of the nearest spare met a kept net that the flow holds
+out of repair, which no earlier run had held at that stage. Commit 4d95a85
+lifts the hold for the trial, which is never written, and gives the
+read-value net its escaped name, so that the finish stage finds all nine
+points. The clone was fast-forwarded to it and ``make signoff`` was started
+again at 09:00. Make's content stamps found every stage up to the ECO
+database up to date and rebuilt from the finish stage on.
+
+2. A0 stages
+============
+
+The stages gave the following figures (setup at SS, hold at both corners).
+
+======================  ============  ============  ==========  ==========  ====================================
+Stage                   Setup (ps)    TNS (ns)      Hold SS     Hold FF     Notes
+======================  ============  ============  ==========  ==========  ====================================
+synthesis               -             -             -           -           14,770 um2 with macros, as before
+placement, repaired     -3.0          -0.011        -           -           286 input buffers, 226 SLVT cells
+clock tree, repaired    -14.5         -0.046        +5.6        +5.0        3,154 hold buffers
+global route, raw       -95.1         -14.3         -2.4        -6.2        0 overflow, 838,470 um
+global route, repaired  -10.0         -0.074        +12.1       +10.9       235 slew buffers, 2,452 hold buffers
+detailed route          -34.0         -0.462        +18.6       -0.5        extracted, 0 violations
+ECO, three swap rounds  +2.0          0.000         +18.6       -0.5        191 Vt swaps, no wire changed
+======================  ============  ============  ==========  ==========  ====================================
+
+The global-route repair added 235 buffers on 126 nets for slew with the
+new margin, resized 2,461 cells (2,120 of them to SLVT) and added 2,452 hold
+buffers for the 12 ps hold margin, against 221 buffers in all on the
+closure run. It wrote five output buffers, on ``scan_out[0]`` to ``[3]``
+and ``[7]``. Its worst setup paths were the ITLB page number into the way
+select (``u_icache.r1_bytes_q[68]``, -10.0 ps) and the return stack's clock
+gate enables (-7.7 ps).
+
+The detailed route ended clean after 10 iterations in 2 h 26 min, with a
+peak of 30.1 GB (37,698, 9,549, 8,360, 463, 56, 13, 4, 3, 3 and 0
+violations), and laid 707,489 um of wire and 999,708 vias.
+
+The ECO stage's three rounds swapped 136, 54 and 1 cells, and each round's
+extraction read -34.0, -11.1 and +2.0 ps at SS. The router's checker found
+no new marker around any swapped cell. Hold at FF stayed at -0.5 ps on two
+scan links (``u_itb.r3_lookup_target[45]`` -0.48 ps and
+``u_byteq.entry[0].addr[23]`` -0.19 ps), which Vt swaps cannot mend: the
+global route had read them with 10.9 ps in hand.
+
+3. Finish and the B0 margin
+===========================
+
+The finish stage's margin report at the B0 insertion points, with the
+nearest free spare spliced in on trial, is given in the following table
+(setup slack at SS, in ps).
+
+==============  ==============  ==========  ==========
+Point           Spare           Before      Through
+==============  ==============  ==========  ==========
+sel_ras         spare_22_nor    646.6       639.8
+chooser_high    spare_25_nor    679.1       664.5
+chooser_low     spare_80_nor    737.6       713.4
+write_chooser   spare_24_nor    575.9       560.5
+itb_write       spare_119_ao    615.5       562.2
+ctrl_read       spare_38_ao     1,671.7     1,603.1
+itb_usable      spare_17_ff0    -           571.2
+ctrl_write      spare_84_ff0    -           1,921.4
+update_kind     spare_139_ff0   -           392.7
+==============  ==============  ==========  ==========
+
+Every point keeps more than the specification's 100 ps.
+
+4. A0 sign-off
+==============
+
+``signoff run signoff/ifu.toml`` took 15 minutes and gave SIGNOFF OPEN with
+25 checks passed (``runs/excerpts/release_signoff.txt``). The lock check
+found no lock beside the clone and was not applicable there. The following
+table compares the run with the closure run.
+
+=====================  ====================================  ====================================
+Figure                 Closure run                           Release run
+=====================  ====================================  ====================================
+Setup at SS            -5.4 ps, 3 endpoints                  +10.1 ps
+Hold at SS / FF        +7.9 ps / -0.75 ps                    +8.9 ps / -0.48 ps, 2 scan links
+IR drop, VDD and VSS   2.63%, pass                           2.63%, pass
+Slew over 0.32 ns      48 pins at SS, 69 at FF (0.384 ns)    none at SS, 1 pin at FF (0.3212 ns)
+Ports without buffer   5 scan outputs                        none
+Cell area              9,640.1 um2                           9,792.2 um2 (79,410 cells)
+Wire                   707,801 um                            707,489 um
+Power at the workload  87.2 mW                               87.3 mW
+=====================  ====================================  ====================================
+
+Setup passes at every corner of both modes. Hold at FF misses by 0.48 ps at
+``u_itb.r3_lookup_target[45]``, a scan link from ``u_itb.update_target[8]``,
+and by 0.19 ps at a second scan link. The global route read these links
+10.9 ps inside the limit, and the routed clock leaves them 11.4 ps less, so
+the 12 ps margin covered most of the loss but not all of it. The one slew
+pin, ``place13011/A``, is 0.4% over at FF alone. IR drop is that of grid C,
+as on the closure run.
+
+5. Own checks
+=============
+
+The floorplan check on the final layout passed, as did every project check:
+SLVT share 3.98% (3,164 of 79,410 cells), spares 2.24% of the cell area with
+every row point within 26.3 um, eight chains of 6,572 flops shifting, both
+four-state reset runs, and the B0 margin at all nine insertion points (392.7
+ps and more).
