@@ -489,7 +489,13 @@ if {$step eq "edit"} {
       set driver [driver_of $net]
       if {$driver ne "NULL"} {
         lappend report [format "freed     %-8s %-28s %s" $change [[$driver getInst] getName] [$net getName]]
+        set held [$net isDoNotTouch]
+        set guarded [[$driver getInst] isDoNotTouch]
+        $net setDoNotTouch 0
+        [$driver getInst] setDoNotTouch 0
         $driver disconnect
+        $net setDoNotTouch $held
+        [$driver getInst] setDoNotTouch $guarded
       }
       touch $net
       dict set nets $source $net
@@ -528,16 +534,28 @@ if {$step eq "edit"} {
       return $net
     }
 
-    # Spare gates are dont_touch, which guards them from repair but also
-    # from this edit, so the flag is lifted for the move alone.
+    # Spare gates and the kept nets that A0 holds out of repair are
+    # dont_touch, which also guards them from this edit, so the flags are
+    # lifted for the move alone.
     proc move_pin {iterm net} {
       set inst [$iterm getInst]
       set guarded [$inst isDoNotTouch]
       $inst setDoNotTouch 0
-      touch [$iterm getNet]
+      set old [$iterm getNet]
+      set held {}
+      foreach moved [list $old $net] {
+        if {$moved ne "NULL" && [$moved isDoNotTouch]} {
+          lappend held $moved
+          $moved setDoNotTouch 0
+        }
+      }
+      touch $old
       $iterm disconnect
       $iterm connect $net
       touch $net
+      foreach moved $held {
+        $moved setDoNotTouch 1
+      }
       $inst setDoNotTouch $guarded
     }
 
