@@ -538,7 +538,16 @@ read-write.
 That run was stopped at 08:56 UTC, before bench, gatesim, mutants, rtl,
 drc, routing, ir and goals had ended. ``b0-signoff`` now builds the patched
 sources first (commit 0e4d5d7), and the whole run was started again at
-08:57 UTC on three cores, into ``build/b0/so_full``.
+08:57 UTC on three cores, into ``build/b0/so_full``. By 09:30 UTC it had
+passed lock, placement, size, structure, grid, design, crossings, equiv,
+lvs, parasitics, corners, coverage, bench (the twelve runs of the patched
+bench, ``b0_respin`` included), macros, power, clocks, constrained,
+exceptions and sdc. ``frozen``, ``electrical`` and ``slack`` stood open on
+their ``signoff/pending`` rows with the figures above, and ``ir`` failed
+VDD at 2.63% (VSS passing), as A0 does, before its row was added. Drc,
+routing, rtl, gatesim, mutants and goals had not ended when this record was
+closed, so they are unchecked here, and the run's verdict is in
+``build/b0/so_full``.
 
 The worst setup path runs from ``be_update_record[34]`` through the port's
 inverter and four decode gates into F2. Its data part takes 712 ps against
