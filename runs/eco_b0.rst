@@ -544,8 +544,17 @@ lvs, parasitics, corners, coverage, bench (the twelve runs of the patched
 bench, ``b0_respin`` included), macros, power, clocks, constrained,
 exceptions and sdc. ``frozen``, ``electrical`` and ``slack`` stood open on
 their ``signoff/pending`` rows with the figures above, and ``ir`` failed
-VDD at 2.63% (VSS passing), as A0 does, before its row was added. Drc,
-routing, rtl, gatesim, mutants and goals had not ended when this record was
+VDD at 2.63% (VSS passing), as A0 does, before its row was added.
+``routing`` failed with 59 markers between rerouted B0 nets and held A0
+nets, which the scratch router saw only as special wiring:
+
+::
+
+    fail rules/Corner_Spacing/M3: 35 in .../routing/violations.txt: _000003_ and net16319 at 33.111 3.067 um, ...
+    fail rules/Lef58EolKeepOut/M4: 6 in .../routing/violations.txt: _031960_ and _037566_ at 120.937 39.024 um, ...
+    fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: be_update_record[33] and net15424 at 185.916 20.683 um
+
+Drc, rtl, gatesim, mutants and goals had not ended when this record was
 closed, so they are unchecked here, and the run's verdict is in
 ``build/b0/so_full``.
 
@@ -585,6 +594,11 @@ tried. The hold mux of F1 and F1 itself belong by the usable hit's source,
 so that only F1's output crosses to the select logic and ``_031960_`` is not
 stretched. The select register's two pins keep 53 and 59 ps, under the
 specification's 100 ps.
+
+The route leaves 59 spacing markers against held nets (section 6.6). The
+held nets are special wiring in the scratch session, against which the
+router does not apply corner spacing and end-of-line rules, so the next
+fix is to hold them as routed nets in a window small enough for the memory.
 
 ``frozen`` still fails ``layer/M1`` under signoff 1.6d, on every new VIA12,
 although the XOR shows M1 unchanged. The stage as committed was not run from
