@@ -596,9 +596,9 @@ stretched. The select register's two pins keep 53 and 59 ps, under the
 specification's 100 ps.
 
 The route leaves 59 spacing markers against held nets (section 6.6). The
-held nets are special wiring in the scratch session, against which the
-router does not apply corner spacing and end-of-line rules, so the next
-fix is to hold them as routed nets in a window small enough for the memory.
+held nets are special wiring in the scratch session, and the router
+reported none of these markers there. Holding them as routed nets, in a
+window small enough for the memory, is the next thing to try.
 
 ``frozen`` still fails ``layer/M1`` under signoff 1.6d, on every new VIA12,
 although the XOR shows M1 unchanged. The stage as committed was not run from
