@@ -314,23 +314,22 @@ the same.
 
 A0 and B0 are signed off when one full sign-off run passes at every level.
 Until then every miss stands in ``signoff/pending``. The figures of the
-following table are those of the full ``signoff run`` of the routed layout
-of commit 49b31c8 (``runs/signoff.rst``), of the A0 closure run
-(``runs/closure.rst``) and of B0 made on the closure run's A0
-(``runs/eco_b0.rst``). Neither revision is signed off.
+following table are those of the full ``signoff run`` of the release run of
+A0, made by ``make signoff`` from a clean clone (``runs/release.rst``), of
+the A0 closure run before it (``runs/closure.rst``) and of B0 made on the
+closure run's A0 (``runs/eco_b0.rst``). Neither revision is signed off.
 
-================================  ==========  =======================  ========================  =========================
-Figure                            Limit       49b31c8                  A0, closure run           B0 on the closure run
-================================  ==========  =======================  ========================  =========================
-Setup at SS, extracted            0 ps        -41.6 ps, 109 endpoints  -5.4 ps, 3 endpoints      -311.7 ps, 71 endpoints
-Hold at FF, extracted             0 ps        +1.9 ps                  -0.75 ps, one scan link   -0.77 ps, the same link
-Static IR drop, VDD               2%          8.72% (61 mV)            2.63% (18.4 mV)           2.63% (18.4 mV)
-Static IR drop, VSS               2%          5.42% (37.9 mV)          pass                      pass
-Slew                              320 ps      323.9 ps at a spare      361 ps, 48 pins at SS     361 ps, 48 pins at SS
-                                              flop
-Ports with a buffer               every port  109 inputs without one   5 scan outputs without    5 scan outputs without
-ECO margin at the B0 points       100 ps      +17.9 ps                 392 ps and more at 5 of   53.2 ps after the change,
-                                                                       10 points                 at the select register
-Layout XOR with A0                identical   not run                  none                      identical, 20 layers
-Block power at the workload       none        86.8 mW, an estimate     87.2 mW, an estimate      pass, figure not read
-================================  ==========  =======================  ========================  =========================
+================================  ==========  ==========================  ========================  =========================
+Figure                            Limit       A0, release run             A0, closure run           B0 on the closure run
+================================  ==========  ==========================  ========================  =========================
+Setup at SS, extracted            0 ps        +10.1 ps                    -5.4 ps, 3 endpoints      -311.7 ps, 71 endpoints
+Hold at FF, extracted             0 ps        -0.48 ps, two scan links    -0.75 ps, one scan link   -0.77 ps, the same link
+Static IR drop, VDD               2%          2.63% (18.4 mV)             2.63% (18.4 mV)           2.63% (18.4 mV)
+Static IR drop, VSS               2%          pass                        pass                      pass
+Slew                              320 ps      321.2 ps, one pin at FF     361 ps, 48 pins at SS     361 ps, 48 pins at SS
+Ports with a buffer               every port  every port                  5 scan outputs without    5 scan outputs without
+ECO margin at the B0 points       100 ps      392.7 ps and more at all 9  392 ps and more at 5 of   53.2 ps after the change,
+                                                                          10 points                 at the select register
+Layout XOR with A0                identical   -                           -                         identical, 20 layers
+Block power at the workload       none        87.3 mW, an estimate        87.2 mW, an estimate      pass, figure not read
+================================  ==========  ==========================  ========================  =========================
