@@ -70,5 +70,6 @@ global route, release  400 ps       route, repair  -10.0       -0.074      +10.9
 droute, release        400 ps       routed         -34.0       -0.462      -0.5 FF     -         0      -                 ``release.rst``
 eco, release swaps     400 ps       routed, ECO    +2.0        0.000       -0.5 FF     -         0 new  -                 ``release.rst``
 finish, release        400 ps       stopped        +2.0        0.000       -0.5 FF     -         -      -                 ``release.rst``
+eco B0, closure A0     400 ps       routed, GDS    -311.7      -1.414      -0.77 FF    -         59     9,640             ``eco_b0.rst``
 sign-off, release      400 ps       routed, GDS    +10.1       0.000       -0.48 FF    0         0      9,792             ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
