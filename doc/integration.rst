@@ -155,18 +155,19 @@ from the chip.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore balance its clock so that its own registers at the
-block's ports are clocked at that arrival. The arrivals of the routed layout of
-commit 49b31c8 on its extraction are given in the following table, measured
-from the clock pin and, as the sign-off does, through the assumed BUFx2
-driver.
+block's ports are clocked at that arrival. The arrivals on the extraction are
+given in the following table, measured from the clock pin and, as the
+sign-off does, through the assumed BUFx2 driver. The rows from the pin are
+those of the release run's views (``runs/release.rst``), and the other rows
+were measured on the routed layout of commit 49b31c8 and not again.
 
 ==============================================  =================  ===========  =================
 Figure                                          SS                 TT           FF
 ==============================================  =================  ===========  =================
-``clk`` mean register arrival from the pin      283.1 ps           not written  184.4 ps
+``clk`` mean register arrival from the pin      307.0 ps           not written  197.6 ps
 ``clk`` mean register arrival, BUFx2 driver     336.3 ps           251.0 ps     203.6 ps
 ``clk`` tree arcs of the timing model           176.6 to 311.0 ps  not written  118.9 to 207.6 ps
-``reg_clk`` mean register arrival from the pin  49.4 ps            not written  30.4 ps
+``reg_clk`` mean register arrival from the pin  59.5 ps            not written  37.8 ps
 ==============================================  =================  ===========  =================
 
 The tree arcs of the timing model run from the earliest sink, a macro clock
@@ -177,7 +178,8 @@ pin, to the latest register. The sign-off measured 41.3 ps of skew between the
 ----------------
 
 The budgets are those of section 2 of the interface specification, in the
-functional mode. The slack that the block keeps at each group of ports under
+functional mode. The figures are those of the release run's views. The slack
+that the block keeps at each group of ports under
 its own sign-off conditions (5% derate, 33 ps setup and 8 ps hold uncertainty)
 is given in the following table. It is taken with no driver on the inputs, as
 the timing models are written, so hold at an input is what the chip's own
@@ -186,21 +188,21 @@ driver and wire add to.
 ================  =========  ===============  =============  ==============
 Ports             Budget     Setup, SS        Hold, FF       Hold, SS
 ================  =========  ===============  =============  ==============
-``be_*`` in       610 ps     27.3 ps          -0.5 ps        -1.1 ps
-``l2_fill_*`` in  610 ps     178.1 ps         7.6 ps         31.4 ps
-``itlb_*`` in     500 ps     46.5 ps          -3.4 ps        -1.5 ps
-``dec_ready``     555 ps     62.1 ps          14.4 ps        16.8 ps
-``l2_req_*`` out  555 ps     190.3 ps         73.5 ps        139.7 ps
-``itlb_*`` out    500 ps     90.6 ps          63.2 ps        126.4 ps
-``dec_*`` out     445 ps     313.6 ps         43.1 ps        80.2 ps
-``reg_*`` in      4 ns       5,892.0 ps       4.0 ps         20.9 ps
-``reg_*`` out     4 ns       5,760.2 ps       43.9 ps        89.9 ps
+``be_*`` in       610 ps     39.0 ps          11.0 ps        11.6 ps
+``l2_fill_*`` in  610 ps     125.6 ps         12.4 ps        41.5 ps
+``itlb_*`` in     500 ps     33.9 ps          3.4 ps         6.6 ps
+``dec_ready``     555 ps     37.2 ps          26.8 ps        49.6 ps
+``l2_req_*`` out  555 ps     232.2 ps         86.0 ps        162.3 ps
+``itlb_*`` out    500 ps     74.9 ps          68.5 ps        139.6 ps
+``dec_*`` out     445 ps     365.7 ps         31.0 ps        68.1 ps
+``reg_*`` in      4 ns       5,866.3 ps       15.5 ps        43.6 ps
+``reg_*`` out     4 ns       5,766.0 ps       42.3 ps        88.4 ps
 ================  =========  ===============  =============  ==============
 
-With the BUFx2 driver that the interface assumes, the sign-off meets hold at
-every input, and its worst hold anywhere is +1.9 ps at FF. A driver faster
-than a BUFx2 at ``itlb_ppn`` or ``be_redirect_target`` leaves hold short by up
-to 3.4 ps at FF, which the chip's own timing with the models' hold arcs shows.
+Every input keeps hold with no driver at all, by 3.4 ps at ``itlb_*`` at
+FF and more elsewhere, so a driver faster than the interface's BUFx2 leaves
+hold met. The block's own worst hold, -0.48 ps at FF, is inside it, on a
+scan link.
 
 ==========
 6. Reset
