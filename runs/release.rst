@@ -132,3 +132,23 @@ SLVT share 3.98% (3,164 of 79,410 cells), spares 2.24% of the cell area with
 every row point within 26.3 um, eight chains of 6,572 flops shifting, both
 four-state reset runs, and the B0 margin at all nine insertion points (392.7
 ps and more).
+
+6. A0 views
+===========
+
+``make views`` then ran in the same clone in 12 minutes, and every view was
+read back in a session of its own. The abstract is 208.224 x 131.76 um with
+987 signal pins (461 shapes on M4, 187 on M5, 270 on M6 and 69 on M7) and
+38 M9 straps of each supply. The mean register arrival of ``clk`` is 307.0
+ps at SS and 197.6 ps at FF, and of ``reg_clk`` 59.5 and 37.8 ps. The block's
+slack at each port group is given in section 5.2 of the integration notes.
+Timed on the views' netlist and SPEF, the block reads +10.1 ps setup at SS
+and -0.5 ps hold at FF in the functional mode, as on the layout.
+
+::
+
+   views: func  ss setup    10.1 ps (layout    10.1)  hold     7.1 ps (layout     7.1)
+   views: func  ff setup   184.8 ps (layout   184.8)  hold    -0.5 ps (layout    -0.5)
+   views: GDS ifu 208.224 x 131.760 um, 13 macros, abstract 208.224 x 131.76 um
+
+``make ci`` passed on a clean worktree of commit d9210c6 in 26 minutes.
