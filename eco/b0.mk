@@ -94,7 +94,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	  line="drc       $$batch $$(wc -l < $$nets) nets, $${left:-unknown} violations left"; \
 	  if [ "$${left:-1}" != 0 ] && [ $$(wc -l < $$nets) -gt 1 ]; then \
 	    echo "$$line, routed again in halves" | tee -a $(B0_DIR)/eco_route.rpt; \
-	    split -n l/2 -d --additional-suffix=.txt $$nets $(B0_DIR)/eco_batch/$${batch}_half; \
+	    split -l $$(( ($$(wc -l < $$nets) + 1) / 2 )) -d --additional-suffix=.txt $$nets $(B0_DIR)/eco_batch/$${batch}_half; \
 	    queue="$(B0_DIR)/eco_batch/$${batch}_half00.txt $(B0_DIR)/eco_batch/$${batch}_half01.txt $$queue"; \
 	    continue; \
 	  fi; \
