@@ -152,3 +152,35 @@ and -0.5 ps hold at FF in the functional mode, as on the layout.
    views: GDS ifu 208.224 x 131.760 um, 13 macros, abstract 208.224 x 131.76 um
 
 ``make ci`` passed on a clean worktree of commit d9210c6 in 26 minutes.
+
+7. B0 on the release run's A0
+=============================
+
+``make signoff`` went on to ``make b0-eco`` on the release run's A0, whose
+mapping took the same changes as on the closure run's A0. Its edit stopped:
+
+::
+
+   [ERROR ODB-0373] Attempt to connect iterm to dont_touch net u_ras.ras_empty
+
+The release run's A0 holds the kept nets out of repair, which the closure
+run's A0, on which the stage had been proved, did not. Commit e806c70 lifts
+the hold of a kept net and of a freed driver for each move of the edit
+alone, and the B0 targets were run again in the clone (``make b0-eco``,
+``make b0-signoff``, ``make b0-checks``), without running A0's sign-off a
+second time.
+
+The route's first batch of 16 nets left 4 violations, all on M2 between
+``u_bpred.write_chooser``, a tapped net that is routed again whole, and the
+held net ``_059956_`` beside its pin:
+
+::
+
+   violation type: Lef58SpacingEndOfLine
+       srcs: net:_059956_ net:u_bpred.write_chooser
+       bbox = (20.0790, 108.6480) - (20.1010, 108.6660) on Layer M2
+
+The batch was halved down to two nets, which ``split -n l/2`` then returned
+whole in the first half, so the stage routed the same two nets again and
+again and was stopped after 35 minutes. Commit 4d74f28 halves by line
+count.
