@@ -554,9 +554,8 @@ nets, which the scratch router saw only as special wiring:
     fail rules/Lef58EolKeepOut/M4: 6 in .../routing/violations.txt: _031960_ and _037566_ at 120.937 39.024 um, ...
     fail rules/Metal_Spacing/M5: 1 in .../routing/violations.txt: be_update_record[33] and net15424 at 185.916 20.683 um
 
-Drc, rtl, gatesim, mutants and goals had not ended when this record was
-closed, so they are unchecked here, and the run's verdict is in
-``build/b0/so_full``.
+Drc, rtl, gatesim, mutants and goals had not ended in that run, whose
+output stops at 09:31 UTC with no verdict; the whole run below gives them.
 
 The worst setup path runs from ``be_update_record[34]`` through the port's
 inverter and four decode gates into F2. Its data part takes 712 ps against
@@ -578,6 +577,41 @@ The hold miss at SS, 0.28 ps from ``itlb_ppn[14]`` into
 ``u_icache.fill_ppn_q[14]``, lies on a path that B0 does not touch, and its
 cause was not found. Electrical is A0's, and B0 adds no port to the list of
 ports that meet logic.
+
+The whole run was made once more from 10:08 to 10:33 UTC on eight cores,
+with nothing else large beside it (``runs/excerpts/b0_signoff_full.txt``).
+It gave SIGNOFF FAIL with 23 checks passed. Gatesim (24 items), mutants,
+rtl and goals passed, and drc failed on 14 markers, all corner or edge
+spacing on M2 to M4 where rerouted B0 nets pass held A0 nets, the same class
+as the routing markers:
+
+::
+
+    fail rule/M2.S.6: 5 of 'Min. corner-to-corner spacing between two M2 : 20nm' at (184.67, 99.30) in ifu, ...
+    fail rule/M3.S.6: 7 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (180.82, 86.43) in ifu, ...
+    fail rule/M4.S.2: 2 of 'Min. horizontal spacing between M4 : 40nm' at (173.88, 105.47) in ifu, ...
+
+The record check failed because ``runs/signoff.csv`` held no row for
+``ifu_b0``, and a run with ``--record`` followed. Frozen, routing, ir, slack
+and electrical stand open on their rows in ``signoff/pending``.
+
+6.7 Views
+---------
+
+``make views REV=b0`` wrote the views of this B0 in 12 minutes, each read
+back in a session of its own, with the B0 layout taken as it stands (make
+was told to keep it, since the stage's scripts had changed after it was
+made). The abstract equals A0's, 208.224 x 131.76 um with 987 signal pins.
+Timed on the views, the functional mode reads -312.3 ps setup at SS and
+-0.8 ps hold at FF, as on the layout, and the ``be_*`` inputs keep -214.7
+ps of setup slack at SS against their 610 ps budget, because of F2.
+
+::
+
+   views: func  ss setup  -312.3 ps (layout  -312.3)  hold     0.2 ps (layout     0.2)
+   views: func  ff setup    51.1 ps (layout    51.1)  hold    -0.8 ps (layout    -0.8)
+   views: back_end_in     610.0    -214.7   -118.8   -118.8       1.6     44.5     44.5
+
 
 7. What failed or went unchecked
 =================================
