@@ -60,9 +60,14 @@ drop on VDD (2.63%, with VSS passing). B0 status follows below.
   (`runs/b0_bench.rst`). The metal-only ECO stage (`make b0-eco`,
   `runs/eco_b0.rst`) made B0 on the closure run's A0 with 27 and 16 spare
   cells, routed its 106 nets clean in batches on cropped windows, and its
-  XOR with A0 is clean below M2, but that B0 misses setup by 311.7 ps at the
-  update decode's register and by up to 47.8 ps behind a tapped net that
-  grew.
+  XOR with A0 is identical below M2. Its whole `signoff run
+  signoff/ifu_b0.toml` gives SIGNOFF FAIL with 23 checks passed: setup
+  misses by 311.7 ps at the update decode's register (its decode crosses
+  the east region from the record and kind pins), the rerouted nets leave
+  59 routing and 14 DRC spacing markers against held A0 nets, which the
+  scratch router sees only as special wiring, and the frozen check counts
+  every new VIA12 as an M1 change (a `tool:` row). On the release run's A0
+  the B0 route stopped in its first batch (`runs/release.rst`, section 7).
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
@@ -104,6 +109,11 @@ The following table compares the targets with the latest measured results.
 | Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, release run (c4d8131/4d95a85) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release run (c4d8131/4d95a85) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
+| B0 spare cells per change | at most 30 | return 25 gates and 2 flops, force bimodal 15 and 1 | `make b0-count`, B0 on the closure run's A0, stage of 01f373e |
+| B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the closure run's A0, stage of 01f373e |
+| B0 setup and hold, routed and extracted | 0 ps | SS setup -311.7 ps (71 endpoints), hold -0.77 ps FF | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
+| B0 routing and DRC | no marker | 59 routing and 14 DRC spacing markers at rerouted nets | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
+| B0 equivalence, bench, gate-level simulation | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run`, release run (c4d8131/4d95a85) |
 | Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run`, release run (c4d8131/4d95a85) |
 | Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run`, release run (c4d8131/4d95a85) |
