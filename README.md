@@ -120,6 +120,20 @@ The following table compares the targets with the latest measured results.
 | Electrical | no miss | 1 pin over 0.32 ns at FF alone (0.3212 ns), none at SS; every port buffered (48 pins at SS on the closure run) | full `signoff run`, release run (c4d8131/4d95a85) |
 | DRC | no marker beyond a stock block's | pass | full `signoff run`, release run (c4d8131/4d95a85) |
 
+## Release
+
+Release 1.0 has not been made, and no commit is named as it. Its run is
+`make signoff` in a clean clone with an empty build folder, which rebuilds A0
+and B0 to GDS, signs both off and runs every project check, and which must
+end without a failure. The latest such run (`runs/release.rst`) started from
+commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
+was fast-forwarded twice before the finish stage, to 9b3266b and 4d95a85,
+with no input of a stage that had run changing, and make's content stamps
+then rebuilt from the finish stage on. A0 came out SIGNOFF OPEN with every
+project check passing and `make views` wrote and read back its views. The
+run then stopped in B0's edit and, after commit e806c70, in B0's route,
+so it made no B0.
+
 ## Use
 
 The tools the project needs are installed on the machine: `signoff` (the
