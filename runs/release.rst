@@ -184,3 +184,27 @@ The batch was halved down to two nets, which ``split -n l/2`` then returned
 whole in the first half, so the stage routed the same two nets again and
 again and was stopped after 35 minutes. Commit 4d74f28 halves by line
 count.
+
+With the fix the route was started again at 10:08 UTC. The first batch was
+halved down to single nets, and ``u_bpred.write_chooser`` routed alone still
+left the same 4 violations against ``_059956_``, while every other net of
+the batch routed clean. The stage takes a net that leaves violations into
+the DEF and fails at its end, so it was stopped at 10:43 UTC, and the
+release run made no B0. That net is tapped by the force-bimodal change, and
+its pin lies beside the end of a held M2 wire, which the scratch router sees
+only as special wiring and cannot move. Routing the held neighbour again
+with the net, with its M1 landings kept as the edit keeps those of the
+touched nets, is the next step. B0 on the closure run's A0
+(``runs/eco_b0.rst``) met the same class of marker 73 times in sign-off.
+
+8. What failed or went unchecked
+================================
+
+The run was not one unbroken ``make signoff``: the clone was fast-forwarded
+twice before the finish stage, and the B0 targets were run by hand in it
+after two stops. A0's hold at FF misses by 0.48 ps, and no routed hold
+repair was run, since its incremental route reworks the whole die. One pin
+is 0.4% over the slew limit at FF. IR drop on VDD is 2.63%. The lock was
+not compared in the clone, which has no lock beside it. B0 was not made on
+this A0, so its sign-off, XOR, gate count and views are those of B0 on the
+closure run's A0.
