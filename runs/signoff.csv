@@ -17,3 +17,21 @@ ifu,setup_slack_ns,0.010086
 ifu,synth_cells,65060
 ifu,timed_endpoints,29716
 ifu,wire_length_um,707490
+ifu_b0,bench_decode_bubbles,681
+ifu_b0,bench_decode_ipc,2
+ifu_b0,bench_fetch_gbps,14.4
+ifu_b0,bench_redirect_cycles,7
+ifu_b0,bench_taken_branch_cycles,5
+ifu_b0,cell_area_um2,9640.12
+ifu_b0,core_area_um2,25985.5
+ifu_b0,die_area_um2,27435.6
+ifu_b0,excepted_endpoints,1316
+ifu_b0,exceptions,11
+ifu_b0,hold_slack_ns,-0.000765
+ifu_b0,max_delays_ns,7.333
+ifu_b0,period_ns,1.111
+ifu_b0,power_mw,87.2462
+ifu_b0,setup_slack_ns,-0.311679
+ifu_b0,synth_cells,64861
+ifu_b0,timed_endpoints,29722
+ifu_b0,wire_length_um,709723
