@@ -47,7 +47,7 @@ drop on VDD (2.63%, with VSS passing). B0 status follows below.
   VDD. The rest of the drop is in M8 and M9 between the nearest VDD bumps and
   the west macro column, which draws 56% of the rail.
 * Electrical. Every input and output meets a buffer at its pin. Global route
-  repairs slew with 35% in hand, since long nets of 50 to 66 loads read 1.53
+  repairs slew with 35% in hand, since long nets of 47 to 66 loads read 1.53
   times their estimate once extracted (`runs/closure.rst`, section 7).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
@@ -66,7 +66,8 @@ drop on VDD (2.63%, with VSS passing). B0 status follows below.
   the east region from the record and kind pins), the rerouted nets leave
   59 routing and 14 DRC spacing markers against held A0 nets, which the
   scratch router sees only as special wiring, and the frozen check counts
-  every new VIA12 as an M1 change (a `tool:` row). On the release run's A0
+  every new VIA12 as an M1 change, a fault of the command listed as a `tool:`
+  row, for which the layout XOR (`make b0-xor`) stands in. On the release run's A0
   the B0 route stopped in its first batch (`runs/release.rst`, section 7).
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
