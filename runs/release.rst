@@ -152,7 +152,7 @@ and -0.5 ps hold at FF in the functional mode, as on the layout.
    views: GDS ifu 208.224 x 131.760 um, 13 macros, abstract 208.224 x 131.76 um
 
 ``make ci`` passed on clean worktrees of commits d9210c6 (26 minutes) and
-fd5a81b (30 minutes, with the route of B0 and two sign-off runs beside it).
+fd5a81b (30 minutes).
 
 7. B0 on the release run's A0
 =============================
