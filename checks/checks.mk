@@ -90,5 +90,5 @@ checks-bad:
 	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 
 	# one insertion point under the margin, one without a figure, one missing
-	! $(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) tests/cases/eco_margin_bad.log
+	! $(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) tests/cases/eco_margin_bad.txt
 	@echo "checks-bad: every check failed on its bad input"
