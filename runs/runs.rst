@@ -72,4 +72,8 @@ eco, release swaps     400 ps       routed, ECO    +2.0        0.000       -0.5 
 finish, release        400 ps       stopped        +2.0        0.000       -0.5 FF     -         -      -                 ``release.rst``
 eco B0, closure A0     400 ps       routed, GDS    -311.7      -1.414      -0.77 FF    -         59     9,640             ``eco_b0.rst``
 sign-off, release      400 ps       routed, GDS    +10.1       0.000       -0.48 FF    0         0      9,792             ``release.rst``
+views, release A0      400 ps       views          +10.1       0.000       -0.5 FF     -         -      -                 ``release.rst``
+eco B0, release edit   400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
+eco B0, release route  400 ps       stopped        -           -           -           -         4      -                 ``release.rst``
+views, B0 closure A0   400 ps       views          -312.3      -           -0.8 FF     -         -      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
