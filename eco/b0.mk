@@ -60,56 +60,31 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
 
 # Each batch of nets is routed on a window of the DEF that holds the batches
 # before it, and spliced into it. Nets within B0_SPAN go in batches of
-# neighbours, and longer ones apart, a few to a batch. A batch that the
-# router leaves with violations, or that fails, is routed again in halves,
-# down to single nets, and a single net that fails stops the stage.
+# neighbours, and longer ones apart, a few to a batch. Held nets that the
+# router names beside a batch's, or that a spacing check of the spliced
+# window finds against it and A0 lacks, lose their wiring and are routed
+# again with the batch, up to B0_ROUNDS times. A batch that still keeps
+# violations, fails or passes B0_MEMORY is routed again in halves, down to
+# single nets, and a single net that fails stops the stage.
 B0_BATCH     := 40
 B0_SPAN      := 60
 B0_LONG      := 6
 B0_LONG_SPAN := 150
 B0_MARGIN    := 8
+B0_ROUNDS    := 3
+B0_MEMORY    := 9000
+ECO_START_DEF ?= $(ECO_START:.odb=.def)
 
 $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
+	@test -f $(ECO_START_DEF) || (echo "b0: no start DEF $(ECO_START_DEF)"; false)
 	$(PYTHON) eco/b0_eco.py batches --nets $(B0_DIR)/eco_nets.txt --def $< --size $(B0_BATCH) --span $(B0_SPAN) \
 	  --long-size $(B0_LONG) --long-span $(B0_LONG_SPAN) --out $(B0_DIR)/eco_batch
-	cp $< $(B0_DIR)/eco_work.def
-	rm -f $(B0_DIR)/eco_route.rpt
-	queue="$$(ls $(B0_DIR)/eco_batch/batch*.txt)"; \
-	while [ -n "$$queue" ]; do \
-	  nets=$$(echo $$queue | cut -d' ' -f1); queue=$$(echo $$queue | cut -s -d' ' -f2-); \
-	  batch=$$(basename $$nets .txt); \
-	  rm -f $(B0_DIR)/eco_batch/$$batch.def; \
-	  $(PYTHON) eco/b0_eco.py crop --nets $$nets --def $(B0_DIR)/eco_work.def --margin $(B0_MARGIN) \
-	    --out $(B0_DIR)/eco_batch/$$batch.crop.def --window $(B0_DIR)/eco_batch/$$batch.window || exit 1; \
-	  ECO_STEP=route ECO_DEF=$(B0_DIR)/eco_batch/$$batch.crop.def ECO_WINDOW=$(B0_DIR)/eco_batch/$$batch.window \
-	    ECO_NETS=$$nets ECO_ROUTED=$(B0_DIR)/eco_batch/$$batch.def \
-	    $(B0_STEP) -log $(B0_DIR)/eco_batch/$$batch.log $(FLOW_DIR)/eco_b0.tcl > /dev/null; \
-	  if [ -f $(B0_DIR)/eco_batch/$$batch.def ]; then \
-	    left=$$(grep "Number of violations" $(B0_DIR)/eco_batch/$$batch.log | tail -1 | grep -oE "[0-9]+\.$$" | tr -d .); \
-	  else \
-	    left=failed; \
-	  fi; \
-	  peak=$$(grep -oE "peak = [0-9.]+" $(B0_DIR)/eco_batch/$$batch.log | cut -d' ' -f3 | sort -n | tail -1); \
-	  echo "window    $$batch $$(cat $(B0_DIR)/eco_batch/$$batch.window) dbu, router peak $${peak:-unknown} MB" >> $(B0_DIR)/eco_route.rpt; \
-	  line="drc       $$batch $$(wc -l < $$nets) nets, $${left:-unknown} violations left"; \
-	  if [ "$${left:-1}" != 0 ] && [ $$(wc -l < $$nets) -gt 1 ]; then \
-	    echo "$$line, routed again in halves" | tee -a $(B0_DIR)/eco_route.rpt; \
-	    split -l $$(( ($$(wc -l < $$nets) + 1) / 2 )) -d --additional-suffix=.txt $$nets $(B0_DIR)/eco_batch/$${batch}_half; \
-	    queue="$(B0_DIR)/eco_batch/$${batch}_half00.txt $(B0_DIR)/eco_batch/$${batch}_half01.txt $$queue"; \
-	    continue; \
-	  fi; \
-	  echo "$$line" | tee -a $(B0_DIR)/eco_route.rpt; \
-	  if [ "$$left" = failed ]; then exit 1; fi; \
-	  $(PYTHON) eco/b0_eco.py splice --patched $(B0_DIR)/eco_work.def --routed $(B0_DIR)/eco_batch/$$batch.def \
-	    --nets $$nets --landings $(B0_DIR)/eco_landings.txt --stubs $(B0_DIR)/eco_stubs.txt --out $(B0_DIR)/eco_work_next.def \
-	    --report $(B0_DIR)/eco_batch/$$batch.rpt || exit 1; \
-	  mv $(B0_DIR)/eco_work_next.def $(B0_DIR)/eco_work.def; \
-	  rm -f $(B0_DIR)/eco_batch/$$batch.def $(B0_DIR)/eco_batch/$$batch.crop.def; \
-	  cat $(B0_DIR)/eco_batch/$$batch.rpt >> $(B0_DIR)/eco_route.rpt; \
-	done
-	@if grep -E "^drc .* (unknown|[1-9][0-9]*) violations left$$" $(B0_DIR)/eco_route.rpt; then \
-	  echo "b0: the router left violations, and the spliced DEF stays $(B0_DIR)/eco_work.def"; exit 1; fi
-	mv $(B0_DIR)/eco_work.def $@
+	BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(PYTHON) eco/b0_eco.py route --nets $(B0_DIR)/eco_nets.txt --patched $< \
+	  --a0 $(ECO_START_DEF) --batches $(B0_DIR)/eco_batch --landings $(B0_DIR)/eco_landings.txt \
+	  --stubs $(B0_DIR)/eco_stubs.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --margin $(B0_MARGIN) \
+	  --rounds $(B0_ROUNDS) --held-span $(B0_LONG_SPAN) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
+	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
+	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
 
 # ---------------------------------------------------------------- B0 views and timing
 $(B0_DIR)/6_final.odb $(B0_DIR)/6_final.def $(B0_DIR)/6_final.v $(B0_DIR)/eco_timing_after.rpt &: $(B0_DIR)/eco_spliced.def

@@ -795,6 +795,85 @@ if {$step eq "route"} {
   }
   read_def $::env(ECO_DEF)
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+
+  # ---------------------------------------------------------------- spacing check
+  # The router does not weigh every rule against special wiring, so each
+  # spliced batch is checked again on a window in which every net is an
+  # ordinary one, over the tiles that its wiring reaches. The checker also
+  # reports false markers at the edges of its box, so a marker on a net of
+  # the batch counts only if a box centred on it finds it again.
+  if {[info exists ::env(ECO_CHECK)]} {
+    proc markers_in {box} {
+      set part $::env(ECO_CHECK).part
+      file delete -force $part
+      drt::check_drc -box $box -output_file $part
+      set found {}
+      if {[file exists $part]} {
+        set handle [open $part]
+        foreach {all type srcs bbox} [regexp -all -inline -line \
+            {^\s*violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} [read $handle]] {
+          lappend found [list [string trim $type] [string trim $srcs] [string trim $bbox]]
+        }
+        close $handle
+      }
+      file delete -force $part
+      return $found
+    }
+
+    set handle [open $::env(ECO_AREA)]
+    set areas [split [string trim [read $handle]] \n]
+    close $handle
+    set markers {}
+    foreach box $areas {
+      lappend markers {*}[markers_in $box]
+    }
+    set markers [lsort -unique $markers]
+
+    set batch {}
+    if {[info exists ::env(ECO_NETS)]} {
+      set handle [open $::env(ECO_NETS)]
+      foreach name [split [string trim [read $handle]] \n] {
+        dict set batch $name 1
+      }
+      close $handle
+    }
+    set kept {}
+    set dropped 0
+    foreach marker $markers {
+      lassign $marker type srcs bbox
+      set ours 0
+      foreach {all name} [regexp -all -inline {net:(\S+)} $srcs] {
+        if {[dict exists $batch $name]} {
+          set ours 1
+        }
+      }
+      if {$ours && [regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $bbox all x1 y1 x2 y2]} {
+        set box [list [expr {round(($x1 - 2) * $dbu)}] [expr {round(($y1 - 2) * $dbu)}] \
+                      [expr {round(($x2 + 2) * $dbu)}] [expr {round(($y2 + 2) * $dbu)}]]
+        set again 0
+        foreach other [markers_in $box] {
+          if {[lindex $other 0] eq $type && [lindex $other 2] eq $bbox} {
+            set again 1
+          }
+        }
+        if {!$again} {
+          incr dropped
+          continue
+        }
+      }
+      lappend kept $marker
+    }
+    set handle [open $::env(ECO_CHECK) w]
+    foreach marker $kept {
+      lassign $marker type srcs bbox
+      puts $handle "  violation type: $type\n    srcs: $srcs\n    bbox = $bbox"
+    }
+    close $handle
+    puts "eco_b0: [llength $kept] markers in [llength $areas] tiles, $dropped false markers at tile edges left out"
+    exit
+  }
+
   set handle [open $::env(ECO_NETS)]
   set touched {}
   foreach name [split [string trim [read $handle]] \n] {
@@ -962,6 +1041,38 @@ if {$step eq "route"} {
   if {[llength $open]} {
     error "eco_b0: nets left unrouted: $open"
   }
+
+  # ---------------------------------------------------------------- check area
+  # 20 um tiles that the routed nets reach, each 2 um wider and within the window
+  set tile [expr {20 * $dbu}]
+  set tiles {}
+  dict for {name _} $touched {
+    set wire [[$block findNet $name] getWire]
+    if {$wire eq "NULL"} {
+      continue
+    }
+    set iterator [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $iterator $wire
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        for {set column [expr {[$shape xMin] / $tile}]} {$column <= [$shape xMax] / $tile} {incr column} {
+          for {set row [expr {[$shape yMin] / $tile}]} {$row <= [$shape yMax] / $tile} {incr row} {
+            dict set tiles [list $column $row] 1
+          }
+        }
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+  }
+  set handle [open $::env(ECO_ROUTED).area w]
+  foreach key [lsort [dict keys $tiles]] {
+    lassign $key column row
+    puts $handle [list \
+      [expr {max($window_x1, $column * $tile - 2 * $dbu)}] [expr {max($window_y1, $row * $tile - 2 * $dbu)}] \
+      [expr {min($window_x2, ($column + 1) * $tile + 2 * $dbu)}] [expr {min($window_y2, ($row + 1) * $tile + 2 * $dbu)}]]
+  }
+  close $handle
   write_def $::env(ECO_ROUTED)
   exit
 }
