@@ -1043,8 +1043,10 @@ if {$step eq "route"} {
   }
 
   # ---------------------------------------------------------------- check area
-  # 20 um tiles that the routed nets reach, each 2 um wider and within the window
-  set tile [expr {20 * $dbu}]
+  # Tiles of 40 um that the routed nets reach, each 2 um wider and within
+  # the window. Each box costs the checker a few seconds to set up, and a
+  # box of 60 um took 2.2 GB on a window without signal wires.
+  set tile [expr {40 * $dbu}]
   set tiles {}
   dict for {name _} $touched {
     set wire [[$block findNet $name] getWire]
