@@ -240,6 +240,91 @@ if {$step eq "edit"} {
     }
   }
 
+  # ---------------------------------------------------------------- copies
+  # A tapped A0 value may be read from any net that buffers and inverters
+  # copy with its polarity, and each gate reads the copy nearest to it, so
+  # that no far net is stretched and a loaded root net is spared.
+  set copies {}
+  proc copies_of {name} {
+    if {[dict exists $::copies $name]} {
+      return [dict get $::copies $name]
+    }
+    set start [find_object Net $name]
+    set found [dict create [$start getName] 0]
+    set stack [list [list $start 0]]
+    while {[llength $stack]} {
+      lassign [lindex $stack end] net polarity
+      set stack [lrange $stack 0 end-1]
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|HB|INV)} $master] || [string match spare_* [$inst getName]] || [dict exists $::altered [$inst getName]]} {
+          continue
+        }
+        set flip [string match INV* $master]
+        foreach other [$inst getITerms] {
+          if {$other eq $iterm || !([$other isInputSignal] || [$other isOutputSignal])} {
+            continue
+          }
+          set next [$other getNet]
+          if {$next eq "NULL" || [llength [$next getBTerms]] || [dict exists $found [$next getName]] || [dict exists $::altered [$next getName]]} {
+            continue
+          }
+          dict set found [$next getName] [expr {$polarity ^ $flip}]
+          lappend stack [list $next [expr {$polarity ^ $flip}]]
+        }
+      }
+    }
+    set same {}
+    dict for {copy polarity} $found {
+      if {$polarity == 0} {
+        lappend same $copy
+      }
+    }
+    dict set ::copies $name $same
+    return $same
+  }
+
+  # Cells whose inputs a change cuts, with the buffers that a splice takes
+  # along, and redriven nets carry new values, so no copy passes them.
+  set altered {}
+  foreach change $changes {
+    foreach sink [dict get $change_sinks $change] {
+      set target [lindex $sink 1]
+      if {[lindex $target 0] eq "net"} {
+        dict set altered [[find_object Net [lindex $target 1]] getName] 1
+        continue
+      }
+      if {[lindex $target 0] ne "pin"} {
+        continue
+      }
+      set iterm [[find_object Inst [lindex $target 1]] findITerm [lindex $target 2]]
+      dict set altered [[$iterm getInst] getName] 1
+      while {$iterm ne [splice_point $iterm]} {
+        set driver [driver_of [$iterm getNet]]
+        dict set altered [[$driver getInst] getName] 1
+        set iterm [input_of [$driver getInst]]
+      }
+    }
+  }
+
+  proc nearest_copy {name inst} {
+    lassign [center $inst] x y
+    set best {}
+    set best_distance 1e30
+    foreach copy [copies_of $name] {
+      foreach iterm [[find_object Net $copy] getITerms] {
+        lassign [center [$iterm getInst]] px py
+        set distance [expr {hypot($px - $x, $py - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best $copy
+        }
+      }
+    }
+    return [find_object Net $best]
+  }
+
   # ---------------------------------------------------------------- spares
   # Unused spares: gates with a free output, flops with D on a tie net.
   set free_gates {}
@@ -347,11 +432,27 @@ if {$step eq "edit"} {
     # Every cell is pulled by the A0 pins and nets that it reads or drives,
     # and by the cells it shares a new net with. A port pulls four times as
     # hard and an A0 place twice as hard as a cell, so that a gate reading a
-    # port stays by its pin. A flop follows only the gates on its D side, so
-    # that the long net, if any, is the one that it drives. Places are
-    # settled without spares first, because a gate moved to a far spare in
-    # an early round drags its neighbours after it; then each cell takes the
-    # free spare of its kind nearest its place, the most pulled first.
+    # port stays by its pin. An A0 net pulls from the pin of its copies
+    # nearest the cell, because a tapped net is routed again whole and grows
+    # by the distance to its new load. A flop follows only the gates on its
+    # D side, and the gates that read a flop are pulled by the flop and not
+    # by each other, so that the long net, if any, is the one that the flop
+    # drives. Places are settled without spares first, because a gate moved
+    # to a far spare in an early round drags its neighbours after it; then
+    # each cell takes the free spare of its kind nearest its place, the most
+    # pulled first.
+    proc reference_points {reference} {
+      if {[lindex $reference 0] ne "net"} {
+        return [list [reference_place $reference]]
+      }
+      set points {}
+      foreach copy [copies_of [lindex $reference 1]] {
+        foreach iterm [[find_object Net $copy] getITerms] {
+          lappend points [center [$iterm getInst]]
+        }
+      }
+      return $points
+    }
     set cells {}
     foreach gate $gates {
       lassign $gate id master
@@ -371,13 +472,13 @@ if {$step eq "edit"} {
           dict lappend members $reference $id
           if {[dict exists $fixed_places $reference]} {
             foreach place [dict get $fixed_places $reference] {
-              dict lappend pulls $id [list {*}$place 2]
+              dict lappend pulls $id [list [list $place] 2]
             }
           }
         } else {
-          set place [reference_place $reference]
-          if {$place ne {}} {
-            dict lappend pulls $id [list {*}$place [expr {[lindex $reference 0] eq "port" ? 4 : 2}]]
+          set points [reference_points $reference]
+          if {[lindex $points 0] ne {}} {
+            dict lappend pulls $id [list $points [expr {[lindex $reference 0] eq "port" ? 4 : 2}]]
           }
         }
       }
@@ -387,11 +488,10 @@ if {$step eq "edit"} {
       set found {}
       foreach connection [lindex $cell 1] {
         set reference [lindex $connection 1]
-        if {[dict exists $members $reference]} {
-          lappend found {*}[dict get $members $reference]
-        }
         if {[lindex $reference 0] eq "flop"} {
           lappend found "flop:[lindex $reference 1]"
+        } elseif {[dict exists $members $reference]} {
+          lappend found {*}[dict get $members $reference]
         }
       }
       if {[string match flop:* $id]} {
@@ -408,8 +508,17 @@ if {$step eq "edit"} {
       set sum_x 0.0
       set sum_y 0.0
       set weight 0.0
+      lassign [dict get $places $id] here_x here_y
       foreach pull [dict get $pulls $id] {
-        lassign $pull x y w
+        lassign $pull points w
+        set nearest 1e30
+        foreach point $points {
+          set distance [expr {hypot([lindex $point 0] - $here_x, [lindex $point 1] - $here_y)}]
+          if {$distance < $nearest} {
+            lassign $point x y
+            set nearest $distance
+          }
+        }
         set sum_x [expr {$sum_x + $w * $x}]
         set sum_y [expr {$sum_y + $w * $y}]
         set weight [expr {$weight + $w}]
@@ -439,7 +548,7 @@ if {$step eq "edit"} {
     dict for {id cell} $cells {
       set weight 0
       foreach pull [dict get $pulls $id] {
-        incr weight [lindex $pull 2]
+        incr weight [lindex $pull 1]
       }
       lappend order [list $id $weight]
     }
@@ -569,6 +678,8 @@ if {$step eq "edit"} {
         if {$reference eq {const 1'b0}} {
           # a tied-low input stays on the tie net of its own group
           set net [dict get $::tie_of [regsub {_[a-z0-9]+$} [$inst getName] {}]]
+        } elseif {[lindex $reference 0] eq "net"} {
+          set net [nearest_copy [lindex $reference 1] $inst]
         } else {
           set net [net_of $reference]
         }
