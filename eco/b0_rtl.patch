@@ -148,29 +148,32 @@
  
    // sweep after reset
    input  logic            sweep_busy,
-@@ -55,6 +56,21 @@
+@@ -55,6 +56,24 @@
  
    assign update_indirect = update_valid & ((update_kind == KIND_JMP_IND) | (update_kind == KIND_CALL_IND));
  
 +  // A return whose record depth is 0 writes the buffer too. The depth and
-+  // the kind pins lie 90 um apart on the east edge, so each is decoded by
-+  // its own pins into a spare flop that holds the inverse, and the two are
-+  // joined after the flops.
-+  logic update_depth_zero_n;
++  // the kind pins lie 90 um apart on the east edge, and the depth pins'
++  // inverters stand in spare groups up to 66 um from them, so the kind and
++  // each half of the depth are decoded by their own pins into a spare flop
++  // that holds the inverse, and the three are joined after the flops.
++  logic update_depth_low_n;
++  logic update_depth_high_n;
 +  logic update_return_n;
 +  logic update_write;
 +
 +  always_ff @(posedge clk) begin
-+    update_depth_zero_n <= ~(be_update_ras_depth == 5'd0);
++    update_depth_low_n <= ~(be_update_ras_depth[1:0] == 2'd0);
++    update_depth_high_n <= ~(be_update_ras_depth[4:2] == 3'd0);
 +    update_return_n <= ~(be_update_valid & (be_update_kind == KIND_RET));
 +  end
 +
-+  assign update_write = ~(update_depth_zero_n | update_return_n) | update_indirect;
++  assign update_write = ~(update_depth_low_n | update_depth_high_n | update_return_n) | update_indirect;
 +
    // ---------------------------------------------------------------- macro
  
    logic        write_enable;
-@@ -63,7 +79,7 @@
+@@ -63,7 +82,7 @@
    logic [63:0] read_data;
  
    // The sweep writes all-zero rows, so an unused target is never unknown.
