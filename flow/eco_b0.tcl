@@ -576,6 +576,211 @@ if {$step eq "edit"} {
         dict set places $id [center $inst]
       }
     }
+    # ---------------------------------------------------------------- refinement
+    # Inputs arrive from ports late in the cycle, so the wire on a path from
+    # a port to a sink or spare flop costs more than wire elsewhere, and the
+    # longest such path most. A flop's output has a cycle of its own, so its
+    # wire to the gates that read it costs a quarter of other wire. Each
+    # cell in turn tries the free spares of its kind near it and the places
+    # of the other cells of its kind, and keeps the move that lowers the
+    # longest port path, half the sum of the port paths and a quarter of the
+    # pulls' length. A port path into a spare flop shorter than 45 um
+    # leaves too little hold at FF, because its inputs may arrive at 0 ps and
+    # B0 has no hold buffer to add, so every um that it lacks costs twice.
+    set ::hold_length 45000
+    set drivers {}
+    dict for {id cell} $cells {
+      foreach connection [lindex $cell 1] {
+        if {[lindex $connection 0] eq "Y"} {
+          dict set drivers [lindex $connection 1] $id
+        }
+      }
+    }
+    dict for {id cell} $cells {
+      if {[string match flop:* $id]} {
+        dict set drivers [list flop [string range $id 5 end] QN] $id
+      }
+    }
+    set inputs {}
+    dict for {id cell} $cells {
+      set found {}
+      foreach connection [lindex $cell 1] {
+        lassign $connection pin reference
+        if {$pin eq "Y"} {
+          continue
+        }
+        if {[dict exists $drivers $reference]} {
+          lappend found [list cell [dict get $drivers $reference]]
+        } elseif {[lindex $reference 0] eq "port"} {
+          lappend found [list port [reference_place $reference]]
+        } elseif {[lindex $reference 0] eq "net"} {
+          # a port read at the output of its input buffer
+          set driver [driver_of [find_object Net [lindex $reference 1]]]
+          if {$driver ne "NULL" && [is_buffer [$driver getInst]] && [llength [[[input_of [$driver getInst]] getNet] getBTerms]]} {
+            lappend found [list port [center [$driver getInst]]]
+          }
+        }
+      }
+      dict set inputs $id $found
+    }
+    set ends {}
+    foreach sink $sinks {
+      lassign $sink key target source
+      if {![dict exists $drivers $source]} {
+        continue
+      }
+      if {[lindex $target 0] eq "flop"} {
+        set flop "flop:[lindex $target 1]"
+        dict lappend inputs $flop [list cell [dict get $drivers $source]]
+        lappend ends [list cell $flop]
+      } elseif {[dict exists $fixed_places $source]} {
+        foreach place [dict get $fixed_places $source] {
+          lappend ends [list place [dict get $drivers $source] $place]
+        }
+      }
+    }
+
+    proc path_cost {cells places pulls neighbours inputs ends} {
+      set arrival {}
+      set shortest {}
+      set pending [dict keys $cells]
+      while {[llength $pending]} {
+        set left {}
+        foreach id $pending {
+          set best -1e30
+          set least 1e30
+          set ready 1
+          lassign [dict get $places $id] x y
+          foreach input [dict get $inputs $id] {
+            if {[lindex $input 0] eq "port"} {
+              lassign [lindex $input 1] px py
+              set best [expr {max($best, hypot($px - $x, $py - $y))}]
+              set least [expr {min($least, hypot($px - $x, $py - $y))}]
+            } elseif {[string match flop:* [lindex $input 1]] && ![string match flop:* $id]} {
+              continue
+            } elseif {![dict exists $arrival [lindex $input 1]]} {
+              set ready 0
+            } else {
+              lassign [dict get $places [lindex $input 1]] px py
+              set best [expr {max($best, [dict get $arrival [lindex $input 1]] + hypot($px - $x, $py - $y))}]
+              set least [expr {min($least, [dict get $shortest [lindex $input 1]] + hypot($px - $x, $py - $y))}]
+            }
+          }
+          if {$ready} {
+            dict set arrival $id [expr {[string match flop:* $id] ? -1e30 : $best}]
+            dict set shortest $id [expr {[string match flop:* $id] ? 1e30 : $least}]
+            dict set arrival "end:$id" $best
+            dict set shortest "end:$id" $least
+          } else {
+            lappend left $id
+          }
+        }
+        if {[llength $left] == [llength $pending]} {
+          error "eco_b0: a loop among the new gates"
+        }
+        set pending $left
+      }
+      set longest 0.0
+      set total 0.0
+      set short 0.0
+      foreach end $ends {
+        if {[lindex $end 0] eq "cell"} {
+          set path [dict get $arrival "end:[lindex $end 1]"]
+          set least [dict get $shortest "end:[lindex $end 1]"]
+          if {$least < $::hold_length} {
+            set short [expr {$short + $::hold_length - $least}]
+          }
+        } else {
+          lassign $end kind id place
+          lassign [dict get $places $id] x y
+          lassign $place px py
+          set path [expr {[dict get $arrival $id] + hypot($px - $x, $py - $y)}]
+        }
+        if {$path > 0} {
+          set longest [expr {max($longest, $path)}]
+          set total [expr {$total + $path}]
+        }
+      }
+      set length 0.0
+      dict for {id cell} $cells {
+        lassign [dict get $places $id] x y
+        foreach pull [dict get $pulls $id] {
+          lassign $pull points w
+          set nearest 1e30
+          foreach point $points {
+            set nearest [expr {min($nearest, hypot([lindex $point 0] - $x, [lindex $point 1] - $y))}]
+          }
+          set length [expr {$length + $w * $nearest}]
+        }
+        foreach other [dict get $neighbours $id] {
+          lassign [dict get $places $other] ox oy
+          set w [expr {[string match flop:* $other] && ![string match flop:* $id] ? 0.25 : 0.5}]
+          set length [expr {$length + $w * hypot($ox - $x, $oy - $y)}]
+        }
+      }
+      return [expr {$longest + 0.5 * $total + 2 * $short + 0.25 * $length}]
+    }
+
+    set cost [path_cost $cells $places $pulls $neighbours $inputs $ends]
+    for {set pass 0} {$pass < 8} {incr pass} {
+      set moved 0
+      foreach entry $order {
+        set id [lindex $entry 0]
+        set master [lindex [dict get $cells $id] 0]
+        set inst [dict get $assigned $id]
+        lassign [center $inst] x y
+        set trials {}
+        foreach spare [dict get $::free_gates $master] {
+          lassign [center $spare] sx sy
+          if {![dict exists $taken [$spare getName]] && hypot($sx - $x, $sy - $y) < 50000} {
+            lappend trials [list move $spare]
+          }
+        }
+        dict for {other other_inst} $assigned {
+          if {$other ne $id && [lindex [dict get $cells $other] 0] eq $master} {
+            lappend trials [list swap $other]
+          }
+        }
+        set best {}
+        set best_cost $cost
+        foreach trial $trials {
+          set trial_places $places
+          if {[lindex $trial 0] eq "move"} {
+            dict set trial_places $id [center [lindex $trial 1]]
+          } else {
+            set other [lindex $trial 1]
+            dict set trial_places $id [dict get $places $other]
+            dict set trial_places $other [dict get $places $id]
+          }
+          set trial_cost [path_cost $cells $trial_places $pulls $neighbours $inputs $ends]
+          if {$trial_cost < $best_cost - 1} {
+            set best $trial
+            set best_cost $trial_cost
+          }
+        }
+        if {$best eq {}} {
+          continue
+        }
+        if {[lindex $best 0] eq "move"} {
+          dict unset taken [$inst getName]
+          dict set assigned $id [lindex $best 1]
+          dict set taken [[lindex $best 1] getName] 1
+          dict set places $id [center [lindex $best 1]]
+        } else {
+          set other [lindex $best 1]
+          dict set assigned $id [dict get $assigned $other]
+          dict set assigned $other $inst
+          dict set places $id [center [dict get $assigned $id]]
+          dict set places $other [center $inst]
+        }
+        set cost $best_cost
+        set moved 1
+      }
+      if {!$moved} {
+        break
+      }
+    }
+    puts [format "eco_b0: %s placed at a cost of %.1f um" $change [expr {$cost / 1000.0}]]
     set ::all_taken $taken
 
     # ---------------------------------------------------------------- nets
