@@ -53,6 +53,16 @@ for {set round 1} {$round <= $rounds} {incr round} {
   session 5_4_swap_$round eco_swap.tcl
   set ::env(ECO_ODB)  5_4_eco_round.odb
   set ::env(ECO_SPEF) $build/5_4_eco_round.spef
+
+  # Hold and slew misses that the setup swaps leave are tried by Vt swaps
+  # on the round's own extraction, in a session without the resizer.
+  file delete -force $build/5_4_eco_hold_swaps.txt
+  session 5_4_hold_$round eco_hold_swap.tcl
+  if {[file size $build/5_4_eco_hold_swaps.txt] > 0} {
+    set ::env(ECO_SWAPS) $build/5_4_eco_hold_swaps.txt
+    session 5_4_swap_hold_$round eco_swap.tcl
+    unset ::env(ECO_SWAPS)
+  }
 }
 # Swaps alone may leave a miss, and the last round's database then stands,
 # with its timing in the last repair log. The finish stage and sign-off

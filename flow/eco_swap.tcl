@@ -41,7 +41,11 @@ proc cell_shapes {master} {
   }
   return [lsort $shapes]
 }
-set swaps [open $build/5_4_eco_swaps.txt]
+set swap_file $build/5_4_eco_swaps.txt
+if {[info exists ::env(ECO_SWAPS)]} {
+  set swap_file $::env(ECO_SWAPS)
+}
+set swaps [open $swap_file]
 set swap_list [split [string trim [read $swaps]] "\n"]
 close $swaps
 
