@@ -56,9 +56,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 
   # Hold and slew misses that the setup swaps leave are tried by Vt swaps
   # on the round's own extraction, in a session without the resizer.
+  # A failed trial session leaves the round as the setup swaps made it, and
+  # the misses then stand in the finish stage's and sign-off's reports.
   file delete -force $build/5_4_eco_hold_swaps.txt
-  session 5_4_hold_$round eco_hold_swap.tcl
-  if {[file size $build/5_4_eco_hold_swaps.txt] > 0} {
+  if {[catch {session 5_4_hold_$round eco_hold_swap.tcl} message]} {
+    puts "eco: the hold and slew trials of round $round failed ($message), no swap taken from them"
+  } elseif {[file size $build/5_4_eco_hold_swaps.txt] > 0} {
     set ::env(ECO_SWAPS) $build/5_4_eco_hold_swaps.txt
     session 5_4_swap_hold_$round eco_swap.tcl
     unset ::env(ECO_SWAPS)
