@@ -1114,11 +1114,11 @@ if {$step eq "route"} {
   set dbu [$block getDbUnitsPerMicron]
 
   # ---------------------------------------------------------------- spacing check
-  # The router does not weigh every rule against special wiring, so each
+  # The router does not report every rule against special wiring, so each
   # spliced batch is checked again on a window in which every net is an
-  # ordinary one, over the tiles that its wiring reaches. The checker also
-  # reports false markers at the edges of its box, so a marker on a net of
-  # the batch counts only if a box centred on it finds it again.
+  # ordinary one, over the boxes of ECO_AREA. The checker also reports false
+  # markers at the edges of its box, so a marker on a net of the batch
+  # counts only if a box centred on it finds it again.
   if {[info exists ::env(ECO_CHECK)]} {
     proc markers_in {box} {
       set part $::env(ECO_CHECK).part
@@ -1186,7 +1186,7 @@ if {$step eq "route"} {
       puts $handle "  violation type: $type\n    srcs: $srcs\n    bbox = $bbox"
     }
     close $handle
-    puts "eco_b0: [llength $kept] markers in [llength $areas] tiles, $dropped false markers at tile edges left out"
+    puts "eco_b0: [llength $kept] markers in [llength $areas] boxes, $dropped false markers at box edges left out"
     exit
   }
 
@@ -1358,39 +1358,6 @@ if {$step eq "route"} {
     error "eco_b0: nets left unrouted: $open"
   }
 
-  # ---------------------------------------------------------------- check area
-  # Tiles of 40 um that the routed nets reach, each 2 um wider and within
-  # the window. Each box costs the checker a few seconds to set up, and a
-  # box of 60 um took 2.2 GB on a window without signal wires.
-  set tile [expr {40 * $dbu}]
-  set tiles {}
-  dict for {name _} $touched {
-    set wire [[$block findNet $name] getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set iterator [odb::new_dbWirePathItr]
-    odb::dbWirePathItr_begin $iterator $wire
-    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
-      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        for {set column [expr {[$shape xMin] / $tile}]} {$column <= [$shape xMax] / $tile} {incr column} {
-          for {set row [expr {[$shape yMin] / $tile}]} {$row <= [$shape yMax] / $tile} {incr row} {
-            dict set tiles [list $column $row] 1
-          }
-        }
-      }
-    }
-    odb::delete_dbWirePathItr $iterator
-  }
-  set handle [open $::env(ECO_ROUTED).area w]
-  foreach key [lsort [dict keys $tiles]] {
-    lassign $key column row
-    puts $handle [list \
-      [expr {max($window_x1, $column * $tile - 2 * $dbu)}] [expr {max($window_y1, $row * $tile - 2 * $dbu)}] \
-      [expr {min($window_x2, ($column + 1) * $tile + 2 * $dbu)}] [expr {min($window_y2, ($row + 1) * $tile + 2 * $dbu)}]]
-  }
-  close $handle
   write_def $::env(ECO_ROUTED)
   exit
 }
