@@ -283,9 +283,9 @@ each. Planned means that the run has not been made.
 |      |          | block reads, is written about 64     | is carried into R3 with the block in | with an ITB miss. B0 four-state  |
 |      |          | cycles after reset. A return in the  | a spare flop and held in a stall.    | reset simulation. Planned.       |
 |      |          | first block would take TARGET from   | Otherwise the A0 choice stands. This |                                  |
-|      |          | an unwritten row, unknown in         | costs 5 gates and one flop of the    |                                  |
-|      |          | four-state simulation and a random   | return change's 17 gates and 2 flops |                                  |
-|      |          | address in silicon. ``static_only``, | (specification, section 15.1).       |                                  |
+|      |          | an unwritten row, unknown in         | costs 4 gates and one flop of the    |                                  |
+|      |          | four-state simulation and a random   | return change's 21 gates and 4 flops |                                  |
+|      |          | address in silicon. ``static_only``, | (specification, section 15.3).       |                                  |
 |      |          | which treats the ITB as missing, had |                                      |                                  |
 |      |          | the same hole.                       |                                      |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+

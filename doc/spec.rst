@@ -1412,56 +1412,67 @@ have only an inverted output, so each holds the inverse of its bit, and the B0
 RTL writes its register the same way so that equivalence pairs them one to
 one.
 
-The cells of the return change are listed in the following table.
+The cells of the return change are listed in the following table. Where A0
+buffers or inverts a net that a gate reads, the gate reads the copy of the
+same polarity nearest to it, and the table names the net that is copied.
 
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| Cell | Type      | Function                             | A0 nets read                      | Output to                              |
-+======+===========+======================================+===================================+========================================+
-| F1   | SDFHx1    | usable hit in R3, held inverted      | none                              | G1 and G6 (QN is the hit)              |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G5   | INVx1     | ``stall``                            | inverted output of                | G6                                     |
-|      |           |                                      | ``u_byteq.stall``                 |                                        |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G6   | AO22x1    | hold mux of F1                       | inverted output of                | G7                                     |
-|      |           |                                      | ``u_byteq.stall``,                |                                        |
-|      |           |                                      | ``u_lendec.itb_usable``           |                                        |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G7   | INVx1     | D of F1                              | none                              | F1                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G1   | NAND2x1   | not (depth 0 and usable hit)         | ``u_ras.ras_empty``               | G2, G3                                 |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G2   | INVx1     | depth 0 and usable hit               | none                              | G4                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G3   | NAND2x1   | new TARGET select                    | ``u_branch.sel_ras``              | cut of ``u_branch.sel_target`` at the  |
-|      |           |                                      |                                   | select registers of ``u_nfa``          |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G4   | NOR2x1    | new RAS select                       | ``u_branch.sel_target``           | cut of ``u_branch.sel_ras`` at the     |
-|      |           |                                      |                                   | select registers of ``u_nfa``          |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G8   | NOR2x1    | record depth bits 0 and 1 clear      | ``be_update_record[31:30]``       | G10                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G9   | NOR2x1    | record depth bits 2 and 3 clear      | ``be_update_record[33:32]``       | G10                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G10  | NAND2x1   | record depth bits 0 to 3 not clear   | none                              | G11                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G11  | NOR2x1    | record depth 0                       | ``be_update_record[34]``          | G16                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G12  | NAND2x1   | not (kind bits 2 and 0 set)          | ``be_update_kind[2]``, ``[0]``    | G13                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G13  | NOR2x1    | kind RET                             | ``be_update_kind[1]``             | G14                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G14  | NAND2x1   | not (valid update of a RET)          | ``be_update_valid``               | G15                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G15  | INVx1     | valid update of a RET                | none                              | G16                                    |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G16  | NAND2x1   | D of F2                              | none                              | F2                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| F2   | SDFHx1    | registered update of a RET at depth  | none                              | G17 (QN is 1 for such an update)       |
-|      |           | 0, held inverted                     |                                   |                                        |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| G17  | AO22x1    | indirect write term or RET at depth  | ``u_itb.update_indirect``         | cut of ``u_itb.update_indirect`` at    |
-|      |           | 0 (each AND pair on one net)         |                                   | the ITB write enable                   |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| Cell      | Type    | Function                           | A0 nets read                      | Output to                              |
++===========+=========+====================================+===================================+========================================+
+| F1        | SDFHx1  | usable hit in R3, held inverted    | none                              | G1 and G4 (QN is the hit)              |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G1        | INVx1   | no hit held in R3                  | none                              | G3                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G2        | INVx1   | ``stall``                          | ``u_bpred.stage_gate.enable``,    | G3                                     |
+|           |         |                                    | the inverse of ``u_byteq.stall``  |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G3        | AO22x1  | D of F1, the hold mux              | ``u_bpred.stage_gate.enable``,    | F1                                     |
+|           |         |                                    | the inverse of                    |                                        |
+|           |         |                                    | ``u_lendec.itb_usable``           |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G4        | AO22x1  | AND2: depth 0 and usable hit       | ``u_ras.ras_empty``               | G5                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G5        | NOR2x1  | new RAS select                     | ``u_branch.sel_target``           | cut of ``u_branch.sel_ras`` at both    |
+|           |         |                                    |                                   | select registers of ``u_nfa``          |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G6, G7    | INVx1   | depth bits 0 and 1                 | ``be_update_record[31:30]``       | G8                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G8        | NAND2x1 | D of F2, depth bit 0 or 1 set      | none                              | F2                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| F2        | SDFHx1  | depth bits 0 and 1 clear, held     | none                              | G18                                    |
+|           |         | inverted                           |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G9 to G11 | INVx1   | depth bits 2 to 4                  | ``be_update_record[34:32]``       | G12 and G13                            |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G12       | AO22x1  | AND2: depth bits 3 and 4 clear     | none                              | G13                                    |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G13       | NAND2x1 | D of F4, depth bit 2, 3 or 4 set   | none                              | F4                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| F4        | SDFHx1  | depth bits 2 to 4 clear, held      | none                              | G19                                    |
+|           |         | inverted                           |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G14       | INVx1   | kind bit 1 clear                   | ``be_update_kind[1]``             | G15                                    |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G15       | NAND2x1 | not valid, or kind bit 1 set       | ``be_update_valid``               | G17                                    |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G16       | NAND2x1 | not (kind bits 2 and 0 set)        | ``be_update_kind[2]``, ``[0]``    | G17                                    |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G17       | AO22x1  | OR2: D of F5, not a valid RET      | none                              | F5                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| F5        | SDFHx1  | valid update of a RET, held        | none                              | G18                                    |
+|           |         | inverted                           |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G18       | AO22x1  | AND2: a RET with depth bits 0 and  | none                              | G19                                    |
+|           |         | 1 clear                            |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G19       | NAND2x1 | no RET at depth 0                  | none                              | G21                                    |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G20       | NOR2x1  | no indirect write and no sweep     | ``u_itb.update_indirect``, the    | G21                                    |
+|           |         |                                    | inverse of ``sweep_done``         |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| G21       | NAND2x1 | ITB write enable                   | none                              | ``u_itb.buffer.write_enable``, driven  |
+|           |         |                                    |                                   | anew                                   |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
 
 In the A0 netlist both select registers read ``u_branch.sel_ras`` alone,
 and ``u_branch.sel_target``, its inverse, reaches only the return stack's
@@ -1473,57 +1484,69 @@ these cuts.
 
 The cells of the force-bimodal change are listed in the following table.
 
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| Cell | Type      | Function                             | A0 nets read                      | Output to                              |
-+======+===========+======================================+===================================+========================================+
-| F3   | SDFHx1    | ``force_bimodal``, held inverted,    | none                              | H2, H5, H6, H7, H9 (QN is the bit)     |
-|      |           | on an ungated ``clk`` leaf           |                                   |                                        |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H1   | INVx1     | ``~ctrl_write``                      | ``u_regs.ctrl_write``             | H2                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H2   | AO22x1    | load mux                             | ``u_regs.ctrl_write``,            | H4                                     |
-|      |           |                                      | ``reg_wdata[1]``                  |                                        |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H3   | INVx1     | ``~core_reset``                      | ``core_reset``                    | H4                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H4   | NAND2x1   | D of F3, synchronous reset to 0      | none                              | F3                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H5   | AO22x1    | read-back of bit 1 (second AND pair  | ``u_regs.ctrl_select``,           | cut of ``u_regs.read_value[1]`` at the |
-|      |           | on the A0 read value)                | ``u_regs.read_value[1]``          | read data register                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H6   | NOR2x1    | upper chooser half select            | ``u_bpred.f1_chooser_low``        | input of the A0 buffer of              |
-|      |           |                                      |                                   | ``u_bpred.f1_chooser_high``            |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H7   | NOR2x1    | lower chooser half select            | ``u_bpred.f1_chooser_high``       | input of the A0 buffer of              |
-|      |           |                                      |                                   | ``u_bpred.f1_chooser_low``             |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H8   | INVx1     | ``~write_chooser``                   | ``u_bpred.write_chooser``         | H9                                     |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
-| H9   | NOR2x1    | chooser write enable gated by the    | none                              | cut of ``u_bpred.write_chooser`` at    |
-|      |           | bit                                  |                                   | the chooser write enable               |
-+------+-----------+--------------------------------------+-----------------------------------+----------------------------------------+
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| Cell      | Type    | Function                           | A0 nets read                      | Output to                              |
++===========+=========+====================================+===================================+========================================+
+| F3        | SDFHx1  | ``force_bimodal``, held inverted,  | none                              | H2, H4, H6, H7 and H9 (QN is the bit)  |
+|           |         | on an ungated ``clk`` leaf         |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H1        | INVx1   | ``~ctrl_write``                    | ``u_regs.ctrl_write``             | H2                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H2        | AO22x1  | load mux                           | ``u_regs.ctrl_write``,            | H3                                     |
+|           |         |                                    | ``reg_wdata[1]``                  |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H3        | NAND2x1 | D of F3, synchronous reset to 0    | the inverse of ``core_reset``     | F3                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H4        | AO22x1  | AND2: bit 1 of the control         | ``u_regs.ctrl_select``            | H5                                     |
+|           |         | register selected                  |                                   |                                        |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H5        | AO22x1  | OR2: read-back of bit 1            | ``u_regs.read_value[1]``          | cut of ``u_regs.read_value[1]`` at the |
+|           |         |                                    |                                   | read data register                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H6        | NOR2x1  | upper chooser half select          | ``u_bpred.f1_chooser_low``        | input of the A0 buffer of              |
+|           |         |                                    |                                   | ``u_bpred.f1_chooser_high``            |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H7        | NOR2x1  | lower chooser half select          | ``u_bpred.f1_chooser_high``       | input of the A0 buffer of              |
+|           |         |                                    |                                   | ``u_bpred.f1_chooser_low``             |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H8        | INVx1   | ``~write_chooser``                 | ``u_bpred.write_chooser``         | H9                                     |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
+| H9        | NOR2x1  | chooser write enable gated by the  | none                              | cut of ``u_bpred.write_chooser`` at    |
+|           |         | bit                                |                                   | the chooser write enable               |
++-----------+---------+------------------------------------+-----------------------------------+----------------------------------------+
 
-The counts by cell type are given in the following table. H3 falls away where
-the ECO reads the inverted output of the last stage of the core reset
-synchronizer, so the count of the force-bimodal change is an upper bound.
+The counts by cell type are given in the following table. The count of the
+ECO adds each change's spare flops to its gates, against the limit of 30.
 
-==================  ======  ======  ======  ======  =======  ===========
-Change              NAND2   NOR2    INV     AO22    Gates    Spare flops
-==================  ======  ======  ======  ======  =======  ===========
-Return from ITB     6       5       4       2       17       2
-Force bimodal       1       3       3       2       9        1
-Limit                                               30
-==================  ======  ======  ======  ======  =======  ===========
+==================  ======  ======  ======  ======  =======  ===========  =======
+Change              NAND2   NOR2    INV     AO22    Gates    Spare flops  Total
+==================  ======  ======  ======  ======  =======  ===========  =======
+Return from ITB     6       2       8       5       21       4            25
+Force bimodal       1       3       2       3       9        1            10
+Limit                                                                     30
+==================  ======  ======  ======  ======  =======  ===========  =======
 
-Only G3 or G4 lies between the kept selects and the select registers, ahead of
+Only G5 lies between ``u_branch.sel_target`` and the select registers, ahead of
 the ``br_steer`` mux and the flush, so the return change adds one gate and its
-wire to the path that keeps the ECO margin (section 13.3). G1 and G2 are fed
-from the depth register and F1 and settle early. The update decode G8 to G16
-stands near the ``be_update_`` pins on the east edge, where the inputs arrive
-at 610 ps and pass at most five gates to F2. The flow buffers each chooser
-half select in A0, so that H6 and H7 each drive one buffer input rather than
-32 AND-OR inputs. The output of F3 reaches both the register block and the
-predictor column, and is static while the bit is in use.
+wire to the path that keeps the ECO margin (section 13.3). G4 is fed from the
+return stack's empty decode and F1 and settles early. F1 and G3, the AO22 of
+its hold mux, stand by the buffered copies of ``u_lendec.itb_usable``, so that
+no tapped net of the usable hit is stretched and the output of F1 alone
+crosses to the select logic.
+
+The update decode is split at its pins, because the record pins and the kind
+and valid pins lie 90 um apart on the east edge and their inputs arrive at 610
+ps, and the record bits' inverters stand in spare groups 25 to 66 um from their
+pins. Depth bits 0 and 1 pass an inverter and G8 into F2, bits 2 to 4 an
+inverter, G12 and G13 into F4, and valid and kind pass G14 to G17 into F5 by
+their pins. G18 and G19 join the three flops in the next cycle, so a return at
+depth 0 writes the ITB in the cycle after the update as before, while the wire
+between the pin groups has a cycle of its own.
+
+The flow buffers each chooser half select in A0, so that H6 and H7 each drive
+one buffer input rather than 32 AND-OR inputs. The output of F3 reaches both
+the register block and the predictor column, and is static while the bit is in
+use.
 
 The B0 route holds every net that the changes do not touch and splices in the
 changed ones.

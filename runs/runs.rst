@@ -76,4 +76,7 @@ views, release A0      400 ps       views          +10.1       0.000       -0.5 
 eco B0, release edit   400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
 eco B0, release route  400 ps       stopped        -           -           -           -         4      -                 ``release.rst``
 views, B0 closure A0   400 ps       views          -312.3      -           -0.8 FF     -         -      -                 ``eco_b0.rst``
+eco B0, placed est.    400 ps       edit           -3.0 est.   -0.011      -           -         -      -                 ``eco_b0.rst``
+eco B0, tree est.      400 ps       edit           -29.0 est.  -0.841      +5.0 FF     -         -      -                 ``eco_b0.rst``
+eco B0, groute est.    400 ps       edit           -19.3 est.  -0.317      +5.1 FF     -         -      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
