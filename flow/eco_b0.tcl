@@ -143,6 +143,18 @@ if {$step eq "edit"} {
   read_db $start
   set block [ord::get_db_block]
   source $patch
+
+  # The touched nets have no wiring until the route, so the edit is timed on
+  # the placement's wire estimate, before and after.
+  source $flow/rc.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0.0
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0.0
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_wire_rc -clock -layer M5
+  read_sdc $flow/ifu.sdc
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  report_points estimate_a0 {}
   set touched {}
   set report {}
 
@@ -1082,6 +1094,8 @@ if {$step eq "edit"} {
   set handle [open $build/eco_edit.rpt w]
   puts $handle [join $report \n]
   close $handle
+  estimate_parasitics -placement
+  report_points estimate [existing_points [timing_points]]
 
   # The DEF reader refuses the soft partial blockages that the DEF writer
   # gives, so they leave the DEF and are made again in the finish step.
