@@ -79,4 +79,5 @@ views, B0 closure A0   400 ps       views          -312.3      -           -0.8 
 eco B0, placed est.    400 ps       edit           -3.0 est.   -0.011      -           -         -      -                 ``eco_b0.rst``
 eco B0, tree est.      400 ps       edit           -29.0 est.  -0.841      +5.0 FF     -         -      -                 ``eco_b0.rst``
 eco B0, groute est.    400 ps       edit           -19.3 est.  -0.317      +5.1 FF     -         -      -                 ``eco_b0.rst``
+eco B0, groute proofs  400 ps       equiv, rtl     -           -           -           -         -      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
