@@ -902,7 +902,7 @@ each byte queue entry, which loads only on a push, each decode output lane,
 which loads only when it takes a new instruction, each return stack entry, and
 the predictor and ITB copies of R1 to R3, which hold in a stall. Their test
 enable is driven by ``scan_en``, so every gated flop shifts in ``shift`` mode.
-The spare flops and the flop that B0 adds hang on ungated ``clk`` leaves.
+The spare flops, and with them the flops that B0 adds, hang on ungated ``clk`` leaves.
 
 11.6 Clock tree
 ---------------
