@@ -50,14 +50,21 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_SPEF) $build/5_4_eco_extracted.spef
     continue
   }
-  session 5_4_swap_$round eco_swap.tcl
-  set ::env(ECO_ODB)  5_4_eco_round.odb
-  set ::env(ECO_SPEF) $build/5_4_eco_round.spef
+  set setup_swaps [file size $build/5_4_eco_swaps.txt]
+  if {$setup_swaps > 0} {
+    session 5_4_swap_$round eco_swap.tcl
+    set ::env(ECO_ODB)  5_4_eco_round.odb
+    set ::env(ECO_SPEF) $build/5_4_eco_round.spef
+  }
 
   # Hold and slew misses that the setup swaps leave are tried by Vt swaps
-  # on the round's own extraction, in a session without the resizer.
-  # A failed trial session leaves the round as the setup swaps made it, and
-  # the misses then stand in the finish stage's and sign-off's reports.
+  # on the last round's extraction, or on the first that needs no setup
+  # swap, in a session without the resizer. A failed trial session leaves
+  # the round as the setup swaps made it, and the misses then stand in the
+  # finish stage's and sign-off's reports.
+  if {$setup_swaps > 0 && $round < $rounds} {
+    continue
+  }
   file delete -force $build/5_4_eco_hold_swaps.txt
   if {[catch {session 5_4_hold_$round eco_hold_swap.tcl} message]} {
     puts "eco: the hold and slew trials of round $round failed ($message), no swap taken from them"
@@ -65,6 +72,8 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_SWAPS) $build/5_4_eco_hold_swaps.txt
     session 5_4_swap_hold_$round eco_swap.tcl
     unset ::env(ECO_SWAPS)
+    set ::env(ECO_ODB)  5_4_eco_round.odb
+    set ::env(ECO_SPEF) $build/5_4_eco_round.spef
   }
 }
 # Swaps alone may leave a miss, and the last round's database then stands,
