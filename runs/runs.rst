@@ -80,4 +80,6 @@ eco B0, placed est.    400 ps       edit           -3.0 est.   -0.011      -    
 eco B0, tree est.      400 ps       edit           -29.0 est.  -0.841      +5.0 FF     -         -      -                 ``eco_b0.rst``
 eco B0, groute est.    400 ps       edit           -19.3 est.  -0.317      +5.1 FF     -         -      -                 ``eco_b0.rst``
 eco B0, groute proofs  400 ps       equiv, rtl     -           -           -           -         -      -                 ``eco_b0.rst``
+eco B0 held, placed    400 ps       spliced DEF    -           -           -           -         0      -                 ``eco_b0.rst``
+eco B0 held, window    400 ps       spliced DEF    -           -           -           -         0      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
