@@ -9,8 +9,9 @@ extraction timed at -41.6 ps of setup at SS (TNS -1.19 ns, 109 endpoints,
 all in the length decoder and the aligner) and +1.9 ps of hold at FF. The
 stage is ``flow/eco.tcl``, which runs its steps as sessions of their own:
 extraction (``flow/extract.tcl``), repair (``flow/eco_repair.tcl``), Vt swaps
-on the routed database (``flow/eco_swap.tcl``) and, for a repair that needs
-new wires, the incremental route (``flow/eco_route.tcl``). Its wire estimates
+on the routed database (``flow/eco_swap.tcl``), trial swaps for the hold and
+slew misses that remain (``flow/eco_hold_swap.tcl``, section 6) and, for a
+repair that needs new wires, the incremental route (``flow/eco_route.tcl``). Its wire estimates
 are those of ``flow/rc.tcl`` (``runs/correlation.rst``).
 
 1. RSZ-0074
@@ -148,3 +149,35 @@ the detailed route's database, so no final views or sign-off run of the ECO
 database exist, and the ECO margin at the B0 cones was not measured again.
 The shape check was seen to fail on a swap of ``BUFx2_ASAP7_75t_L`` to
 ``BUFx4_ASAP7_75t_L``.
+
+6. Hold and slew trials
+=======================
+
+The release run of section 4 of ``runs/release.rst`` kept a hold miss of
+0.48 ps at FF on two scan links and one pin 0.4% over the slew limit at FF,
+which the setup swaps of the resizer do not address. The scan link from
+``u_itb.update_target[8]`` runs from an LVT flop through one LVT hold buffer
+(``hold18752``, BUFx2) into the SI pin of ``u_itb.r3_lookup_target[45]``,
+whose clock comes 40 ps later through the ITB's clock gate. Each round of
+the stage now ends with a session that tries Vt swaps against these misses
+on the round's own extraction. For each missing hold path it tries, in
+turn, each data-path cell back from SLVT to LVT, the capturing flop to
+SLVT, and the launching flop's leaf clock buffer to SLVT. For each pin over
+the slew limit it tries its driver at SLVT. A trial stands only if the hold
+misses shrink in all (or a slew pin passes), setup and hold worst slack at
+both corners stay at or above the lower of their old value and zero, and no
+pin newly exceeds the slew limit. Spare cells and held cells are never
+tried. The swaps found are applied to the routed database by the swap
+session, with its shape and DRC checks.
+
+The trials were first made in the repair session after the resizer's
+swaps, on the release run's clock-tree database with the placement
+estimate and the data paths derated to 0.7 early, to make misses. The
+timing read after a rejected trial was put back did not return to its
+value before the trial (worst hold at SS -20.0 ps before, -47.0 ps after 20
+accepted swaps), because the resizer estimates every net of a changed cell
+anew. In a session of its own, which reads the parasitics from a SPEF and
+holds no resizer, every rejected trial restored the timing exactly, and one
+hold swap stood (a capturing flop to SLVT). With a slew limit of 250 ps in
+place of 320 ps, the slew trials on the same database took 13 drivers to
+SLVT.

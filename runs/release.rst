@@ -1,6 +1,6 @@
-##########################################
+###########################################
 Release run of A0 and B0 from a clean clone
-##########################################
+###########################################
 
 This run rebuilt A0 from synthesis to GDS with ``make signoff`` in a fresh
 clone of the repository and an empty build folder, at 8 threads, and went on
@@ -209,3 +209,49 @@ is 0.4% over the slew limit at FF. IR drop on VDD is 2.63%. The lock was
 not compared in the clone, which has no lock beside it. B0 was not made on
 this A0, so its sign-off, XOR, gate count and views are those of B0 on the
 closure run's A0.
+
+9. Second run, stopped in the detailed route
+=============================================
+
+A second ``make signoff`` was started at 12:10 UTC in a fresh clone of
+commit bb2d87a with an empty build folder, at 8 threads, to rebuild A0 and
+B0 for the release. The clone was fast-forwarded at 13:52 and 13:53 UTC (to
+b57fd5a and 4e80b85) and at 16:37 UTC (to 664c944). Those commits changed
+only the ECO stage's scripts (section 6 of ``runs/eco.rst``) and the B0
+stage, so no input of a stage that had run or was running changed. Every
+stage through the global route gave the figures of the first run exactly,
+as the following table shows.
+
+======================  ============  ============  ==========  ==========  ====================================
+Stage                   Setup (ps)    TNS (ns)      Hold SS     Hold FF     Notes
+======================  ============  ============  ==========  ==========  ====================================
+synthesis               -             -             -           -           4 minutes
+placement, repaired     -3.0          -0.011        -           -           286 input buffers, done at 12:32
+clock tree, repaired    -14.5         -0.046        +5.6        +5.0        3,154 hold buffers, done at 12:56
+global route, repaired  -10.0         -0.074        +12.1       +10.9       2,452 hold buffers, done at 14:17
+======================  ============  ============  ==========  ==========  ====================================
+
+The detailed route ran far slower than in the first run, which finished all
+ten iterations in 2 h 26 min. Pin access took 6 minutes and the first
+iteration 1 h 12 min, which left 37,698 violations as in the first run. The
+second iteration had reached 70% after a further 1 h 05 min, at 29.2 GB:
+
+::
+
+   [INFO DRT-0267] cpu time = 09:13:56, elapsed time = 01:12:07, memory = 25354.55 (MB), peak = 27117.82 (MB)
+   [INFO DRT-0195] Start 1st optimization iteration.
+       Completing 70% with 23210 violations.
+       elapsed time = 01:05:01, memory = 29151.92 (MB).
+
+The router used 7.7 cores on average, so it was not starved of threads.
+Beside it ran two B0 studies at up to four threads each and, for 51
+minutes, ``make ci`` at the lowest priority. The machine was new to the
+project that day (an Intel Xeon at 2.00 GHz with 15 cores). The route's
+pace left no time in the session for the rest of the route, the ECO stage,
+sign-off and B0, so the run was stopped at 16:44 UTC. The databases up to
+the global route are kept in the clone's build folder, and make's content
+stamps let a later ``make signoff`` in that clone go on from the detailed
+route.
+
+``make ci`` passed on a clean worktree of commit 1f3e203 in 51 minutes at
+the lowest priority beside the route.

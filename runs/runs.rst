@@ -82,4 +82,8 @@ eco B0, groute est.    400 ps       edit           -19.3 est.  -0.317      +5.1 
 eco B0, groute proofs  400 ps       equiv, rtl     -           -           -           -         -      -                 ``eco_b0.rst``
 eco B0 held, placed    400 ps       spliced DEF    -           -           -           -         0      -                 ``eco_b0.rst``
 eco B0 held, window    400 ps       spliced DEF    -           -           -           -         0      -                 ``eco_b0.rst``
+place, release 2       400 ps       repair         -3.0        -0.011      -           -         -      -                 ``release.rst``
+clock tree, release 2  400 ps       tree, repair   -14.5       -0.046      +5.0 FF     -         -      -                 ``release.rst``
+groute, release 2      400 ps       route, repair  -10.0       -0.074      +10.9 FF    0         -      -                 ``release.rst``
+droute, release 2      400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
