@@ -181,3 +181,11 @@ holds no resizer, every rejected trial restored the timing exactly, and one
 hold swap stood (a capturing flop to SLVT). With a slew limit of 250 ps in
 place of 320 ps, the slew trials on the same database took 13 drivers to
 SLVT.
+
+The trials have not yet run on a routed layout. The second release run,
+which was to be their first, was stopped in its detailed route
+(``runs/release.rst``, section 9). On the first release run's path into
+``u_itb.r3_lookup_target[45]`` only the capturing flop and the launching
+flop's leaf clock buffer (``clkbuf_leaf_88_clk_regs``, BUFx8) are
+candidates, since both data-path cells are LVT already, and whether either
+swap gains the 0.48 ps without a loss elsewhere is not known.

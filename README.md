@@ -41,7 +41,10 @@ drop on VDD (2.63%, with VSS passing). B0 status follows below.
 * Hold. Global route keeps 12 ps in hand at FF, and the routed clock still
   took 11.4 ps of it on two scan links. A routed hold repair, whose
   incremental route reworks the whole die at 27 GB, has not been run to its
-  end.
+  end. The ECO stage now ends with Vt-swap trials on the hold and slew
+  misses that remain, judged on the extraction in a session without the
+  resizer (`runs/eco.rst`, section 6). They were tried on the clock-tree
+  database but have not yet run on a routed layout.
 * IR drop. Grid C widens M7 to M9 and gives the narrow macros grids of their
   own (`runs/ir.rst`, specification section 12.4). Three grids missed 2% on
   VDD. The rest of the drop is in M8 and M9 between the nearest VDD bumps and
@@ -123,7 +126,12 @@ The following table compares the targets with the latest measured results.
 
 ## Release
 
-Release 1.0 has not been made, and no commit is named as it. Its run is
+Release 1.0 has not been made, and no commit is named as it. A second
+`make signoff` from a clean clone of bb2d87a gave the first run's figures
+exactly through global route, and was stopped in its detailed route after
+2 h 27 min, in the second of about ten iterations, because the route ran
+about three times slower on this machine than on the first run's
+(`runs/release.rst`, section 9). Its run is
 `make signoff` in a clean clone with an empty build folder, which rebuilds A0
 and B0 to GDS, signs both off and runs every project check, and which must
 end without a failure. The latest such run (`runs/release.rst`) started from
