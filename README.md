@@ -72,6 +72,17 @@ drop on VDD (2.63%, with VSS passing). B0 status follows below.
   every new VIA12 as an M1 change, a fault of the command listed as a `tool:`
   row, for which the layout XOR (`make b0-xor`) stands in. On the release run's A0
   the B0 route stopped in its first batch (`runs/release.rst`, section 7).
+  Since then the return change registers the update decode at its own pins
+  in three spare flops (depth bits 1:0, depth bits 4:2, and valid with kind)
+  and joins them after the flops, and the mapping reads the nearest buffered
+  copy of a tapped net, so the change takes 21 gates and 4 flops and force
+  bimodal 9 and 1. On the second release run's global-route database the
+  edit's estimate keeps +124.5 ps of setup at SS at the new registers (+108.0
+  ps on a fresh global route) and 588 ps at the select register's pins
+  (`runs/eco_b0.rst`, section 8). The route now takes a held net that a
+  batch's markers name into that batch, with its M1 landings kept, and checks
+  each spliced batch with every net as an ordinary one (section 9). Neither
+  has yet run on a routed A0 of the design.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
