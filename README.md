@@ -196,7 +196,8 @@ Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make repair`, `make cts`, `make groute`, `make route`
 (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless set),
 `make eco` (setup and hold repair on the routed database's extraction, by up
-to three rounds of Vt swaps on the routed wires, and with `ECO_FULL_REPAIR=1`
+to three rounds of Vt swaps on the routed wires followed by Vt-swap trials on
+the hold and slew misses that remain, and with `ECO_FULL_REPAIR=1`
 by resizing, buffers and an incremental route where swaps fall short), `make final`, `make gds`, `make clock-report`, `make
 groute-probe` (a global route of the repaired placement with its congestion
 map, to judge a floorplan) and `make picture` (the final layout from its DEF,
