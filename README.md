@@ -137,15 +137,10 @@ The following table compares the targets with the latest measured results.
 
 ## Release
 
-Release 1.0 has not been made, and no commit is named as it. A second
-`make signoff` from a clean clone of bb2d87a gave the first run's figures
-exactly through global route, and was stopped in its detailed route after
-2 h 27 min, in the second of about ten iterations, because the route ran
-about three times slower on this machine than on the first run's
-(`runs/release.rst`, section 9). Its run is
+Release 1.0 has not been made, and no commit is named as it. Its run is
 `make signoff` in a clean clone with an empty build folder, which rebuilds A0
 and B0 to GDS, signs both off and runs every project check, and which must
-end without a failure. The latest such run (`runs/release.rst`) started from
+end without a failure. The first such run (`runs/release.rst`) started from
 commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
 was fast-forwarded twice before the finish stage, to 9b3266b and 4d95a85,
 with no input of a stage that had run changing, and make's content stamps
@@ -153,6 +148,13 @@ then rebuilt from the finish stage on. A0 came out SIGNOFF OPEN with every
 project check passing and `make views` wrote and read back its views. The
 run then stopped in B0's edit and, after commit e806c70, in B0's route,
 so it made no B0.
+
+A second such run, from a clean clone of bb2d87a, gave the first run's
+figures exactly through global route. Its detailed route then ran far
+slower than the first run's, which ended all ten iterations in 2 h 26 min.
+After 2 h 27 min it was 70% into its second iteration, so it was stopped,
+with no time left in the session for the ECO stage, sign-off and B0
+(`runs/release.rst`, section 9).
 
 ## Use
 
