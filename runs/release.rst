@@ -254,4 +254,6 @@ stamps let a later ``make signoff`` in that clone go on from the detailed
 route.
 
 ``make ci`` passed on a clean worktree of commit 1f3e203 in 51 minutes at
-the lowest priority beside the route.
+the lowest priority beside the route, and on one of commit 4a1f014 in 41
+minutes with nothing beside it, against 26 to 30 minutes on the first run's
+machine.
