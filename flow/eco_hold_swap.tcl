@@ -107,11 +107,7 @@ proc try_swap {inst twin aim} {
   set old [[$inst getMaster] getName]
   set before [timing_state]
   replace_cell $name $twin
-  set after [timing_state]
-  if {[info exists ::env(ECO_SWAP_DEBUG)]} {
-    puts "eco: trial $name $twin\n  before $before\n  after  $after"
-  }
-  if {[swap_improves $before $after $aim]} {
+  if {[swap_improves $before [timing_state] $aim]} {
     puts "eco: $aim swap $name $old -> $twin"
     return 1
   }

@@ -86,4 +86,5 @@ place, release 2       400 ps       repair         -3.0        -0.011      -    
 clock tree, release 2  400 ps       tree, repair   -14.5       -0.046      +5.0 FF     -         -      -                 ``release.rst``
 groute, release 2      400 ps       route, repair  -10.0       -0.074      +10.9 FF    0         -      -                 ``release.rst``
 droute, release 2      400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
+eco trials, tree DB    400 ps       tree, trials   -29.0 est.  -0.841      -10.6 FF    -         -      -                 ``eco.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
