@@ -7,6 +7,10 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 open_stage 5_2_groute.odb
 set_propagated_clock [all_clocks]
+# The detailed route is most of a run's time and nothing else runs beside
+# it, so it takes twelve of the machine's fifteen cores, pinned, where the
+# other stages take eight. At eight it held 29 GB in its second iteration.
+set_thread_count 12
 
 # ================================================================ supplies
 # global_connect skips a dont_touch cell, so any such cell whose supply pins
