@@ -12,10 +12,16 @@ include checks/checks.mk
 include eco/eco.mk
 include eco/b0.mk
 
-.PHONY: ci function early check-floorplan
+.PHONY: ci ci-parts function early check-floorplan
 
 # ---------------------------------------------------------------- CI
-ci: function place early check-floorplan
+# The function checks and the flow to placement share no file, so they run
+# side by side, as do the early sign-off and the floorplan check after
+# placement.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-parts
+
+ci-parts: function place early check-floorplan
 
 function:
 	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -76,13 +76,70 @@ for {set round 1} {$round <= $rounds} {incr round} {
     set ::env(ECO_SPEF) $build/5_4_eco_round.spef
   }
 }
-# Swaps alone may leave a miss, and the last round's database then stands,
-# with its timing in the last repair log. The finish stage and sign-off
-# report the miss.
+# ================================================================ hold buffers
+# A hold miss that the swaps leave, with setup met, at a few endpoints, gets
+# delay buffers and a small incremental route (flow/eco_hold_repair.tcl). The
+# result stands only if its route is clean, setup stays at or above the lower
+# of its old value and zero at each corner, hold at each corner is no worse,
+# hold's total negative slack shrinks and no pin newly passes its slew limit;
+# otherwise the swapped database stands, and its misses in the finish stage's
+# and sign-off's reports.
+proc hold_result_better {before after} {
+  foreach {setup_b hold_b tns_b} [lrange $before 0 end-1] {setup_a hold_a tns_a} [lrange $after 0 end-1] {
+    if {$setup_a < min($setup_b, 0) || $hold_a < $hold_b || $tns_a < $tns_b} {
+      return 0
+    }
+  }
+  if {[lindex $after end] > [lindex $before end]} {
+    return 0
+  }
+  return [expr {[lindex $after 2] + [lindex $after 5] > [lindex $before 2] + [lindex $before 5]}]
+}
+if {![info exists ::env(ECO_FULL_REPAIR)] && ![info exists ::env(ECO_NO_HOLD_BUFFERS)]} {
+  file delete -force $build/5_4_eco_placed.odb $build/5_4_hold_before.txt $build/5_4_hold_after.txt
+  if {[catch {session 5_4_hold_repair eco_hold_repair.tcl} message]} {
+    puts "eco: the hold buffer session failed ($message), no buffer taken"
+  } elseif {[file exists $build/5_4_eco_placed.odb]} {
+    if {[catch {session 5_4_hold_route eco_route.tcl} message]} {
+      puts "eco: the route of the hold buffers failed ($message), no buffer taken"
+    } else {
+      set held_odb $::env(ECO_ODB)
+      set held_spef $::env(ECO_SPEF)
+      set ::env(ECO_ODB)  5_4_eco_routed.odb
+      set ::env(ECO_SPEF) $build/5_4_eco_extracted.spef
+      set ::env(ECO_HOLD_STEP) judge
+      set judged [catch {session 5_4_hold_judge eco_hold_repair.tcl} message]
+      unset ::env(ECO_HOLD_STEP)
+      if {$judged} {
+        puts "eco: the hold buffers' timing could not be read ($message), no buffer taken"
+        set ::env(ECO_ODB)  $held_odb
+        set ::env(ECO_SPEF) $held_spef
+      } else {
+        set file [open $build/5_4_hold_before.txt]
+        set before [string trim [read $file]]
+        close $file
+        set file [open $build/5_4_hold_after.txt]
+        set after [string trim [read $file]]
+        close $file
+        if {[hold_result_better $before $after]} {
+          puts "eco: hold buffers taken (before: $before, after: $after)"
+        } else {
+          puts "eco: hold buffers not taken, no better (before: $before, after: $after)"
+          set ::env(ECO_ODB)  $held_odb
+          set ::env(ECO_SPEF) $held_spef
+        }
+      }
+    }
+  }
+}
+
+# Swaps and hold buffers may leave a miss, and the last database then
+# stands, with its timing in the last repair or judge log. The finish stage
+# and sign-off report the miss.
 if {![info exists ::env(ECO_FULL_REPAIR)]} {
   file copy -force $build/$::env(ECO_ODB) $build/5_4_eco.odb
   file copy -force $::env(ECO_SPEF) $build/5_4_eco.spef
-  puts "eco: timing still missed after $rounds rounds of swaps, the last round stands"
+  puts "eco: after $rounds rounds of swaps and the hold step, $::env(ECO_ODB) stands"
   exit
 }
 error "eco: timing still missed after $rounds rounds"

@@ -4,10 +4,11 @@
 
 # A routed hold miss of a fraction of a picosecond, or a slew a hair over its
 # limit, is mended by a Vt swap where one serves, because a swap needs no new
-# wire. On a missing hold path an SLVT cell goes back to LVT, or the capturing
-# flop goes to SLVT. A pin over its slew limit gets an SLVT driver. A swap
-# stands only if it shrinks the misses it aims at, and setup, hold and slew
-# elsewhere stay as they were or met. The session holds no resizer, so every
+# wire. On a missing hold path an SLVT cell goes back to LVT, the capturing
+# flop or its leaf clock buffer goes to SLVT, or the launching flop's leaf
+# clock buffer goes back to LVT. A pin over its slew limit gets an SLVT
+# driver. A swap stands only if it shrinks the misses it aims at, and setup,
+# hold and slew elsewhere stay as they were or met. The session holds no resizer, so every
 # net keeps its extracted parasitics through each trial, and the swaps found
 # are applied to the routed database by flow/eco_swap.tcl.
 set flow_corners {ss ff}
@@ -115,6 +116,22 @@ proc try_swap {inst twin aim} {
   return 0
 }
 
+# The cells that drive the clock pins of a flop.
+proc leaf_drivers {inst} {
+  set drivers {}
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach driver [[$iterm getNet] getITerms] {
+      if {[$driver isOutputSignal]} {
+        lappend drivers [$driver getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
 # ================================================================ hold
 set hold_swaps 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -132,8 +149,8 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set capture [$end_iterm getInst]
     }
 
-    # The cells that drive the data path, and the capturing flop, but never
-    # a clock buffer, whose swap would move every flop behind it.
+    # The cells that drive the data path (the clock network's own nets left
+    # out here), and the capturing flop.
     set candidates {}
     set seen {}
     foreach pin [[$end path] pins] {
@@ -151,18 +168,18 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       lappend candidates [list $capture SL]
     }
 
-    # Last, the leaf clock buffer of the launching flop, whose swap to SLVT
-    # launches every flop on it earlier.
+    # Last, the leaf clock buffers. An SLVT buffer at the capturing flop
+    # brings its clock edge earlier, and an LVT buffer at the launching flop
+    # (where it is SLVT) sends the data later; either moves every flop on
+    # that leaf, which the trial's whole-die check judges.
+    if {$capture ne "NULL"} {
+      foreach driver [leaf_drivers $capture] {
+        lappend candidates [list $driver SL]
+      }
+    }
     if {[llength $seen]} {
-      foreach iterm [[lindex $seen 0] getITerms] {
-        if {[[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
-          continue
-        }
-        foreach driver [[$iterm getNet] getITerms] {
-          if {[$driver isOutputSignal]} {
-            lappend candidates [list [$driver getInst] SL]
-          }
-        }
+      foreach driver [leaf_drivers [lindex $seen 0]] {
+        lappend candidates [list $driver L]
       }
     }
     lappend path_cells $candidates
