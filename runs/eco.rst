@@ -189,3 +189,42 @@ which was to be their first, was stopped in its detailed route
 flop's leaf clock buffer (``clkbuf_leaf_88_clk_regs``, BUFx8) are
 candidates, since both data-path cells are LVT already, and whether either
 swap gains the 0.48 ps without a loss elsewhere is not known.
+
+7. Leaf clock buffers and hold buffers
+======================================
+
+The trials of section 6 swapped the launching flop's leaf clock buffer to
+SLVT. That brings the launch edge, and so the data, earlier, which can only
+worsen hold on the path tried. The trials now swap the capturing flop's
+leaf clock buffer to SLVT, for an earlier capture edge, and the launching
+flop's back to LVT where it is SLVT, for a later launch. On the database of
+section 6 (the release run's clock-tree database, placement SPEF, data
+paths derated 0.7 early, worst hold -20.0 ps at SS and -10.6 ps at FF), the
+first pass of the trial session tried 157 swaps in 20 minutes at two
+threads and took 38 capturing leaf buffers (BUFx8, ``clkbuf_leaf_114_clk_regs``
+first) and one capturing flop to SLVT. The session was stopped there, so its
+end figures were not read.
+
+A hold miss that the swaps leave, with setup met at every corner and at
+most 40 endpoints missing, now gets delay buffers on the routed database
+(``flow/eco_hold_repair.tcl``): the resizer's hold repair with no margin
+and LVT cells only, a legalization in which every other cell is locked, the
+wires of the nets whose pins changed destroyed, the incremental global
+route ended, and ``flow/eco_route.tcl`` routing those nets. A second session
+reads the routed result's extraction, and the result stands only if its
+route is clean, setup at each corner stays at or above the lower of its old
+value and zero, hold at each corner and its total negative slack are no
+worse, the total improves, and no pin is newly over its slew limit.
+
+The repair step was tried on the second release run's global-route
+database with the placement SPEF and the data paths derated 0.85 early
+(hold at FF -0.9 ps on 9 endpoints: one scan link and 8 write-data pins of
+the ITB macro), in a copy of the script whose setup test was taken out,
+since setup read -19.3 ps at SS there. It put 9 BUFx2 buffers, placed them
+with at most 0.7 um of displacement and no other cell moved, and touched 18
+nets; the judge step on its database, whose SPEF lacks the new nets, read
++0.04 ps of hold at FF. The route and its extraction were not tried there,
+since that database has no detailed wires. The comparison was run alone in
+``tclsh`` on seven cases (better, setup worse, hold at FF worse, a new slew
+pin, unchanged, setup from +2.0 to +0.5 ps, setup from +2.0 to -0.1 ps) and
+gave the expected answer in each.
