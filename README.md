@@ -170,7 +170,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through global and detailed placement and repair with
 its floorplan and scan check, and `signoff run --early` on the placed
-database. A flow stage is rebuilt when the content of its inputs changes, not
+database, two at a time, since the function checks and the flow share no
+file. A flow stage is rebuilt when the content of its inputs changes, not
 their dates.
 
 `make signoff` rebuilds A0 from a clean checkout to GDS and runs the whole
@@ -198,9 +199,12 @@ Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make repair`, `make cts`, `make groute`, `make route`
 (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless set),
 `make eco` (setup and hold repair on the routed database's extraction, by up
-to three rounds of Vt swaps on the routed wires followed by Vt-swap trials on
-the hold and slew misses that remain, and with `ECO_FULL_REPAIR=1`
-by resizing, buffers and an incremental route where swaps fall short), `make final`, `make gds`, `make clock-report`, `make
+to three rounds of Vt swaps on the routed wires, then Vt-swap trials on the
+hold and slew misses that remain, then delay buffers with a small
+incremental route where at most 40 hold endpoints still miss with setup met
+(`ECO_NO_HOLD_BUFFERS=1` leaves them out), and with `ECO_FULL_REPAIR=1` by
+resizing, buffers and an incremental route where swaps fall short), `make
+final`, `make gds`, `make clock-report`, `make
 groute-probe` (a global route of the repaired placement with its congestion
 map, to judge a floorplan) and `make picture` (the final layout from its DEF,
 macros outlined and named). The `build/` folder holds every generated file and
