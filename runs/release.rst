@@ -257,3 +257,32 @@ route.
 the lowest priority beside the route, and on one of commit 4a1f014 in 41
 minutes with nothing beside it, against 26 to 30 minutes on the first run's
 machine.
+
+10. Second run, resumed from the detailed route
+===============================================
+
+The second run's clone and build folder were kept on the machine, and the
+run went on in a later session. The clone was fast-forwarded to commit
+bec26d9, which runs the detailed route at 12 threads, pinned, in place of
+8, and ``make signoff`` was started again at 18:34 UTC. Make's content
+stamps took every stage through the global route as built and started at
+the detailed route. At 20:43 UTC, during the route, the clone was
+fast-forwarded to commit a83ddf2 (ECO stage changes of sections 6 and 7 of
+``runs/eco.rst``, a CI change and records, none an input of the route), and
+make was stopped with the router left running, so that the ECO stage's
+content stamp would be taken from a83ddf2's own makefiles. Once the router
+had written its database, ``make signoff`` was started again at 22:37 UTC
+and went on from the ECO stage.
+
+The detailed route ran alone on the machine except for one ``make ci`` at
+the lowest priority for its first 48 minutes. It took 4 h 02 min, with a
+peak of 32.1 GB and 42 h 39 min of processor time, and gave the first run's
+layout exactly: the same violations after each of its ten iterations
+(37,698, 9,549, 8,360, 463, 56, 13, 4, 3, 3 and 0), 707,489 um of wire and
+999,708 vias. Pin access took 4 minutes and the first three iterations 49,
+75 and 53 minutes.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 42:39:15, elapsed time = 03:56:27, memory = 25351.96 (MB), peak = 32132.06 (MB)
