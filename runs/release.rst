@@ -286,3 +286,36 @@ layout exactly: the same violations after each of its ten iterations
 
    [INFO DRT-0199]   Number of violations = 0.
    [INFO DRT-0267] cpu time = 42:39:15, elapsed time = 03:56:27, memory = 25351.96 (MB), peak = 32132.06 (MB)
+
+The ECO stage took 1 h 10 min. Its rounds gave the first run's figures:
+136, 54 and 1 setup swaps, with the extraction reading -34.0, -11.1 and
++2.0 ps at SS. The hold and slew trials then ran once, on the third round's
+extraction, with the clock-buffer candidates of section 7 of
+``runs/eco.rst``, and took three swaps:
+
+::
+
+   routed   ff  setup    175.6 ps  tns        0.0 ps  hold     -0.5 ps
+   eco: hold swap clkbuf_2_1__f_u_itb.stage_clk_clone6 BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   eco: hold swap clkbuf_1_1__f_u_byteq.entry\[0\].u_gate.gated_clk BUFx12_ASAP7_75t_L -> BUFx12_ASAP7_75t_SL
+   eco: slew swap place13013 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+   held     ff  setup    175.6 ps  tns        0.0 ps  hold      0.1 ps
+
+The two clock buffers drive the clock pins of the two capturing flops
+(``u_itb.r3_lookup_target[45]`` and ``u_byteq.entry[0].addr[23]``) and of
+the other flops on the same gated branches, and ``place13013`` drives the
+net of 54 loads on which ``place13011/A`` was 0.4% over the slew limit. The
+swap session found no DRC marker in the three areas around the swapped
+cells, and its extraction read +2.0 ps setup at SS and +0.1 ps hold at FF,
+so the hold buffer step found no missing endpoint and put no buffer. The
+finish stage read the same figures, and the B0 margin at the nine
+insertion points was that of the first run (392.7 ps and more).
+
+``signoff run signoff/ifu.toml`` took 24 minutes. Setup is met at every
+corner (+10.1 ps at SS) and hold too (+0.104 ps, the figure of
+``hold_slack_ns``), and no pin is over a slew, capacitance or fanout limit.
+Its slack and electrical checks failed only because the pending file still
+held the rows of those two misses ("nothing fails under the pending row
+ifu:slack: remove the row"), and the IR check stays open on VDD at 2.63%
+under its pending row. The whole summary is in
+``runs/excerpts/release2_signoff.txt``. Commit c7e296e drops the two rows.
