@@ -86,5 +86,8 @@ place, release 2       400 ps       repair         -3.0        -0.011      -    
 clock tree, release 2  400 ps       tree, repair   -14.5       -0.046      +5.0 FF     -         -      -                 ``release.rst``
 groute, release 2      400 ps       route, repair  -10.0       -0.074      +10.9 FF    0         -      -                 ``release.rst``
 droute, release 2      400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
+droute, release 2b     400 ps       routed         -34.0       -0.462      -0.5 FF     -         0      -                 ``release.rst``
+eco, release 2         400 ps       194 Vt swaps   +2.0        0.000       +0.1 FF     -         0      -                 ``release.rst``
+signoff, release 2     400 ps       A0 sign-off    +10.1       0.000       +0.104 FF   -         0      9792.2            ``release.rst``
 eco trials, tree DB    400 ps       tree, trials   -29.0 est.  -0.841      -10.6 FF    -         -      -                 ``eco.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
