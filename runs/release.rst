@@ -319,3 +319,35 @@ held the rows of those two misses ("nothing fails under the pending row
 ifu:slack: remove the row"), and the IR check stays open on VDD at 2.63%
 under its pending row. The whole summary is in
 ``runs/excerpts/release2_signoff.txt``. Commit c7e296e drops the two rows.
+
+The two checks were run again in the clone after that commit, and both
+pass (``runs/excerpts/release2_signoff_rerun.txt``):
+
+::
+
+   PASS  electrical   13 of 13 items passed, 517 s
+   PASS  slack        42 of 42 items passed, 518 s
+   figures: period_ns=1.111 setup_slack_ns=0.010086 hold_slack_ns=0.000104
+
+With that, A0's sign-off has 27 checks passed and the IR check open under
+its pending row, which is SIGNOFF OPEN; the whole ``signoff run`` was not
+run a second time with the new pending file. The floorplan check on the
+final layout and every project check passed: SLVT share 3.99% (3,167 of
+79,410 cells), spares 2.24% of the cell area with every row point within
+26.3 um, eight chains of 6,572 flops shifting, both four-state reset runs,
+and the B0 margin at all nine insertion points (392.7 ps and more).
+
+``make views`` ran in the clone beside the sign-off in 22 minutes and read
+every view back. Timed on the views' netlist and SPEF, the block reads the
+layout's figures in both modes:
+
+::
+
+   views: func  ss setup    10.1 ps (layout    10.1)  hold     7.1 ps (layout     7.1)
+   views: func  ff setup   184.8 ps (layout   184.8)  hold     0.1 ps (layout     0.1)
+   views: shift ss setup   931.1 ps (layout   931.1)  hold    10.5 ps (layout    10.5)
+   views: shift ff setup  1018.7 ps (layout  1018.7)  hold     4.7 ps (layout     4.7)
+   views: GDS ifu 208.224 x 131.760 um, 13 macros, abstract 208.224 x 131.76 um
+
+``make picture`` on the final DEF drew the picture of the first run byte
+for byte, since the two layouts differ only in three cells' implant.
