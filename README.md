@@ -8,9 +8,9 @@ PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 65,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the routed layout of the release run (`make
-signoff` in a clean clone of commit c4d8131, fast-forwarded to 4d95a85
-before its finish stage): the 13 macros outlined and named, the
+The layout picture shows the routed layout of the release runs (`make
+signoff` in a clean clone; the first from commit c4d8131, the second from
+bb2d87a, whose layout differs only in three cells' Vt): the 13 macros outlined and named, the
 standard-cell density shaded and the signal wiring drawn lightly, by
 `flow/layout_picture.py` from the final DEF. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
@@ -22,36 +22,40 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 ## Status
 
 Neither revision is **signed off**. A0 was rebuilt from a clean clone by
-`make signoff` (`runs/release.rst`), and the whole `signoff run
-signoff/ifu.toml`, both modes and all three corners, gives SIGNOFF OPEN on
-it with 25 checks passed. Setup is met at every corner (+10.1 ps at SS,
-against -41.6 ps on the first routed layout and -5.4 ps on the closure run),
-every port meets a buffer, and every project check passes, the B0 margin
-included. Three items stay open, each in `signoff/pending`: hold at FF by
-0.48 ps on two scan links, one pin 0.4% over the slew limit at FF, and IR
-drop on VDD (2.63%, with VSS passing). B0 status follows below.
+`make signoff`, the second release run (`runs/release.rst`, section 10),
+and `signoff run signoff/ifu.toml`, both modes and all three corners, passes
+every check on it but one: 27 checks pass and IR drop on VDD stays open
+(2.63%, with VSS passing), so A0 is SIGNOFF OPEN. Setup is met at every
+corner (+10.1 ps at SS, against -41.6 ps on the first routed layout), hold
+at every corner (+0.104 ps at FF), every pin is inside its slew,
+capacitance and fanout limits, every port meets a buffer, and every project
+check passes, the B0 margin included. B0 status follows below.
 
 * Setup. The route stage's wire estimate was fitted to the routed extraction
   (`runs/correlation.rst`), global route repairs with 30 ps in hand, and the
   F2 start-length sum lost an adder (`runs/lendec.rst`). The ECO stage
   repairs the routed database on its extraction by up to three rounds of Vt
   swaps on the routed wires (`runs/eco.rst`), and never routes again unless
-  told to (`ECO_FULL_REPAIR=1`). The release run went from -34.0 ps after the
-  detailed route to +2.0 ps in 191 swaps.
+  told to (`ECO_FULL_REPAIR=1`). Both release runs went from -34.0 ps after
+  the detailed route to +2.0 ps in 191 swaps.
 * Hold. Global route keeps 12 ps in hand at FF, and the routed clock still
-  took 11.4 ps of it on two scan links. A routed hold repair, whose
-  incremental route reworks the whole die at 27 GB, has not been run to its
-  end. The ECO stage now ends with Vt-swap trials on the hold and slew
-  misses that remain, judged on the extraction in a session without the
-  resizer (`runs/eco.rst`, section 6). They were tried on the clock-tree
-  database but have not yet run on a routed layout.
+  took 11.4 ps of it on two scan links (-0.48 ps). The ECO stage ends with
+  Vt-swap trials on the hold and slew misses that remain, judged on the
+  extraction in a session without the resizer (`runs/eco.rst`, sections 6
+  and 7). On the second release run they took the two capturing flops'
+  clock buffers to SLVT, which left hold at +0.1 ps, and the slew pin's
+  driver. A step that puts delay buffers on the routed database where up to
+  40 hold endpoints still miss follows them; it found nothing to do there,
+  so its route has not run on this design.
 * IR drop. Grid C widens M7 to M9 and gives the narrow macros grids of their
   own (`runs/ir.rst`, specification section 12.4). Three grids missed 2% on
   VDD. The rest of the drop is in M8 and M9 between the nearest VDD bumps and
   the west macro column, which draws 56% of the rail.
 * Electrical. Every input and output meets a buffer at its pin. Global route
   repairs slew with 35% in hand, since long nets of 47 to 66 loads read 1.53
-  times their estimate once extracted (`runs/closure.rst`, section 7).
+  times their estimate once extracted (`runs/closure.rst`, section 7). The
+  last pin over the limit (0.3212 ns at FF) met it once its driver went to
+  SLVT in the ECO stage.
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
@@ -105,7 +109,7 @@ The following table compares the targets with the latest measured results.
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
 | Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
 | Taken branch to redirected fetch | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
-| Mutants caught | 85% overall, 70% control | 100% and 100% | full `signoff run`, release run (c4d8131/4d95a85) |
+| Mutants caught | 85% overall, 70% control | 100% and 100% | full `signoff run`, second release run (bb2d87a/a83ddf2) |
 | Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695 |
 | Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 65,073 at ce09995 | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1 |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.58% for ce09995 in it | floorplan stage, e6482d5; floorplan check, CI at fc022a2 |
@@ -115,25 +119,25 @@ The following table compares the targets with the latest measured results.
 | Macro clock advance at FF | about 40 ps | 39.2 ps mean, 25.3 to 57.4 ps by macro | `flow/clock_report.tcl`, 49b31c8 |
 | Global route overflow | 0 | 0 (773 in the first floorplan) | `runs/release.rst`, release run (c4d8131/4d95a85) |
 | Setup at SS, global-route parasitics | 0 ps, repaired with 30 ps in hand | -10.0 ps (TNS -0.07 ns), hold +12.1 ps SS, +10.9 ps FF | `runs/release.rst`, release run (c4d8131/4d95a85) |
-| ECO margin at the B0 insertion points | 100 ps | 392.7 to 1,921.4 ps at all 9 points with the nearest spare | finish stage and `make checks`, release run (c4d8131/4d95a85) |
-| Detailed route | no violation | 0 after ten iterations (707,489 um, 999,708 vias) | `runs/release.rst`, release run (c4d8131/4d95a85) |
-| Setup and hold, routed and extracted | 0 ps | SS setup +10.1 ps, hold +8.9 ps SS, -0.48 ps FF on 2 scan links (-41.6 ps and +1.9 ps at 49b31c8) | full `signoff run`, release run (c4d8131/4d95a85) |
-| IR drop | at most 2% per rail | VDD 2.63%, VSS pass (8.72% and 5.42% at 49b31c8) | full `signoff run`, release run (c4d8131/4d95a85) |
-| Spare cells | at least 2% of cell area, 30 um | 2.24%, every row point within 26.3 um (177 groups) | `checks/spares`, release run (c4d8131/4d95a85) |
-| SLVT share | at most 28% of cells | 3.98% (3,164 of 79,410) | `checks/vt_share`, release run (c4d8131/4d95a85) |
-| Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, release run (c4d8131/4d95a85) |
-| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release run (c4d8131/4d95a85) |
+| ECO margin at the B0 insertion points | 100 ps | 392.7 to 1,921.4 ps at all 9 points with the nearest spare | finish stage and `make checks`, second release run (bb2d87a/a83ddf2) |
+| Detailed route | no violation | 0 after ten iterations (707,489 um, 999,708 vias), both release runs alike | `runs/release.rst`, second release run (bb2d87a/a83ddf2) |
+| Setup and hold, routed and extracted | 0 ps | SS setup +10.1 ps, hold +0.104 ps (FF); -0.48 ps FF on the first release run, -41.6 ps setup at 49b31c8 | full `signoff run`, second release run (bb2d87a/a83ddf2), slack check rerun at c7e296e |
+| IR drop | at most 2% per rail | VDD 2.63%, VSS pass (8.72% and 5.42% at 49b31c8) | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Spare cells | at least 2% of cell area, 30 um | 2.24%, every row point within 26.3 um (177 groups) | `checks/spares`, second release run (bb2d87a/a83ddf2) |
+| SLVT share | at most 28% of cells | 3.99% (3,167 of 79,410) | `checks/vt_share`, second release run (bb2d87a/a83ddf2) |
+| Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
+| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, second release run (bb2d87a/a83ddf2) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
 | B0 spare cells per change | at most 30 | return 25 gates and 2 flops, force bimodal 15 and 1 | `make b0-count`, B0 on the closure run's A0, stage of 01f373e |
 | B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the closure run's A0, stage of 01f373e |
 | B0 setup and hold, routed and extracted | 0 ps | SS setup -311.7 ps (71 endpoints), hold -0.77 ps FF | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | B0 routing and DRC | no marker | 59 routing and 14 DRC spacing markers at rerouted nets | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | B0 equivalence, bench, gate-level simulation | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
-| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run`, release run (c4d8131/4d95a85) |
-| Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run`, release run (c4d8131/4d95a85) |
-| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run`, release run (c4d8131/4d95a85) |
-| Electrical | no miss | 1 pin over 0.32 ns at FF alone (0.3212 ns), none at SS; every port buffered (48 pins at SS on the closure run) | full `signoff run`, release run (c4d8131/4d95a85) |
-| DRC | no marker beyond a stock block's | pass | full `signoff run`, release run (c4d8131/4d95a85) |
+| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Electrical | no miss | pass, every port buffered (1 pin at 0.3212 ns at FF on the first release run, 48 pins at SS on the closure run) | full `signoff run`, second release run (bb2d87a/a83ddf2), electrical check rerun at c7e296e |
+| DRC | no marker beyond a stock block's | pass | full `signoff run`, second release run (bb2d87a/a83ddf2) |
 
 ## Release
 
