@@ -178,7 +178,8 @@ pin, to the latest register. The sign-off measured 41.3 ps of skew between the
 ----------------
 
 The budgets are those of section 2 of the interface specification, in the
-functional mode. The figures are those of the release run's views. The slack
+functional mode. The figures are those of the second release run's views
+(``runs/release.rst``, section 10). The slack
 that the block keeps at each group of ports under
 its own sign-off conditions (5% derate, 33 ps setup and 8 ps hold uncertainty)
 is given in the following table. It is taken with no driver on the inputs, as
@@ -188,20 +189,20 @@ driver and wire add to.
 ================  =========  ===============  =============  ==============
 Ports             Budget     Setup, SS        Hold, FF       Hold, SS
 ================  =========  ===============  =============  ==============
-``be_*`` in       610 ps     39.0 ps          11.0 ps        11.6 ps
-``l2_fill_*`` in  610 ps     125.6 ps         12.4 ps        41.5 ps
-``itlb_*`` in     500 ps     33.9 ps          3.4 ps         6.6 ps
-``dec_ready``     555 ps     37.2 ps          26.8 ps        49.6 ps
-``l2_req_*`` out  555 ps     232.2 ps         86.0 ps        162.3 ps
-``itlb_*`` out    500 ps     74.9 ps          68.5 ps        139.6 ps
-``dec_*`` out     445 ps     365.7 ps         31.0 ps        68.1 ps
+``be_*`` in       610 ps     40.8 ps          10.6 ps        13.4 ps
+``l2_fill_*`` in  610 ps     127.4 ps         12.1 ps        43.3 ps
+``itlb_*`` in     500 ps     35.8 ps          3.0 ps         8.4 ps
+``dec_ready``     555 ps     39.1 ps          26.5 ps        51.4 ps
+``l2_req_*`` out  555 ps     230.3 ps         86.3 ps        160.5 ps
+``itlb_*`` out    500 ps     73.0 ps          68.9 ps        137.8 ps
+``dec_*`` out     445 ps     363.9 ps         31.4 ps        66.3 ps
 ``reg_*`` in      4 ns       5,866.3 ps       15.5 ps        43.6 ps
 ``reg_*`` out     4 ns       5,766.0 ps       42.3 ps        88.4 ps
 ================  =========  ===============  =============  ==============
 
-Every input keeps hold with no driver at all, by 3.4 ps at ``itlb_*`` at
+Every input keeps hold with no driver at all, by 3.0 ps at ``itlb_*`` at
 FF and more elsewhere, so a driver faster than the interface's BUFx2 leaves
-hold met. The block's own worst hold, -0.48 ps at FF, is inside it, on a
+hold met. The block's own worst hold, +0.104 ps at FF, is inside it, on a
 scan link.
 
 ==========
@@ -316,19 +317,20 @@ the same.
 
 A0 and B0 are signed off when one full sign-off run passes at every level.
 Until then every miss stands in ``signoff/pending``. The figures of the
-following table are those of the full ``signoff run`` of the release run of
-A0, made by ``make signoff`` from a clean clone (``runs/release.rst``), of
+following table are those of the full ``signoff run`` of the second release
+run of A0, made by ``make signoff`` from a clean clone (``runs/release.rst``,
+section 10), of
 the A0 closure run before it (``runs/closure.rst``) and of B0 made on the
 closure run's A0 (``runs/eco_b0.rst``). Neither revision is signed off.
 
 ================================  ==========  ==========================  ========================  =========================
-Figure                            Limit       A0, release run             A0, closure run           B0 on the closure run
+Figure                            Limit       A0, second release run      A0, closure run           B0 on the closure run
 ================================  ==========  ==========================  ========================  =========================
 Setup at SS, extracted            0 ps        +10.1 ps                    -5.4 ps, 3 endpoints      -311.7 ps, 71 endpoints
-Hold at FF, extracted             0 ps        -0.48 ps, two scan links    -0.75 ps, one scan link   -0.77 ps, the same link
+Hold at FF, extracted             0 ps        +0.104 ps                   -0.75 ps, one scan link   -0.77 ps, the same link
 Static IR drop, VDD               2%          2.63% (18.4 mV)             2.63% (18.4 mV)           2.63% (18.4 mV)
 Static IR drop, VSS               2%          pass                        pass                      pass
-Slew                              320 ps      321.2 ps, one pin at FF     361 ps, 48 pins at SS     361 ps, 48 pins at SS
+Slew                              320 ps      pass                        361 ps, 48 pins at SS     361 ps, 48 pins at SS
 Ports with a buffer               every port  every port                  5 scan outputs without    5 scan outputs without
 ECO margin at the B0 points       100 ps      392.7 ps and more at all 9  392 ps and more at 5 of   53.2 ps after the change,
                                                                           10 points                 at the select register
