@@ -329,9 +329,15 @@ pass (``runs/excerpts/release2_signoff_rerun.txt``):
    PASS  slack        42 of 42 items passed, 518 s
    figures: period_ns=1.111 setup_slack_ns=0.010086 hold_slack_ns=0.000104
 
-With that, A0's sign-off has 27 checks passed and the IR check open under
-its pending row, which is SIGNOFF OPEN; the whole ``signoff run`` was not
-run a second time with the new pending file. The floorplan check on the
+The whole ``signoff run signoff/ifu.toml`` was then run again in the clone
+at commit 12ea2c4 (four jobs, 52 minutes beside B0's route and a CI run),
+and gave SIGNOFF OPEN with 27 checks passed and the IR check open under its
+pending row (``runs/excerpts/release2_signoff_full.txt``):
+
+::
+
+   OPEN  ir           1 of 2 items passed, 2545 s
+   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults The floorplan check on the
 final layout and every project check passed: SLVT share 3.99% (3,167 of
 79,410 cells), spares 2.24% of the cell area with every row point within
 26.3 um, eight chains of 6,572 flops shifting, both four-state reset runs,

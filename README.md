@@ -25,7 +25,8 @@ Neither revision is **signed off**. A0 was rebuilt from a clean clone by
 `make signoff`, the second release run (`runs/release.rst`, section 10),
 and `signoff run signoff/ifu.toml`, both modes and all three corners, passes
 every check on it but one: 27 checks pass and IR drop on VDD stays open
-(2.63%, with VSS passing), so A0 is SIGNOFF OPEN. Setup is met at every
+(2.63%, with VSS passing), so A0 is SIGNOFF OPEN (the run at commit 12ea2c4,
+after the pending rows of the hold and slew misses went). Setup is met at every
 corner (+10.1 ps at SS, against -41.6 ps on the first routed layout), hold
 at every corner (+0.104 ps at FF), every pin is inside its slew,
 capacitance and fanout limits, every port meets a buffer, and every project
