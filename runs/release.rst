@@ -357,3 +357,26 @@ layout's figures in both modes:
 
 ``make picture`` on the final DEF drew the picture of the first run byte
 for byte, since the two layouts differ only in three cells' implant.
+
+``make signoff`` then went on to B0 (``make b0-eco``), whose mapping and
+edit ran through with 21 gates and 4 flops for the return change and 9
+gates and 1 flop for force bimodal. Its route was still in the first of 15
+batches after 47 minutes, and the run was stopped at 01:04 UTC
+(``runs/eco_b0.rst``, section 10), so it made no B0 and ran neither B0's
+sign-off nor ``make b0-checks``.
+
+``make ci`` passed on clean worktrees of commit 5b6ad82, which runs the
+function checks beside the flow to placement, in 48 minutes at the lowest
+priority beside the detailed route, and of commit 1c1ef8a in 38 minutes
+beside B0's route and A0's second sign-off run.
+
+What failed or went unchecked: the run was not one unbroken ``make
+signoff``. It was resumed twice in one clone, the clone was fast-forwarded
+three times in all (to bec26d9 before the detailed route, to a83ddf2 during
+it and to 12ea2c4 after the first sign-off), and no input of a stage that
+had run changed between them. Its first sign-off failed the slack and
+electrical checks on two stale pending rows, which the second whole run
+after commit c7e296e passed. IR drop on VDD stays at 2.63%. The hold buffer
+step of the ECO stage had nothing to do, so its route has not run on this
+design. B0 was not made on this A0. The lock was not compared in the clone,
+which has no lock beside it.
