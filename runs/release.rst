@@ -372,9 +372,9 @@ beside B0's route and A0's second sign-off run.
 
 What failed or went unchecked: the run was not one unbroken ``make
 signoff``. It was resumed twice in one clone, the clone was fast-forwarded
-three times in all (to bec26d9 before the detailed route, to a83ddf2 during
-it and to 12ea2c4 after the first sign-off), and no input of a stage that
-had run changed between them. Its first sign-off failed the slack and
+four times in all (to bec26d9 before the detailed route, to a83ddf2 during
+it, and to c7e296e and 12ea2c4 after the first sign-off), and no input of a
+stage that had run changed between them. Its first sign-off failed the slack and
 electrical checks on two stale pending rows, which the second whole run
 after commit c7e296e passed. IR drop on VDD stays at 2.63%. The hold buffer
 step of the ECO stage had nothing to do, so its route has not run on this
