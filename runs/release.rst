@@ -337,7 +337,9 @@ pending row (``runs/excerpts/release2_signoff_full.txt``):
 ::
 
    OPEN  ir           1 of 2 items passed, 2545 s
-   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults The floorplan check on the
+   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+The floorplan check on the
 final layout and every project check passed: SLVT share 3.99% (3,167 of
 79,410 cells), spares 2.24% of the cell area with every row point within
 26.3 um, eight chains of 6,572 flops shifting, both four-state reset runs,
