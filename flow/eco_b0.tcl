@@ -1352,12 +1352,16 @@ if {$step eq "route"} {
   global_route -verbose
 
   # The router's stubborn-tiles iteration took 9.4 GB at four threads on a
-  # batch by the east edge, so it runs at two.
+  # batch by the east edge, so it runs at two. It stops after ten
+  # iterations: markers against a held net, which only a later round with
+  # that net routed again can clear, stayed through all 30 iterations of the
+  # release run's first batch (17 minutes), and ten left the same 4 markers
+  # in 7 minutes (runs/eco_b0.rst, section 10).
   set_thread_count 2
   detailed_route \
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M1 \
-    -droute_end_iter 30 \
+    -droute_end_iter 10 \
     -output_drc $::env(ECO_ROUTED).drc \
     -verbose 1
 
