@@ -86,8 +86,14 @@ check passes, the B0 margin included. B0 status follows below.
   ps on a fresh global route) and 588 ps at the select register's pins
   (`runs/eco_b0.rst`, section 8). The route now takes a held net that a
   batch's markers name into that batch, with its M1 landings kept, and checks
-  each spliced batch with every net as an ordinary one (section 9). Neither
-  has yet run on a routed A0 of the design.
+  each spliced batch with every net as an ordinary one (section 9). On the
+  second release run's A0 the edit placed both changes as planned (21 gates
+  and 4 flops, 9 and 1), and the route's first batch took in the held nets
+  that its markers and its spacing check named, but each scratch session
+  took 7 to 17 minutes, so the run was stopped in that first batch of 15
+  and made no B0 (section 10). The router now stops a batch after 10
+  iterations, which cut that batch's first session from 17 to 7 minutes
+  with the same markers.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
@@ -155,11 +161,17 @@ run then stopped in B0's edit and, after commit e806c70, in B0's route,
 so it made no B0.
 
 A second such run, from a clean clone of bb2d87a, gave the first run's
-figures exactly through global route. Its detailed route then ran far
-slower than the first run's, which ended all ten iterations in 2 h 26 min.
-After 2 h 27 min it was 70% into its second iteration, so it was stopped,
-with no time left in the session for the ECO stage, sign-off and B0
-(`runs/release.rst`, section 9).
+figures exactly through global route, and was stopped in its detailed route
+for lack of time in its session (`runs/release.rst`, section 9). Its clone
+and build folder were kept, and it was resumed in the next session at
+commit bec26d9, which runs the detailed route at 12 threads (4 h 02 min, the
+first run's layout exactly), and from the ECO stage on at commit a83ddf2
+(section 10). A0 came out with setup, hold and electrical met and IR drop
+on VDD open: its first sign-off failed on two stale pending rows, and the
+whole `signoff run` at commit 12ea2c4, after commit c7e296e dropped them,
+gave SIGNOFF OPEN with 27 checks passed. Every project check passed, and
+`make views` wrote and read back A0's views. The run was then stopped in
+B0's route, so it made no B0, and release 1.0 stays unmade.
 
 ## Use
 
