@@ -135,7 +135,7 @@ The following table compares the targets with the latest measured results.
 | Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, second release run (bb2d87a/a83ddf2) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
-| B0 spare cells per change | at most 30 | return 25 gates and 2 flops, force bimodal 15 and 1 | `make b0-count`, B0 on the closure run's A0, stage of 01f373e |
+| B0 spare cells per change | at most 30 | return 25 gates and 2 flops, force bimodal 15 and 1 (the edit report on the second release run's A0 gives 21 and 4, 9 and 1, with no route after it) | `make b0-count`, B0 on the closure run's A0, stage of 01f373e |
 | B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the closure run's A0, stage of 01f373e |
 | B0 setup and hold, routed and extracted | 0 ps | SS setup -311.7 ps (71 endpoints), hold -0.77 ps FF | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | B0 routing and DRC | no marker | 59 routing and 14 DRC spacing markers at rerouted nets | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
