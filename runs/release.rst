@@ -369,8 +369,12 @@ sign-off nor ``make b0-checks``.
 
 ``make ci`` passed on clean worktrees of commit 5b6ad82, which runs the
 function checks beside the flow to placement, in 48 minutes at the lowest
-priority beside the detailed route, and of commit 1c1ef8a in 38 minutes
-beside B0's route and A0's second sign-off run.
+priority beside the detailed route, of commit 1c1ef8a in 38 minutes beside
+B0's route and A0's second sign-off run, and of commit abc87d3 in 34
+minutes with only a 7-minute router session at two threads beside its
+start, against 41 minutes on this machine when the two ran one after the
+other (commit 4a1f014). Global placement alone takes 21 of them, so CI
+stays well above 20 minutes on this machine.
 
 What failed or went unchecked: the run was not one unbroken ``make
 signoff``. It was resumed twice in one clone, the clone was fast-forwarded
