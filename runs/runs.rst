@@ -88,7 +88,10 @@ groute, release 2      400 ps       route, repair  -10.0       -0.074      +10.9
 droute, release 2      400 ps       stopped        -           -           -           -         -      -                 ``release.rst``
 droute, release 2b     400 ps       routed         -34.0       -0.462      -0.5 FF     -         0      -                 ``release.rst``
 eco, release 2         400 ps       194 Vt swaps   +2.0        0.000       +0.1 FF     -         0      -                 ``release.rst``
-signoff, release 2     400 ps       A0 sign-off    +10.1       0.000       +0.104 FF   -         0      9792.2            ``release.rst``
+sign-off, release 2    400 ps       routed, GDS    +10.1       0.000       +0.104 FF   0         0      9,792             ``release.rst``
 eco B0 est., rel. 2    400 ps       route stopped  +124.5      -           +11.8 FF    -         -      -                 ``eco_b0.rst``
+eco trials 2, tree DB  400 ps       tree, trials   -29.0 est.  -0.841      -10.6 FF    -         -      -                 ``eco.rst``
+hold buffers, groute   400 ps       placed, read   -19.3 est.  -0.317      +0.04 FF    -         -      -                 ``eco.rst``
+eco B0 batch, 10 iter  400 ps       one batch      -           -           -           -         4      -                 ``eco_b0.rst``
 eco trials, tree DB    400 ps       tree, trials   -29.0 est.  -0.841      -10.6 FF    -         -      -                 ``eco.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -57,6 +57,10 @@ check passes, the B0 margin included. B0 status follows below.
   times their estimate once extracted (`runs/closure.rst`, section 7). The
   last pin over the limit (0.3212 ns at FF) met it once its driver went to
   SLVT in the ECO stage.
+* CI. `make ci` runs the function checks beside the flow to placement and
+  took 34 minutes at commit abc87d3, against 41 one after the other; global
+  placement alone takes 21 minutes on this machine, so the 20-minute aim is
+  not met (`runs/release.rst`, section 10).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
@@ -116,7 +120,7 @@ The following table compares the targets with the latest measured results.
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
 | Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
 | Taken branch to redirected fetch | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
-| Mutants caught | 85% overall, 70% control | 100% and 100% | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Mutants caught | 85% overall, 70% control | 100% and 100% | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695 |
 | Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 65,073 at ce09995 | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1 |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.58% for ce09995 in it | floorplan stage, e6482d5; floorplan check, CI at fc022a2 |
@@ -128,8 +132,8 @@ The following table compares the targets with the latest measured results.
 | Setup at SS, global-route parasitics | 0 ps, repaired with 30 ps in hand | -10.0 ps (TNS -0.07 ns), hold +12.1 ps SS, +10.9 ps FF | `runs/release.rst`, release run (c4d8131/4d95a85) |
 | ECO margin at the B0 insertion points | 100 ps | 392.7 to 1,921.4 ps at all 9 points with the nearest spare | finish stage and `make checks`, second release run (bb2d87a/a83ddf2) |
 | Detailed route | no violation | 0 after ten iterations (707,489 um, 999,708 vias), both release runs alike | `runs/release.rst`, second release run (bb2d87a/a83ddf2) |
-| Setup and hold, routed and extracted | 0 ps | SS setup +10.1 ps, hold +0.104 ps (FF); -0.48 ps FF on the first release run, -41.6 ps setup at 49b31c8 | full `signoff run`, second release run (bb2d87a/a83ddf2), slack check rerun at c7e296e |
-| IR drop | at most 2% per rail | VDD 2.63%, VSS pass (8.72% and 5.42% at 49b31c8) | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Setup and hold, routed and extracted | 0 ps | SS setup +10.1 ps, hold +0.104 ps (FF); -0.48 ps FF on the first release run, -41.6 ps setup at 49b31c8 | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| IR drop | at most 2% per rail | VDD 2.63%, VSS pass (8.72% and 5.42% at 49b31c8) | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Spare cells | at least 2% of cell area, 30 um | 2.24%, every row point within 26.3 um (177 groups) | `checks/spares`, second release run (bb2d87a/a83ddf2) |
 | SLVT share | at most 28% of cells | 3.99% (3,167 of 79,410) | `checks/vt_share`, second release run (bb2d87a/a83ddf2) |
 | Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
@@ -140,11 +144,11 @@ The following table compares the targets with the latest measured results.
 | B0 setup and hold, routed and extracted | 0 ps | SS setup -311.7 ps (71 endpoints), hold -0.77 ps FF | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | B0 routing and DRC | no marker | 59 routing and 14 DRC spacing markers at rerouted nets | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
 | B0 equivalence, bench, gate-level simulation | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
-| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run`, second release run (bb2d87a/a83ddf2) |
-| Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run`, second release run (bb2d87a/a83ddf2) |
-| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run`, second release run (bb2d87a/a83ddf2) |
-| Electrical | no miss | pass, every port buffered (1 pin at 0.3212 ns at FF on the first release run, 48 pins at SS on the closure run) | full `signoff run`, second release run (bb2d87a/a83ddf2), electrical check rerun at c7e296e |
-| DRC | no marker beyond a stock block's | pass | full `signoff run`, second release run (bb2d87a/a83ddf2) |
+| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| Electrical | no miss | pass, every port buffered (1 pin at 0.3212 ns at FF on the first release run, 48 pins at SS on the closure run) | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| DRC | no marker beyond a stock block's | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 
 ## Release
 
