@@ -58,21 +58,28 @@ $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)
 $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
 	ECO_STEP=edit $(B0_STEP) -log $(B0_DIR)/eco_edit.log $(FLOW_DIR)/eco_b0.tcl
 
-# Each batch of nets is routed on a window of the DEF that holds the batches
-# before it, and spliced into it. Nets within B0_SPAN go in batches of
-# neighbours, and longer ones apart, a few to a batch. Held nets that the
-# router names beside a batch's, or that a spacing check of the spliced
-# window finds against it and A0 lacks, lose their wiring and are routed
-# again with the batch, up to B0_ROUNDS times. A batch that still keeps
-# violations, fails or passes B0_MEMORY is routed again in halves, down to
-# single nets, and a single net that fails stops the stage.
-B0_BATCH     := 40
-B0_SPAN      := 60
-B0_LONG      := 6
-B0_LONG_SPAN := 150
-B0_MARGIN    := 8
-B0_ROUNDS    := 3
-B0_MEMORY    := 9000
+# The touched nets are routed first in one session on the whole die, which
+# takes about 20 minutes and 19 GB at 12 threads on the release run's A0,
+# where 15 batches on windows of their own added up to 2.4 times the die's
+# area and took 7 to 17 minutes each (runs/eco_b0.rst, sections 10 and 11).
+# The routed batch is spliced and checked in a session in which every net
+# is an ordinary one. The nets of the batch that a marker of the router or
+# a new marker of the check names, with the held nets beside them, then lose
+# their wiring and are routed again on windows of their own (pins with
+# B0_MARGIN), each checked in the same way, up to B0_ROUNDS times. Clock
+# nets, one-pin nets and nets wider than B0_HELD_SPAN are never taken in. A
+# session that fails or passes B0_MEMORY is routed again in halves, down to
+# single nets, and a single net that fails stops the stage, as do markers
+# left after the last round.
+B0_BATCH        := 1000
+B0_SPAN         := 1000
+B0_LONG         := 1000
+B0_LONG_SPAN    := 1000
+B0_MARGIN       := 8
+B0_ROUNDS       := 6
+B0_HELD_SPAN    := 150
+B0_MEMORY       := 32000
+B0_ROUTE_THREADS := 12
 ECO_START_DEF ?= $(ECO_START:.odb=.def)
 
 $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
@@ -82,7 +89,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(PYTHON) eco/b0_eco.py route --nets $(B0_DIR)/eco_nets.txt --patched $< \
 	  --a0 $(ECO_START_DEF) --batches $(B0_DIR)/eco_batch --landings $(B0_DIR)/eco_landings.txt \
 	  --stubs $(B0_DIR)/eco_stubs.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --margin $(B0_MARGIN) \
-	  --rounds $(B0_ROUNDS) --held-span $(B0_LONG_SPAN) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
+	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
 	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
 	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
 

@@ -1347,17 +1347,21 @@ if {$step eq "route"} {
     }
   }
 
+  # The router's threads, for the pin access too, are pinned by
+  # ECO_ROUTE_THREADS (eco/b0.mk).
+  set_thread_count $::env(ECO_ROUTE_THREADS)
   set_routing_layers -signal M2-M7
   pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
-  global_route -verbose
+  # The blocked die around a window leaves the global router a few gcells
+  # of overflow at its edges (GRT-0116 on the release run's first batch,
+  # runs/eco_b0.rst section 10), which the detailed route resolves.
+  global_route -verbose -allow_congestion
 
-  # The router's stubborn-tiles iteration took 9.4 GB at four threads on a
-  # batch by the east edge, so it runs at two. It stops after ten
-  # iterations: markers against a held net, which only a later round with
-  # that net routed again can clear, stayed through all 30 iterations of the
-  # release run's first batch (17 minutes), and ten left the same 4 markers
-  # in 7 minutes (runs/eco_b0.rst, section 10).
-  set_thread_count 2
+  # The router stops after ten iterations: markers against a held net,
+  # which only a later round with that net routed again can clear, stayed
+  # through all 30 iterations of the release run's first batch (17
+  # minutes), and ten left the same 4 markers in 7 minutes (runs/eco_b0.rst,
+  # section 10).
   detailed_route \
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M1 \
