@@ -1130,77 +1130,54 @@ if {$step eq "route"} {
   # ---------------------------------------------------------------- spacing check
   # The router does not report every rule against special wiring, so each
   # spliced batch is checked again on a window in which every net is an
-  # ordinary one, over the boxes of ECO_AREA. The checker also reports false
-  # markers at the edges of its box, so a marker on a net of the batch
-  # counts only if a box centred on it finds it again.
+  # ordinary one. Each line of ECO_AREA is a box to check and the tile
+  # inside it that the box stands for; the box reaches 2 um beyond its tile.
+  # The checker reports false markers at the edges of its box, so a marker
+  # counts only in the box whose tile holds its centre, and the tiles
+  # together cover every shape of the batch.
   if {[info exists ::env(ECO_CHECK)]} {
-    proc markers_in {box} {
-      set part $::env(ECO_CHECK).part
-      file delete -force $part
-      drt::check_drc -box $box -output_file $part
-      set found {}
-      if {[file exists $part]} {
-        set handle [open $part]
-        foreach {all type srcs bbox} [regexp -all -inline -line \
-            {^\s*violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} [read $handle]] {
-          lappend found [list [string trim $type] [string trim $srcs] [string trim $bbox]]
-        }
-        close $handle
-      }
-      file delete -force $part
-      return $found
-    }
-
     set handle [open $::env(ECO_AREA)]
     set areas [split [string trim [read $handle]] \n]
     close $handle
     set markers {}
-    foreach box $areas {
-      lappend markers {*}[markers_in $box]
-    }
-    set markers [lsort -unique $markers]
-
-    set batch {}
-    if {[info exists ::env(ECO_NETS)]} {
-      set handle [open $::env(ECO_NETS)]
-      foreach name [split [string trim [read $handle]] \n] {
-        dict set batch $name 1
-      }
-      close $handle
-    }
-    set kept {}
     set dropped 0
-    foreach marker $markers {
-      lassign $marker type srcs bbox
-      set ours 0
-      foreach {all name} [regexp -all -inline {net:(\S+)} $srcs] {
-        if {[dict exists $batch $name]} {
-          set ours 1
-        }
+    foreach area $areas {
+      if {[llength $area] != 8} {
+        error "eco_b0: an area line is a box and its tile, eight numbers: $area"
       }
-      if {$ours && [regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $bbox all x1 y1 x2 y2]} {
-        set box [list [expr {round(($x1 - 2) * $dbu)}] [expr {round(($y1 - 2) * $dbu)}] \
-                      [expr {round(($x2 + 2) * $dbu)}] [expr {round(($y2 + 2) * $dbu)}]]
-        set again 0
-        foreach other [markers_in $box] {
-          if {[lindex $other 0] eq $type && [lindex $other 2] eq $bbox} {
-            set again 1
-          }
+      lassign $area x1 y1 x2 y2 tx1 ty1 tx2 ty2
+      set part $::env(ECO_CHECK).part
+      file delete -force $part
+      drt::check_drc -box [list $x1 $y1 $x2 $y2] -output_file $part
+      if {![file exists $part]} {
+        continue
+      }
+      set handle [open $part]
+      set text [read $handle]
+      close $handle
+      file delete -force $part
+      foreach {all type srcs bbox} [regexp -all -inline -line \
+          {^\s*violation type: (.*)\n\s*srcs: (.*)\n\s*bbox = (.*)$} $text] {
+        if {![regexp {\(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $bbox all mx1 my1 mx2 my2]} {
+          error "eco_b0: unread marker box: $bbox"
         }
-        if {!$again} {
+        set cx [expr {($mx1 + $mx2) / 2.0 * $dbu}]
+        set cy [expr {($my1 + $my2) / 2.0 * $dbu}]
+        if {$cx < $tx1 || $cx >= $tx2 || $cy < $ty1 || $cy >= $ty2} {
           incr dropped
           continue
         }
+        lappend markers [list [string trim $type] [string trim $srcs] [string trim $bbox]]
       }
-      lappend kept $marker
     }
+    set markers [lsort -unique $markers]
     set handle [open $::env(ECO_CHECK) w]
-    foreach marker $kept {
+    foreach marker $markers {
       lassign $marker type srcs bbox
       puts $handle "  violation type: $type\n    srcs: $srcs\n    bbox = $bbox"
     }
     close $handle
-    puts "eco_b0: [llength $kept] markers in [llength $areas] boxes, $dropped false markers at box edges left out"
+    puts "eco_b0: [llength $markers] markers in [llength $areas] boxes, $dropped outside their box's tile left out"
     exit
   }
 
@@ -1327,25 +1304,25 @@ if {$step eq "route"} {
   }
   puts "eco_b0: $caps M1 caps at the pin ends of the routed nets"
 
-  # The DEF holds only a window around the batch, so the die outside it is
+  # The DEF holds only the batch's windows, so the die outside them is
   # blocked on every routing layer, or the router would take it for free.
-  set handle [open $::env(ECO_WINDOW)]
-  lassign [string trim [read $handle]] window_x1 window_y1 window_x2 window_y2
+  # ECO_BLOCKS lists the blocked boxes in DBU, one to a line.
+  set handle [open $::env(ECO_BLOCKS)]
+  set blocks [split [string trim [read $handle]] \n]
   close $handle
-  set die [$block getDieArea]
-  set outside [list \
-    [list [$die xMin] [$die yMin] $window_x1 [$die yMax]] \
-    [list $window_x2 [$die yMin] [$die xMax] [$die yMax]] \
-    [list $window_x1 [$die yMin] $window_x2 $window_y1] \
-    [list $window_x1 $window_y2 $window_x2 [$die yMax]]]
   foreach layer {M1 M2 M3 M4 M5 M6 M7} {
-    foreach box $outside {
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer]
+    foreach box $blocks {
+      if {[llength $box] != 4} {
+        continue
+      }
       lassign $box x1 y1 x2 y2
       if {$x2 > $x1 && $y2 > $y1} {
-        odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer $layer] $x1 $y1 $x2 $y2
+        odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
       }
     }
   }
+  puts "eco_b0: [llength [lsearch -all -inline -not $blocks {}]] boxes blocked outside the windows"
 
   # The router's threads, for the pin access too, are pinned by
   # ECO_ROUTE_THREADS (eco/b0.mk).
