@@ -64,10 +64,13 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
 # area and took 7 to 17 minutes each (runs/eco_b0.rst, sections 10 and 11).
 # The routed batch is spliced and checked in a session in which every net
 # is an ordinary one. The nets of the batch that a marker of the router or
-# a new marker of the check names, with the held nets beside them, then lose
-# their wiring and are routed again in one session, on a window of the boxes
-# within B0_AGAIN_MARGIN of their old wiring and pins, and checked in the
-# same way, up to B0_ROUNDS times. A session alone runs at B0_ROUTE_THREADS,
+# a new marker of the check names then lose their wiring and are routed
+# again in one session, on a window of the boxes within B0_AGAIN_MARGIN of
+# their old wiring and pins, and checked in the same way, up to B0_ROUNDS
+# times. A held net that a marker names keeps its wiring, and the marker's
+# box grown by B0_KEEPOUT is blocked on its layer in every later session:
+# taking such nets in as well (B0_TAKE_HELD=1) grew the rounds on the
+# release run's A0 from 77 nets and 87 new markers to 99 nets. A session alone runs at B0_ROUTE_THREADS,
 # and halves of a failed batch whose windows stay 2 um apart run side by
 # side, up to B0_PARALLEL at B0_WAVE_THREADS each, and are checked together. Clock
 # nets, one-pin nets and nets wider than B0_HELD_SPAN are never taken in. A
@@ -80,7 +83,9 @@ B0_LONG         := 1000
 B0_LONG_SPAN    := 1000
 B0_MARGIN       := 8
 B0_AGAIN_MARGIN := 3
-B0_ROUNDS       := 6
+B0_KEEPOUT      := 0.1
+B0_TAKE_HELD    := 0
+B0_ROUNDS       := 4
 B0_HELD_SPAN    := 150
 B0_MEMORY       := 32000
 B0_ROUTE_THREADS := 12
@@ -95,7 +100,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(PYTHON) eco/b0_eco.py route --nets $(B0_DIR)/eco_nets.txt --patched $< \
 	  --a0 $(ECO_START_DEF) --batches $(B0_DIR)/eco_batch --landings $(B0_DIR)/eco_landings.txt \
 	  --stubs $(B0_DIR)/eco_stubs.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --margin $(B0_MARGIN) \
-	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
+	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
 	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
 	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
 

@@ -1324,6 +1324,26 @@ if {$step eq "route"} {
   }
   puts "eco_b0: [llength [lsearch -all -inline -not $blocks {}]] boxes blocked outside the windows"
 
+  # Each line of ECO_KEEPOUT is a layer and a box in DBU around a marker that
+  # an earlier session of the batch left against a held net, blocked on that
+  # layer alone (eco/b0_eco.py, to_route_again).
+  set keepouts 0
+  set handle [open $::env(ECO_KEEPOUT)]
+  foreach line [split [read $handle] \n] {
+    if {[string trim $line] eq ""} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set tech_layer [[[ord::get_db] getTech] findLayer $layer_name]
+    if {$tech_layer eq "NULL" || $x2 <= $x1 || $y2 <= $y1} {
+      error "eco_b0: unread keep-out: $line"
+    }
+    odb::dbObstruction_create $block $tech_layer $x1 $y1 $x2 $y2
+    incr keepouts
+  }
+  close $handle
+  puts "eco_b0: $keepouts keep-outs at earlier markers against held nets"
+
   # The router's threads, for the pin access too, are pinned by
   # ECO_ROUTE_THREADS (eco/b0.mk).
   set_thread_count $::env(ECO_ROUTE_THREADS)
