@@ -68,9 +68,14 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
 # again in one session, on a window of the boxes within B0_AGAIN_MARGIN of
 # their old wiring and pins, and checked in the same way, up to B0_ROUNDS
 # times. A held net that a marker names keeps its wiring, and the marker's
-# box grown by B0_KEEPOUT is blocked on its layer in every later session:
-# taking such nets in as well (B0_TAKE_HELD=1) grew the rounds on the
-# release run's A0 from 77 nets and 87 new markers to 99 nets. A session alone runs at B0_ROUTE_THREADS,
+# box grown by B0_KEEPOUT is blocked on its layer in every later session,
+# or with B0_TAKE_HELD=1 it is routed again with them. Neither converged on
+# the release run's A0 (runs/eco_b0.rst, section 11): taking the held nets
+# in grew a round from 77 nets and 87 new markers to 99 nets, and the 69
+# keep-outs of the first round left 68 violations after five router
+# iterations on 29 nets and a session past 32 GB. The route therefore ends
+# after its first session and check (B0_ROUNDS=0), and the markers left are
+# listed in its report for sign-off's routing and drc checks. A session alone runs at B0_ROUTE_THREADS,
 # and halves of a failed batch whose windows stay 2 um apart run side by
 # side, up to B0_PARALLEL at B0_WAVE_THREADS each, and are checked together. Clock
 # nets, one-pin nets and nets wider than B0_HELD_SPAN are never taken in. A
@@ -85,7 +90,7 @@ B0_MARGIN       := 8
 B0_AGAIN_MARGIN := 3
 B0_KEEPOUT      := 0.1
 B0_TAKE_HELD    := 0
-B0_ROUNDS       := 4
+B0_ROUNDS       := 0
 B0_HELD_SPAN    := 150
 B0_MEMORY       := 32000
 B0_ROUTE_THREADS := 12
