@@ -386,3 +386,35 @@ after commit c7e296e passed. IR drop on VDD stays at 2.63%. The hold buffer
 step of the ECO stage had nothing to do, so its route has not run on this
 design. B0 was not made on this A0. The lock was not compared in the clone,
 which has no lock beside it.
+
+11. Second run, make signoff again
+==================================
+
+The clone was fast-forwarded to commit 267e273 (B0 route changes and
+records) and ``make signoff`` was started once more at 02:48 UTC. Make's
+content stamps found every A0 stage up to date, and the run went through
+A0's part without a stop or a change to the clone: ``signoff run
+signoff/ifu.toml`` (1,365 s alone) gave SIGNOFF OPEN with 27 checks passed
+and only IR drop open under its pending row, the floorplan check on the
+final layout passed, and every project check passed
+(``runs/excerpts/release2_make_signoff.txt``):
+
+::
+
+   OPEN  ir           1 of 2 items passed, 956 s
+   SIGNOFF OPEN ifu (not signed off): 27 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   floorplan check: pass
+   vt_share: PASS
+   spares: PASS area 2.24% (min 2%), worst distance 26.3 um (max 30 um) in build/ifu/6_final.odb
+   scan_shift: PASS 8 chains, 6572 flops, longest 934, shift at 10 ns, 82 s, in build/checks/final.v
+   xreset: PASS 2 runs, 19 s
+   eco_margin: PASS 9 points, worst update_kind 392.7 ps (at least 100 ps) in build/ifu/6_final.log
+
+The run then went on to ``make b0-eco``, which was stopped in its edit step
+at 03:19 UTC so that the route of commit e3936b2 would run. B0 was then
+made in the same clone by ``make b0-eco``, ``make b0-signoff``, ``make
+b0-checks`` and ``make views REV=b0``, one after the other. They were
+started at 03:20 UTC (commit e3936b2), again at 04:17 (fac6dac) and at
+04:56 (aa0d7e6), each time after a change of the route's later rounds
+(``runs/eco_b0.rst``, section 11); the third started from the route, since
+the mapping and edit were up to date.

@@ -94,4 +94,8 @@ eco trials 2, tree DB  400 ps       tree, trials   -29.0 est.  -0.841      -10.6
 hold buffers, groute   400 ps       placed, read   -19.3 est.  -0.317      +0.04 FF    -         -      -                 ``eco.rst``
 eco B0 batch, 10 iter  400 ps       one batch      -           -           -           -         4      -                 ``eco_b0.rst``
 eco trials, tree DB    400 ps       tree, trials   -29.0 est.  -0.841      -10.6 FF    -         -      -                 ``eco.rst``
+sign-off, release 2c   400 ps       routed, GDS    +10.1       0.000       +0.104 FF   0         0      9,792             ``release.rst``
+eco B0, whole die      400 ps       one session    -           -           -           -         9      -                 ``eco_b0.rst``
+eco B0 round, held in  400 ps       scratch round  -           -           -           -         87     -                 ``eco_b0.rst``
+eco B0 round, keepout  400 ps       stopped        -           -           -           -         68     -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
