@@ -6,7 +6,8 @@
 import argparse
 import sys
 
-KNOWN = {"gate", "flop", "sink", "freed", "open", "end", "net", "routed", "drc", "window", "timing", "design", "verify", "start"}
+KNOWN = {"gate", "flop", "sink", "freed", "open", "end", "net", "routed", "drc", "window", "timing", "design", "verify", "start",
+         "left", "keep-out"}
 
 
 class ReportError(Exception):

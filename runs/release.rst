@@ -418,3 +418,7 @@ started at 03:20 UTC (commit e3936b2), again at 04:17 (fac6dac) and at
 04:56 (aa0d7e6), each time after a change of the route's later rounds
 (``runs/eco_b0.rst``, section 11); the third started from the route, since
 the mapping and edit were up to date.
+
+``make ci`` passed on a clean worktree of commit aa0d7e6 with an empty
+home folder in 1,719 s (29 minutes), beside B0's route check, finish stage
+and the start of its sign-off.

@@ -22,11 +22,13 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 ## Status
 
 Neither revision is **signed off**. A0 was rebuilt from a clean clone by
-`make signoff`, the second release run (`runs/release.rst`, section 10),
-and `signoff run signoff/ifu.toml`, both modes and all three corners, passes
-every check on it but one: 27 checks pass and IR drop on VDD stays open
-(2.63%, with VSS passing), so A0 is SIGNOFF OPEN (the run at commit 12ea2c4,
-after the pending rows of the hold and slew misses went). Setup is met at every
+`make signoff`, the second release run (`runs/release.rst`, sections 10
+and 11), and `signoff run signoff/ifu.toml`, both modes and all three
+corners, passes every check on it but one: 27 checks pass and IR drop on
+VDD stays open (2.63%, with VSS passing), so A0 is SIGNOFF OPEN. The last
+`make signoff` in that clone, at commit 267e273 with every A0 stage up to
+date, gave that result and passed the floorplan check and every project
+check in one pass. Setup is met at every
 corner (+10.1 ps at SS, against -41.6 ps on the first routed layout), hold
 at every corner (+0.104 ps at FF), every pin is inside its slew,
 capacitance and fanout limits, every port meets a buffer, and every project
@@ -58,9 +60,10 @@ check passes, the B0 margin included. B0 status follows below.
   last pin over the limit (0.3212 ns at FF) met it once its driver went to
   SLVT in the ECO stage.
 * CI. `make ci` runs the function checks beside the flow to placement and
-  took 34 minutes at commit abc87d3, against 41 one after the other; global
+  took 34 minutes at commit abc87d3, against 41 one after the other, and 29
+  minutes at aa0d7e6 beside B0's finish stage and sign-off; global
   placement alone takes 21 minutes on this machine, so the 20-minute aim is
-  not met (`runs/release.rst`, section 10).
+  not met (`runs/release.rst`, sections 10 and 11).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
@@ -70,34 +73,20 @@ check passes, the B0 margin included. B0 status follows below.
   11), the RTL and bench patches are in `eco/`, the reference model has a B0
   option, and the B0 bench passes on the B0 RTL and fails on A0
   (`runs/b0_bench.rst`). The metal-only ECO stage (`make b0-eco`,
-  `runs/eco_b0.rst`) made B0 on the closure run's A0 with 27 and 16 spare
-  cells, routed its 106 nets clean in batches on cropped windows, and its
-  XOR with A0 is identical below M2. Its whole `signoff run
-  signoff/ifu_b0.toml` gives SIGNOFF FAIL with 23 checks passed: setup
-  misses by 311.7 ps at the update decode's register (its decode crosses
-  the east region from the record and kind pins), the rerouted nets leave
-  59 routing and 14 DRC spacing markers against held A0 nets, which the
-  scratch router sees only as special wiring, and the frozen check counts
-  every new VIA12 as an M1 change, a fault of the command listed as a `tool:`
-  row, for which the layout XOR (`make b0-xor`) stands in. On the release run's A0
-  the B0 route stopped in its first batch (`runs/release.rst`, section 7).
-  Since then the return change registers the update decode at its own pins
-  in three spare flops (depth bits 1:0, depth bits 4:2, and valid with kind)
-  and joins them after the flops, and the mapping reads the nearest buffered
-  copy of a tapped net, so the change takes 21 gates and 4 flops and force
-  bimodal 9 and 1. On the second release run's global-route database the
-  edit's estimate keeps +124.5 ps of setup at SS at the new registers (+108.0
-  ps on a fresh global route) and 588 ps at the select register's pins
-  (`runs/eco_b0.rst`, section 8). The route now takes a held net that a
-  batch's markers name into that batch, with its M1 landings kept, and checks
-  each spliced batch with every net as an ordinary one (section 9). On the
-  second release run's A0 the edit placed both changes as planned (21 gates
-  and 4 flops, 9 and 1), and the route's first batch took in the held nets
-  that its markers and its spacing check named, but each scratch session
-  took 7 to 17 minutes, so the run was stopped in that first batch of 15
-  and made no B0 (section 10). The router now stops a batch after 10
-  iterations, which cut that batch's first session from 17 to 7 minutes
-  with the same markers.
+  `runs/eco_b0.rst`) made B0 on the second release run's A0 (section 11):
+  the return change in 21 spare gates and 4 spare flops, force bimodal in 9
+  and 1, and its 83 nets routed in one session on the whole die (20.5
+  minutes at 12 threads), every other net held. The finish stage reads
+  setup +3.1 ps at SS and hold +0.3 ps at FF on B0's extraction, +57.8 ps
+  at the worst changed register. The route's own check keeps 72 spacing
+  markers where rerouted nets pass held A0 nets, which the scratch router
+  sees only as special wiring: two kinds of further rounds (held nets
+  routed again, or each marker's box blocked) did not converge, so the
+  route ends after its first session and the markers stand under the
+  `ifu_b0:routing` and `ifu_b0:drc` rows. B0 sign-off: B0_SIGNOFF_RESULT.
+  The frozen check counts every new VIA12 as an M1 change, a fault of the
+  command listed as a `tool:` row, for which the layout XOR (`make b0-xor`)
+  stands in.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
