@@ -319,21 +319,34 @@ A0 and B0 are signed off when one full sign-off run passes at every level.
 Until then every miss stands in ``signoff/pending``. The figures of the
 following table are those of the full ``signoff run`` of the second release
 run of A0, made by ``make signoff`` from a clean clone (``runs/release.rst``,
-section 10), of
-the A0 closure run before it (``runs/closure.rst``) and of B0 made on the
-closure run's A0 (``runs/eco_b0.rst``). Neither revision is signed off.
+sections 10 and 11), of the A0 closure run before it
+(``runs/closure.rst``) and of B0 made by ``make b0-eco`` on the second
+release run's A0 (``runs/eco_b0.rst``, section 11). Neither revision is
+signed off.
 
 ================================  ==========  ==========================  ========================  =========================
-Figure                            Limit       A0, second release run      A0, closure run           B0 on the closure run
+Figure                            Limit       A0, second release run      A0, closure run           B0, second release run
 ================================  ==========  ==========================  ========================  =========================
-Setup at SS, extracted            0 ps        +10.1 ps                    -5.4 ps, 3 endpoints      -311.7 ps, 71 endpoints
-Hold at FF, extracted             0 ps        +0.104 ps                   -0.75 ps, one scan link   -0.77 ps, the same link
+Setup at SS, extracted            0 ps        +10.1 ps                    -5.4 ps, 3 endpoints      +5.0 ps
+Hold at FF, extracted             0 ps        +0.104 ps                   -0.75 ps, one scan link   +0.297 ps
 Static IR drop, VDD               2%          2.63% (18.4 mV)             2.63% (18.4 mV)           2.63% (18.4 mV)
 Static IR drop, VSS               2%          pass                        pass                      pass
-Slew                              320 ps      pass                        361 ps, 48 pins at SS     361 ps, 48 pins at SS
-Ports with a buffer               every port  every port                  5 scan outputs without    5 scan outputs without
-ECO margin at the B0 points       100 ps      392.7 ps and more at all 9  392 ps and more at 5 of   53.2 ps after the change,
-                                                                          10 points                 at the select register
+Slew                              320 ps      pass                        361 ps, 48 pins at SS     535 ps, 14 pins at SS on
+                                                                                                    nets of B0's spare cells
+Ports with a buffer               every port  every port                  5 scan outputs without    every port
+Routing and DRC markers           none        none                        none                      67 routing, 17 DRC, at
+                                                                                                    rerouted B0 nets
+ECO margin at the B0 points       100 ps      392.7 ps and more at all 9  392 ps and more at 5 of   57.8 ps after the change,
+                                                                          10 points                 at the depth register
 Layout XOR with A0                identical   -                           -                         identical, 20 layers
-Block power at the workload       none        87.3 mW, an estimate        87.2 mW, an estimate      pass, figure not read
+Block power at the workload       none        87.3 mW, an estimate        87.2 mW, an estimate      87.3 mW, an estimate
 ================================  ==========  ==========================  ========================  =========================
+
+B0's views were built by ``make views REV=b0`` from that layout and read
+back; timed on them, B0 reads +5.0 ps of setup at SS and +0.3 ps of hold at
+FF, its layout's figures. At the port budgets its sign-off slacks are
+within 1.1 ps of A0's in every group but one: hold at the ``back_end_in``
+inputs at FF is 3.7 ps against A0's 10.6 ps, since B0 reroutes five
+``be_update_record`` inputs to its spare gates. The figures are those of
+``make views`` for A0 and ``make views REV=b0`` in the second release run's
+clone.

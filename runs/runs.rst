@@ -98,4 +98,7 @@ sign-off, release 2c   400 ps       routed, GDS    +10.1       0.000       +0.10
 eco B0, whole die      400 ps       one session    -           -           -           -         9      -                 ``eco_b0.rst``
 eco B0 round, held in  400 ps       scratch round  -           -           -           -         87     -                 ``eco_b0.rst``
 eco B0 round, keepout  400 ps       stopped        -           -           -           -         68     -                 ``eco_b0.rst``
+eco B0, release 2      400 ps       routed, GDS    +3.1        0.000       +0.3 FF     -         72     -                 ``eco_b0.rst``
+sign-off B0, rel. 2    400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
+views, B0 release 2    400 ps       views          +5.0        -           +0.3 FF     -         -      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -27,11 +27,11 @@ ifu_b0,core_area_um2,25985.5
 ifu_b0,die_area_um2,27435.6
 ifu_b0,excepted_endpoints,1316
 ifu_b0,exceptions,11
-ifu_b0,hold_slack_ns,-0.000765
+ifu_b0,hold_slack_ns,0.000297
 ifu_b0,max_delays_ns,7.333
 ifu_b0,period_ns,1.111
 ifu_b0,power_mw,87.2462
-ifu_b0,setup_slack_ns,-0.311679
+ifu_b0,setup_slack_ns,0.005035
 ifu_b0,synth_cells,64861
 ifu_b0,timed_endpoints,29722
 ifu_b0,wire_length_um,709723

@@ -83,7 +83,18 @@ check passes, the B0 margin included. B0 status follows below.
   sees only as special wiring: two kinds of further rounds (held nets
   routed again, or each marker's box blocked) did not converge, so the
   route ends after its first session and the markers stand under the
-  `ifu_b0:routing` and `ifu_b0:drc` rows. B0 sign-off: B0_SIGNOFF_RESULT.
+  `ifu_b0:routing` and `ifu_b0:drc` rows. The whole `signoff run
+  signoff/ifu_b0.toml` on it (`make b0-signoff`) gave SIGNOFF FAIL with 23
+  checks passed: setup (+5.0 ps at SS) and hold (+0.297 ps at FF) are met
+  in both modes, equivalence, LVS, bench, gate-level simulation and goals
+  pass, routing (67 markers) and DRC (17) stay open under their rows, IR is
+  A0's, and two checks failed without a row: 14 pins over the slew limit,
+  each on a net that an x1 spare cell drives between spare groups, now
+  listed as `ifu_b0:electrical` and not yet worked on, and the record of
+  the old B0's setup figure, renewed since by `--only slack,electrical
+  --record`. The gate count gives 25 and 10 of 30, the layout XOR is
+  identical on all 20 layers below M2, and `make views REV=b0` built and
+  read back B0's views.
   The frozen check counts every new VIA12 as an M1 change, a fault of the
   command listed as a `tool:` row, for which the layout XOR (`make b0-xor`)
   stands in.
@@ -128,11 +139,13 @@ The following table compares the targets with the latest measured results.
 | Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, second release run (bb2d87a/a83ddf2) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
-| B0 spare cells per change | at most 30 | return 25 gates and 2 flops, force bimodal 15 and 1 (the edit report on the second release run's A0 gives 21 and 4, 9 and 1, with no route after it) | `make b0-count`, B0 on the closure run's A0, stage of 01f373e |
-| B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the closure run's A0, stage of 01f373e |
-| B0 setup and hold, routed and extracted | 0 ps | SS setup -311.7 ps (71 endpoints), hold -0.77 ps FF | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
-| B0 routing and DRC | no marker | 59 routing and 14 DRC spacing markers at rerouted nets | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
-| B0 equivalence, bench, gate-level simulation | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the closure run's A0, stage of 01f373e |
+| B0 spare cells per change | at most 30 | return 21 gates and 4 flops (25), force bimodal 9 and 1 (10) | `make b0-count`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 setup and hold, routed and extracted | 0 ps | SS setup +5.0 ps, hold +0.297 ps FF (-311.7 ps on the closure run's A0) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 routing and DRC | no marker | 67 routing and 17 DRC corner and end-of-line markers between rerouted and held nets | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 electrical | no miss | 14 pins over the slew limit at SS (worst 0.535 ns), on nets that x1 spare cells drive | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 equivalence, bench, gate-level simulation, LVS | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 IR drop | at most 2% per rail | VDD 2.63%, VSS pass, as A0 | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
 | Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
@@ -164,7 +177,19 @@ on VDD open: its first sign-off failed on two stale pending rows, and the
 whole `signoff run` at commit 12ea2c4, after commit c7e296e dropped them,
 gave SIGNOFF OPEN with 27 checks passed. Every project check passed, and
 `make views` wrote and read back A0's views. The run was then stopped in
-B0's route, so it made no B0, and release 1.0 stays unmade.
+B0's route, so it made no B0.
+
+A third `make signoff` in the same clone, at commit 267e273, found every A0
+stage up to date and went through A0's sign-off (OPEN, IR only), the
+floorplan check and every project check in one pass (`runs/release.rst`,
+section 11). Its B0 part was stopped for changes of the B0 route, and B0
+was then made in the clone by `make b0-eco`, `make b0-signoff`, `make
+b0-checks` and `make views REV=b0` at commit aa0d7e6 (`runs/eco_b0.rst`,
+section 11): B0 exists, routed from A0 by the scripted ECO with 25 and 10
+spare cells and an identical XOR, and its whole sign-off ran, but it is not
+signed off (routing, DRC and slew misses besides A0's IR drop). Release 1.0
+therefore stays unmade: neither revision is signed off, and no unbroken
+`make signoff` from a clean clone has rebuilt both.
 
 ## Use
 
