@@ -422,3 +422,6 @@ the mapping and edit were up to date.
 ``make ci`` passed on a clean worktree of commit aa0d7e6 with an empty
 home folder in 1,719 s (29 minutes), beside B0's route check, finish stage
 and the start of its sign-off.
+
+It passed again on a clean worktree of commit 2e993da in 1,945 s (32
+minutes), beside B0's second whole sign-off at six jobs.

@@ -101,4 +101,5 @@ eco B0 round, keepout  400 ps       stopped        -           -           -    
 eco B0, release 2      400 ps       routed, GDS    +3.1        0.000       +0.3 FF     -         72     -                 ``eco_b0.rst``
 sign-off B0, rel. 2    400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
 views, B0 release 2    400 ps       views          +5.0        -           +0.3 FF     -         -      -                 ``eco_b0.rst``
+sign-off B0, rel. 2b   400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -60,8 +60,9 @@ check passes, the B0 margin included. B0 status follows below.
   last pin over the limit (0.3212 ns at FF) met it once its driver went to
   SLVT in the ECO stage.
 * CI. `make ci` runs the function checks beside the flow to placement and
-  took 34 minutes at commit abc87d3, against 41 one after the other, and 29
-  minutes at aa0d7e6 beside B0's finish stage and sign-off; global
+  took 34 minutes at commit abc87d3, against 41 one after the other, 29
+  minutes at aa0d7e6 beside B0's finish stage and sign-off, and 32 at
+  2e993da beside B0's second sign-off; global
   placement alone takes 21 minutes on this machine, so the 20-minute aim is
   not met (`runs/release.rst`, sections 10 and 11).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
@@ -92,7 +93,9 @@ check passes, the B0 margin included. B0 status follows below.
   each on a net that an x1 spare cell drives between spare groups, now
   listed as `ifu_b0:electrical` and not yet worked on, and the record of
   the old B0's setup figure, renewed since by `--only slack,electrical
-  --record`. The gate count gives 25 and 10 of 30, the layout XOR is
+  --record`. The whole configuration run again at commit 94e214b gave
+  SIGNOFF OPEN with 24 checks passed (open: frozen, routing, ir, drc,
+  electrical). The gate count gives 25 and 10 of 30, the layout XOR is
   identical on all 20 layers below M2, and `make views REV=b0` built and
   read back B0's views.
   The frozen check counts every new VIA12 as an M1 change, a fault of the
