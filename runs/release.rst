@@ -425,3 +425,76 @@ and the start of its sign-off.
 
 It passed again on a clean worktree of commit 2e993da in 1,945 s (32
 minutes), beside B0's second whole sign-off at six jobs.
+
+12. Third run: one unbroken make signoff
+========================================
+
+A third ``make signoff`` was started at 12:05 UTC in a fresh clone of
+commit 0d1cb75 with an empty build folder, on a new machine of the same
+size (15 cores, 47 GB, an AMD EPYC). It ran to its end without a stop,
+without a change to the clone and without a hand-made step, and its output
+holds no make error; its last line, the B0 XOR, was written at 16:03 UTC,
+3 h 58 min after the start. Its exit status was not captured. Its output is
+excerpted in ``runs/excerpts/release3_make_signoff.txt``.
+
+The stages took the following times (from the logs' dates) and gave the
+second run's figures exactly: the detailed route left 56, 13, 4, 3, 3 and 0
+violations in its last six iterations, as before, with 707,490 um of wire.
+
+======================  ==========  ============================================
+Stage                   Ends at     Notes
+======================  ==========  ============================================
+synthesis to pdn        12:08       3 minutes
+global placement        12:16       8 minutes (21 in CI on the earlier machine)
+placement, repair       12:17
+clock tree              12:27
+global route            12:55
+detailed route          14:23       1 h 28 min at 12 threads (4 h 02 before)
+ECO stage               14:48       three swap rounds and the hold step
+finish, GDS             14:50
+A0 sign-off, checks     15:02       ``signoff run`` 9 minutes
+B0 synthesis to route   15:18       mapping and edit 5 minutes, route 10.6
+B0 check and finish     about 15:33
+B0 sign-off, checks     16:03       ``signoff run signoff/ifu_b0.toml``
+======================  ==========  ============================================
+
+A0: ``signoff run signoff/ifu.toml`` gave SIGNOFF OPEN with 27 checks
+passed and only IR drop open under its pending row (VDD 2.63%), setup
++10.1 ps at SS and hold +0.104 ps at FF. The floorplan check on the final
+layout and every project check passed (SLVT 3.99%, spares 2.24% within
+26.3 um, eight chains of 6,572 flops, both reset runs, the B0 margin
+392.7 ps and more at all nine points).
+
+B0: the scripted ECO used 21 gates and 4 flops for the return change and 9
+gates and 1 flop for force bimodal, the final netlist matched the B0
+netlist, and the XOR of the 20 layers below M2 was identical. ``signoff
+run signoff/ifu_b0.toml`` gave SIGNOFF OPEN with 24 checks passed (setup
++5.0 ps at SS, hold +0.297 ps at FF); frozen (81 new VIA12 counted as M1
+changes, its tool row), routing (67 markers), DRC (17), electrical (14 slew
+pins, worst ``spare_132_ao/A1`` 0.535 ns at SS) and IR are open under their
+rows, with the figures of section 11.
+
+``make views`` ran in the clone, for A0 beside the run (15:25 to 15:33
+UTC) and for B0 after it (16:46 to 16:57 UTC), and read every view back.
+A0's views read the layout's figures (func SS setup 10.1 ps, FF hold 0.1
+ps; shift SS setup 931.1 ps, FF hold 4.7 ps), as in section 10, and B0's
+read its layout's figures too (shift SS setup 931.1 ps, FF hold 4.9 ps;
+func as below), with the GDS at the abstract's size and 13 macros:
+
+::
+
+   views: func  ss setup     5.0 ps (layout     5.0)  hold     7.2 ps (layout     7.2)
+   views: func  ff setup   184.2 ps (layout   184.2)  hold     0.3 ps (layout     0.3)
+   views: shift ss setup   931.1 ps (layout   931.1)  hold    10.7 ps (layout    10.7)
+   views: shift ff setup  1018.7 ps (layout  1018.7)  hold     4.9 ps (layout     4.9)
+
+``make ci`` passed on a clean worktree of commit 0d1cb75 in 1,145 s (19
+minutes) at nice 10 beside B0's stages and A0's views, against 29 to 32
+minutes on the earlier machine.
+
+What this run does not give: neither revision is signed off. A0 stays open
+on IR drop after three grids, and B0 on routing, DRC and IR after three
+routes each, on slew with no fix tried, and on the frozen check's M1 item
+under its tool row, which this run tried again with signoff 1.6d and found
+as before. The lock was not compared in the clone, which has no lock beside
+it.

@@ -102,4 +102,6 @@ eco B0, release 2      400 ps       routed, GDS    +3.1        0.000       +0.3 
 sign-off B0, rel. 2    400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
 views, B0 release 2    400 ps       views          +5.0        -           +0.3 FF     -         -      -                 ``eco_b0.rst``
 sign-off B0, rel. 2b   400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
+release 3, A0          400 ps       routed, GDS    +10.1       0.000       +0.104 FF   0         0      9,792             ``release.rst``
+release 3, B0          400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -21,7 +21,9 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-Neither revision is **signed off**. A0 was rebuilt from a clean clone by
+Neither revision is **signed off**. Release 1.0 (commit 0d1cb75, section
+Release below) rebuilt both from a clean clone in one unbroken `make
+signoff` with the figures given here. A0 was first rebuilt from a clean clone by
 `make signoff`, the second release run (`runs/release.rst`, sections 10
 and 11), and `signoff run signoff/ifu.toml`, both modes and all three
 corners, passes every check on it but one: 27 checks pass and IR drop on
@@ -62,9 +64,11 @@ check passes, the B0 margin included. B0 status follows below.
 * CI. `make ci` runs the function checks beside the flow to placement and
   took 34 minutes at commit abc87d3, against 41 one after the other, 29
   minutes at aa0d7e6 beside B0's finish stage and sign-off, and 32 at
-  2e993da beside B0's second sign-off; global
-  placement alone takes 21 minutes on this machine, so the 20-minute aim is
-  not met (`runs/release.rst`, sections 10 and 11).
+  2e993da beside B0's second sign-off, where global placement alone took 21
+  minutes. On the present machine (an AMD EPYC, 15 cores) it passed at
+  0d1cb75 in 1,145 s (19 minutes) at nice 10 beside B0's stages and A0's
+  views, and global placement took 8 minutes, so the 20-minute aim is met
+  there (`runs/release.rst`, sections 10 to 12).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
@@ -157,10 +161,20 @@ The following table compares the targets with the latest measured results.
 
 ## Release
 
-Release 1.0 has not been made, and no commit is named as it. Its run is
-`make signoff` in a clean clone with an empty build folder, which rebuilds A0
-and B0 to GDS, signs both off and runs every project check, and which must
-end without a failure. The first such run (`runs/release.rst`) started from
+Release 1.0 is commit 0d1cb75, the commit of the third release run
+(`runs/release.rst`, section 12; `runs/excerpts/release3_make_signoff.txt`).
+`make signoff` in a fresh clone of it with an empty build folder rebuilt A0
+and B0 to GDS, ran `signoff run` on both configurations and every project
+check, B0's gate count and XOR included, in one unbroken run of 3 h 58 min,
+and ended without a failure. Neither revision is signed off in it: A0 is
+SIGNOFF OPEN on IR drop (VDD 2.63%, three grids), and B0 is SIGNOFF OPEN on
+IR drop, routing (67 markers), DRC (17), slew (14 pins; no fix tried yet)
+and the frozen check's M1 item (a tool row), each under its row in
+`signoff/pending`. `make views` wrote and read back both revisions' views in
+that clone. Later commits add records only, and the flow of main rebuilds the
+same layouts.
+
+Earlier runs. The first such run (`runs/release.rst`) started from
 commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
 was fast-forwarded twice before the finish stage, to 9b3266b and 4d95a85,
 with no input of a stage that had run changing, and make's content stamps
@@ -190,9 +204,8 @@ was then made in the clone by `make b0-eco`, `make b0-signoff`, `make
 b0-checks` and `make views REV=b0` at commit aa0d7e6 (`runs/eco_b0.rst`,
 section 11): B0 exists, routed from A0 by the scripted ECO with 25 and 10
 spare cells and an identical XOR, and its whole sign-off ran, but it is not
-signed off (routing, DRC and slew misses besides A0's IR drop). Release 1.0
-therefore stays unmade: neither revision is signed off, and no unbroken
-`make signoff` from a clean clone has rebuilt both.
+signed off (routing, DRC and slew misses besides A0's IR drop). None of
+these three runs was unbroken; the third release run above is.
 
 ## Use
 
