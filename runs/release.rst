@@ -439,7 +439,8 @@ excerpted in ``runs/excerpts/release3_make_signoff.txt``.
 
 The stages took the following times (from the logs' dates) and gave the
 second run's figures exactly: the detailed route left 56, 13, 4, 3, 3 and 0
-violations in its last six iterations, as before, with 707,490 um of wire.
+violations in its last six iterations, as before, with 707,489 um of wire
+and 999,708 vias.
 
 ======================  ==========  ============================================
 Stage                   Ends at     Notes
@@ -453,8 +454,8 @@ detailed route          14:23       1 h 28 min at 12 threads (4 h 02 before)
 ECO stage               14:48       three swap rounds and the hold step
 finish, GDS             14:50
 A0 sign-off, checks     15:02       ``signoff run`` 9 minutes
-B0 synthesis to route   15:18       mapping and edit 5 minutes, route 10.6
-B0 check and finish     about 15:33
+B0 synthesis to check   15:27       mapping and edit 5 minutes, route 10.6
+B0 finish and GDS       15:31       finish log 15:28, GDS 15:31
 B0 sign-off, checks     16:03       ``signoff run signoff/ifu_b0.toml``
 ======================  ==========  ============================================
 
@@ -490,7 +491,8 @@ func as below), with the GDS at the abstract's size and 13 macros:
 
 ``make ci`` passed on a clean worktree of commit 0d1cb75 in 1,145 s (19
 minutes) at nice 10 beside B0's stages and A0's views, against 29 to 32
-minutes on the earlier machine.
+minutes on the earlier machine, and on a clean worktree of commit 0d4fede,
+which adds this record, in 1,173 s with nothing beside it.
 
 What this run does not give: neither revision is signed off. A0 stays open
 on IR drop after three grids, and B0 on routing, DRC and IR after three

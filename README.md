@@ -67,8 +67,8 @@ check passes, the B0 margin included. B0 status follows below.
   2e993da beside B0's second sign-off, where global placement alone took 21
   minutes. On the present machine (an AMD EPYC, 15 cores) it passed at
   0d1cb75 in 1,145 s (19 minutes) at nice 10 beside B0's stages and A0's
-  views, and global placement took 8 minutes, so the 20-minute aim is met
-  there (`runs/release.rst`, sections 10 to 12).
+  views, and at 0d4fede in 1,173 s with nothing beside it; global placement
+  took 8 minutes, so the 20-minute aim is met there (`runs/release.rst`, sections 10 to 12).
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
@@ -119,6 +119,11 @@ frozen outline to 57.58% at the start.
 Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
+The third release run (commit 0d1cb75, `runs/release.rst`, section 12) gave
+again the table's figures of the detailed route, both sign-offs (setup,
+hold, IR drop, electrical, routing and DRC), the project checks, B0's gate
+count and XOR and the views; its placement, clock-tree and global-route
+figures were not compared.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -171,8 +176,9 @@ SIGNOFF OPEN on IR drop (VDD 2.63%, three grids), and B0 is SIGNOFF OPEN on
 IR drop, routing (67 markers), DRC (17), slew (14 pins; no fix tried yet)
 and the frozen check's M1 item (a tool row), each under its row in
 `signoff/pending`. `make views` wrote and read back both revisions' views in
-that clone. Later commits add records only, and the flow of main rebuilds the
-same layouts.
+that clone. Later commits change records only (README, `runs/` and the
+reasons in `signoff/pending`), so the flow, design and bench files of main
+are those of 0d1cb75.
 
 Earlier runs. The first such run (`runs/release.rst`) started from
 commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
