@@ -904,6 +904,15 @@ the predictor and ITB copies of R1 to R3, which hold in a stall. Their test
 enable is driven by ``scan_en``, so every gated flop shifts in ``shift`` mode.
 The spare flops, and with them the flops that B0 adds, hang on ungated ``clk`` leaves.
 
+The write clock (``wclk``) of each of the five 1R1W tables, the four
+predictor tables and the ITB, has a gate of its own in the table's wrapper
+(``ifu_rf_128x64``, ``ifu_rf_64x64``). Its enable is the table's write enable,
+which holds the reset sweep, so the gated clock pulses only in a cycle that
+writes and in ``shift`` mode. The gate takes the clock pin's power out of the
+supply next to the west wall (section 12.4). The read clocks and the clocks
+of the single-port macros stay ungated, because their enables hold
+``f0_valid``, which is high in every cycle, stalls included.
+
 11.6 Clock tree
 ---------------
 
@@ -913,6 +922,10 @@ is split into clones of about 24 registers, each placed at the centre of its
 cluster. The clones are sinks of the register tree like the registers, and
 every gated net stays short, which keeps the gated registers near the
 ungated ones in arrival and gives each gate enable nearly the whole cycle.
+The write-clock gates are not sinks of the register tree. Each is driven
+from the trunk net that feeds the macro branch of section 13.2, beside the
+branch's head buffer, and drives a BUFx12 beside its table's ``wclk`` pin,
+since the gate alone would give the 25 fF pin about 290 ps of transition.
 The trunks, the clock nets that drive only buffers, and the macro branch of
 section 13.2 are routed with double spacing. The measured skew, insertion
 delay and macro advance are given in the run records.

@@ -24,7 +24,42 @@ foreach iterm [$core_clock getITerms] {
 foreach iterm $macro_pins {
   $iterm disconnect
 }
-puts "macro clock pins: [llength $macro_pins]"
+
+# The write clocks of the 1R1W tables come from clock gates of the RTL
+# (ifu_rf_128x64, ifu_rf_64x64), each of which drives one macro pin and
+# nothing else. Such a gate leaves the register tree too, with its pin: it
+# goes on the macro branch below, beside the branch's head buffer, and a
+# buffer of its own drives the pin, so that the written macro sees its
+# clock as early as the read pins do.
+set write_gates {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set loads {}
+  set only_macros 1
+  foreach iterm [$gated getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+      if {![[[$iterm getInst] getMaster] isBlock]} {
+        set only_macros 0
+      }
+    }
+  }
+  if {!$only_macros || ![llength $loads]} {
+    continue
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  [$inst findITerm CLK] disconnect
+  lappend write_gates [list $inst $gated $loads]
+}
+puts "macro clock pins: [llength $macro_pins], write clock gates: [llength $write_gates]"
 
 # ================================================================ register tree
 # Clock gates are sinks of the upper tree, and each drives a tree of its own
@@ -160,15 +195,40 @@ foreach name [lsort [array names pins_of]] {
 }
 place_beside $head [expr {$sum_x / $index}] [expr {$sum_y / $index}]
 
+# Each write gate drives a buffer beside the macro's pin, since a gate alone
+# would give the 25 fF pin about 290 ps of transition.
+set index 0
+foreach entry $write_gates {
+  lassign $entry gate gated loads
+  lassign [[lindex $loads 0] getAvgXY] found x y
+  set inst [odb::dbInst_create $block $buffer macro_write_clock_$index]
+  place_beside $inst $x $y
+  place_beside $gate $x $y
+  set net [odb::dbNet_create $block macro_write_clock_$index]
+  $net setSigType CLOCK
+  $gated setSigType CLOCK
+  [$inst findITerm A] connect $gated
+  [$inst findITerm Y] connect $net
+  foreach iterm $loads {
+    $iterm connect $net
+  }
+  incr index
+}
+
 # ---------------------------------------------------------------- tap
 # The branch delay depends on the tap's place, so the pick is measured and
 # made again, and the best measured tap is kept.
 proc connect_head {head net} {
-  set input [$head findITerm A]
-  if {[$input getNet] ne "NULL"} {
-    $input disconnect
+  set inputs [list [$head findITerm A]]
+  foreach entry $::write_gates {
+    lappend inputs [[lindex $entry 0] findITerm CLK]
   }
-  $input connect $net
+  foreach input $inputs {
+    if {[$input getNet] ne "NULL"} {
+      $input disconnect
+    }
+    $input connect $net
+  }
   estimate_parasitics -placement
 }
 

@@ -51,6 +51,19 @@ report_checks -path_delay min -fields {fanout cap slew} -scenes ff
 report_clock_skew
 report_clock_skew -hold
 
+# ---------------------------------------------------------------- write clocks
+# The 1R1W tables write on a gated clock, so their write pins get a hold
+# report of their own at FF, with each table's read and write clock arrival.
+set tables [get_cells -filter "ref_name =~ fakeregfile*" *]
+foreach table $tables {
+  set name [get_full_name $table]
+  puts [format "write clock %-36s rclk %6.1f ps  wclk %6.1f ps at FF" $name \
+    [get_property [get_pins $name/rclk] arrival_min_rise] [get_property [get_pins $name/wclk] arrival_min_rise]]
+}
+set write_pins [get_pins -of_objects $tables -filter "direction == input && name =~ w*_in*"]
+report_checks -path_delay min -to $write_pins -group_path_count 10 -format end -scenes ff
+report_checks -path_delay max -to $write_pins -group_path_count 10 -format end -scenes ss
+
 report_design_area
 
 # ================================================================ picture

@@ -100,17 +100,29 @@ if {[llength $data_macros] != 4 || [llength $tag_macros] != 4 || [llength $predi
 set track 0.048
 
 # ---------------------------------------------------------------- predictors
-# Upright and flush with the west edge, so that no short row is left beside
-# them. The outer column turns its pins east and the inner column west.
-set y $top
+# Upright, with no row under 14 um left beside them. The outer column turns
+# its pins east and the inner column west. FLOORPLAN_EAST and the two drops
+# move the columns east of the west edge and below the north edge, nearer
+# the VDD bumps, for the IR probe. The block keeps them flush with both
+# edges (runs/ir.rst, write-clock gating).
+set predictor_east  [expr {[info exists ::env(FLOORPLAN_EAST)] ? $::env(FLOORPLAN_EAST) : 0.0}]
+set outer_drop      [expr {[info exists ::env(FLOORPLAN_OUTER_DROP)] ? $::env(FLOORPLAN_OUTER_DROP) : 0.0}]
+set inner_drop      [expr {[info exists ::env(FLOORPLAN_INNER_DROP)] ? $::env(FLOORPLAN_INNER_DROP) : 0.0}]
+if {$predictor_east > 0 && $predictor_east < 14.0 + $halo} {
+  error "a predictor offset of $predictor_east um leaves rows under 14 um west of the columns"
+}
+
+set outer_top [expr {$top - $outer_drop}]
+set y $outer_top
 foreach name [lrange $predictors 0 2] {
   set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
-  set box [place_sram $name $left [expr {$y - $height - $track}] MY]
+  set box [place_sram $name [expr {$left + $predictor_east}] [expr {$y - $height - $track}] MY]
   set y [lindex $box 1]
 }
 set predictor_bottom $y
-set inner_x [expr {[lindex $box 2] + $channel}]
-set y $top
+set outer_east [lindex $box 2]
+set inner_x [expr {$outer_east + $channel}]
+set y [expr {$top - $inner_drop}]
 foreach name [lrange $predictors 3 4] {
   set height [expr {[[[$block findInst $name] getMaster] getHeight] / double($dbu)}]
   set box [place_sram $name $inner_x [expr {$y - $height - $track}] R0]
@@ -159,7 +171,8 @@ foreach name $tag_macros {
   set y [expr {[lindex $box 1] - 2 * $halo}]
 }
 
-if {[lindex $d0 0] < $inner_east || [lindex $box 1] < $margin + $halo} {
+if {[lindex $d0 0] < $inner_east || [lindex $box 1] < $margin + $halo
+    || $predictor_bottom < $margin - 0.01 || $inner_bottom < $data_y - 0.01} {
   error "the macro arrangement does not fit the core"
 }
 
@@ -168,7 +181,7 @@ if {[lindex $d0 0] < $inner_east || [lindex $box 1] < $margin + $halo} {
 # half of its area in cells, leaving tracks for the buses that cross it.
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
-create_blockage -region [list [expr {$left + 8.36}] $predictor_bottom $inner_x $top] -max_density 50
+create_blockage -region [list $outer_east $predictor_bottom $inner_x $outer_top] -max_density 50
 create_blockage -region [list [lindex $d0 2] $data_y [lindex $d1 0] $top] -max_density 50
 create_blockage -region [list [lindex $d2 2] $data_y [lindex $d3 0] $top] -max_density 50
 

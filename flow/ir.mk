@@ -15,6 +15,8 @@ IR_DIR     ?= $(B)/ir
 IR_ODB     ?= $(IR_DIR)/3_pdn.odb
 IR_LIMITS  ?= signoff/ifu.limits.toml
 IR_SOURCES ?= signoff/ifu.power.toml
+IR_CUT     ?=
+IR_SPREAD  ?= 0
 
 ir-grid:
 	@test -f $(IR_BASE) || { echo "ir-grid: no $(IR_BASE)"; exit 1; }
@@ -27,4 +29,4 @@ ir-probe:
 	@test -f $(IR_ODB) || { echo "ir-probe: no $(IR_ODB)"; exit 1; }
 	@mkdir -p $(IR_DIR)
 	IR_ODB=$(IR_ODB) IR_OUT=$(IR_DIR) IR_POWER=$(IR_POWER) IR_LIMITS=$(IR_LIMITS) IR_SOURCES=$(IR_SOURCES) \
-	  $(OPENROAD) -log $(IR_DIR)/ir_probe.log $(FLOW_DIR)/ir_probe.tcl
+	  IR_CUT="$(IR_CUT)" IR_SPREAD=$(IR_SPREAD) $(OPENROAD) -log $(IR_DIR)/ir_probe.log $(FLOW_DIR)/ir_probe.tcl

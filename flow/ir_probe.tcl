@@ -90,17 +90,32 @@ while {[gets $stream line] >= 0} {
 }
 close $stream
 
+# IR_CUT takes a figure off the report's rows of some macros, as
+# "master mW ..." pairs, to judge a change of their power on the old report.
+set cut_mw [dict create]
+if {[info exists ::env(IR_CUT)]} {
+  set cut_mw [dict create {*}$::env(IR_CUT)]
+}
+
 set scene   [sta::cmd_scene]
 set matched 0.0
 set added   0.0
+set cut     0.0
+set missing {}
 foreach inst [$block getInsts] {
   set name  [string map {\\ {}} [$inst getName]]
+  set master [[$inst getMaster] getName]
   set power 0.0
   if {[dict exists $watts $name]} {
     set power [dict get $watts $name]
     set matched [expr {$matched + $power}]
+    if {[dict exists $cut_mw $master]} {
+      set power [expr {max(0.0, $power - [dict get $cut_mw $master] * 1e-3)}]
+      set cut [expr {$cut + [dict get $watts $name] - $power}]
+    }
+  } elseif {![$inst isBlock] && [[$inst getMaster] getType] eq "CORE"} {
+    lappend missing $inst
   }
-  set master [[$inst getMaster] getName]
   if {[dict exists $macro_mw $master]} {
     set extra [expr {[dict get $macro_mw $master] * 1e-3}]
     set power [expr {$power + $extra}]
@@ -110,10 +125,29 @@ foreach inst [$block getInsts] {
     psm::set_inst_power $inst $scene $power
   }
 }
-puts [format "ir_probe load %.2f mW of %.2f mW in the report matched, %.2f mW of macro figures added" \
-  [expr {$matched * 1e3}] [expr {$report_total * 1e3}] [expr {$added * 1e3}]]
+puts [format "ir_probe load %.2f mW of %.2f mW in the report matched, %.2f mW of macro figures added, %.2f mW cut" \
+  [expr {$matched * 1e3}] [expr {$report_total * 1e3}] [expr {$added * 1e3}] [expr {$cut * 1e3}]]
+
 # Instances of another netlist find no figure, and the drop would read low.
-if {$matched < 0.98 * $report_total} {
+# IR_SPREAD=1 shares the unmatched power among the cells without a figure,
+# by their area, for a placement of other buffer names.
+set unmatched [expr {$report_total - $matched}]
+if {[info exists ::env(IR_SPREAD)] && $::env(IR_SPREAD) && $unmatched > 0} {
+  set area 0.0
+  foreach inst $missing {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  if {$area <= 0} {
+    error "no cell without a figure to spread [format %.2f [expr {$unmatched * 1e3}]] mW over"
+  }
+  foreach inst $missing {
+    set master [$inst getMaster]
+    psm::set_inst_power $inst $scene [expr {$unmatched * double([$master getWidth]) * [$master getHeight] / $area}]
+  }
+  puts [format "ir_probe spread %.2f mW (%.1f%% of the report) over %d cells by area" \
+    [expr {$unmatched * 1e3}] [expr {100 * $unmatched / $report_total}] [llength $missing]]
+} elseif {$matched < 0.98 * $report_total} {
   error "only [format %.1f [expr {100 * $matched / $report_total}]]% of the report's power matched an instance"
 }
 

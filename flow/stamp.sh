@@ -10,7 +10,7 @@ set -euo pipefail
 stamp=$1
 shift
 
-settings=$(env | grep -E '^(DESIGN_TOP|ABC_DELAY_PS|CORE_UTIL|CORE_ASPECT|PLACE_DENSITY|SPARE_FRACTION|SPARE_DENSE)=' | sort || true)
+settings=$(env | grep -E '^(DESIGN_TOP|ABC_DELAY_PS|CORE_UTIL|CORE_ASPECT|PLACE_DENSITY|SPARE_FRACTION|SPARE_DENSE|FLOORPLAN_[A-Z_]*)=' | sort || true)
 hash=$({ sha256sum "$@" | cut -d' ' -f1; echo "$settings"; } | sha256sum | cut -d' ' -f1)
 
 mkdir -p "$(dirname "$stamp")"

@@ -188,6 +188,7 @@ module ifu_bpred
 
   ifu_rf_128x64 bimodal_table (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (f0_valid),
     .read_row     (f0_addr[11:5]),
     .read_data    (bimodal_data),
@@ -199,6 +200,7 @@ module ifu_bpred
 
   ifu_rf_128x64 chooser_table (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (f0_valid),
     .read_row     (f0_addr[11:5]),
     .read_data    (chooser_data),
@@ -210,6 +212,7 @@ module ifu_bpred
 
   ifu_rf_128x64 gshare_low_table (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (f0_valid),
     .read_row     (gshare_read_row),
     .read_data    (gshare_low_data),
@@ -221,6 +224,7 @@ module ifu_bpred
 
   ifu_rf_128x64 gshare_high_table (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (f0_valid),
     .read_row     (gshare_read_row),
     .read_data    (gshare_high_data),

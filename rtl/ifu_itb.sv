@@ -71,6 +71,7 @@ module ifu_itb
 
   ifu_rf_64x64 buffer (
     .clk          (clk),
+    .test_enable  (scan_en),
     .read_enable  (f0_valid),
     .read_row     (f0_addr[9:4]),
     .read_data    (read_data),
