@@ -1081,6 +1081,15 @@ the west edge to the comparators east of the tags (section 13.5).
 The floorplan is judged after global placement and global route, on the
 congestion map and the worst paths, and changed where they show it wrong.
 
+The predictor columns draw most of the current of the west side, and the
+nearest VDD bumps stand east and south of them (section 12.4). Moves of the
+columns toward the bumps were probed on placements of the RTL with gated
+write clocks (``runs/ir.rst``). Moving every macro 20 um east and the columns
+down more than halved the drop, but took the width from the length decoder
+east of the data macros and left its F2 paths 690 ps over at placement.
+With the write clocks gated the arrangement above already meets the drop
+limit on the probe, so it is kept.
+
 12.3 Layers
 -----------
 

@@ -7,11 +7,16 @@ ECO_START     ?= build/ifu/6_final.odb
 ECO_START_GDS ?= $(ECO_START:.odb=.gds)
 B0_SYNTH      ?= $(B0_DIR)/1_synth.v
 B0_OPENROAD   := openroad -no_init -no_splash -exit -threads 4
-B0_STEP        = BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(B0_OPENROAD)
+B0_STEP        = BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) B0_REPEAT_UM=$(B0_REPEAT_UM) \
+                 B0_GATE_LIMIT=$(B0_GATES_PER_CHANGE) $(B0_OPENROAD)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # limit of the specification
 B0_GATES_PER_CHANGE := 30
+
+# A new net that a spare drives over more than this half-perimeter (um) gets
+# a spare XOR2x2 as a buffer, within the change's limit, and 0 adds none.
+B0_REPEAT_UM ?= 40
 
 # Each change is named by the points it alters.
 B0_CHANGES := --change 'return=*u_branch.*,*u_itb.*,*u_lendec.*,*u_nfa.*,*u_ras.*' \
@@ -55,7 +60,15 @@ $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)
 	grep -v "^  changed" $(B0_DIR)/eco_map.log
 
 # ---------------------------------------------------------------- edit, route, splice
-$(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl
+# The edit's settings are kept in a file of their own, which changes only
+# with them, so that a new value edits and routes again.
+B0_EDIT_SETTINGS = repeat $(B0_REPEAT_UM) limit $(B0_GATES_PER_CHANGE)
+
+$(B0_DIR)/stamps/edit.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(B0_EDIT_SETTINGS)" | cmp -s - $@ || echo "$(B0_EDIT_SETTINGS)" > $@
+
+$(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl $(B0_DIR)/stamps/edit.txt
 	ECO_STEP=edit $(B0_STEP) -log $(B0_DIR)/eco_edit.log $(FLOW_DIR)/eco_b0.tcl
 
 # The touched nets are routed first in one session on the whole die, which
@@ -183,3 +196,30 @@ B0_SIGNOFF_CORES ?= 4
 
 b0-signoff: b0-src $(B0_DIR)/6_final.gds
 	signoff run signoff/ifu_b0.toml --out $(B0_DIR)/so_full -j $(B0_SIGNOFF_CORES)
+
+# ---------------------------------------------------------------- frozen M1 probe
+# Copies of A0 and B0 with one VIA12 changed each, judged by the frozen
+# check alone (runs/frozen_probe.rst). The case layouts serve that check
+# only and are neither DRC- nor LVS-clean. A failing case is a finding of
+# the probe, so only a run that could not judge (exit 2) stops the loop.
+PROBE_DIR     ?= $(B0_DIR)/probe
+PROBE_CASES   := a0_same a0_moved a0_new_net b0_same own_net moved new_net
+PROBE_OWN_NET ?= _008553_
+PROBE_NEW_NET ?= be_update_record[31]
+PROBE_AT      ?= 144.207 2.745
+
+.PHONY: b0-frozen-probe
+
+b0-frozen-probe: b0-src
+	@test -f $(ECO_START_DEF) -a -f $(B0_DIR)/6_final.def || (echo "b0-frozen-probe: no final DEF of A0 or B0"; false)
+	$(PYTHON) eco/frozen_probe.py --a0 $(ECO_START_DEF) --b0 $(B0_DIR)/6_final.def --start $(ECO_START) \
+	  --config signoff/ifu_b0.toml --own-net '$(PROBE_OWN_NET)' --new-net '$(PROBE_NEW_NET)' \
+	  --at $(PROBE_AT) --out $(PROBE_DIR)
+	for case in $(PROBE_CASES); do \
+	  PROBE_DEF=$(PROBE_DIR)/$$case.def PROBE_ODB=$(PROBE_DIR)/$$case.odb \
+	    $(B0_OPENROAD) -log $(PROBE_DIR)/$$case.log $(FLOW_DIR)/frozen_probe.tcl || exit 1; \
+	done
+	for case in $(PROBE_CASES); do \
+	  signoff run $(PROBE_DIR)/$$case.toml --only frozen -v --out build/signoff/probe-$$case; \
+	  test $$? -le 1 || exit 1; \
+	done

@@ -391,6 +391,7 @@ if {$step eq "edit"} {
     return $best
   }
 
+  set repeat_nets 0
   foreach change $changes {
     set gates [dict get $change_gates $change]
     set flops [dict get $change_flops $change]
@@ -952,7 +953,117 @@ if {$step eq "edit"} {
       lappend report [format "flop      %-8s %-4s %-18s %-22s %8s %8s  %-24s %s" $change - [$inst getName] $master \
         [um $x] [um $y] $register [join $pins " "]]
     }
-    lappend report [format "end       %-8s gates %d flops %d" $change [llength $gates] [llength $flops]]
+
+    # ---------------------------------------------------------------- repeaters
+    # A new net that a spare drives over more than B0_REPEAT_UM of
+    # half-perimeter gets a spare XOR2x2 as a buffer, its B input left on the
+    # group's tie-low, because the XOR2 is the only x2 cell of a group. Scan
+    # inputs stay on the driver, since a chain may pass only buffers and
+    # inverters. A spare flop's A0 loads are its scan link and the hold
+    # buffers on it, so only spare cells move off its output.
+    set repeaters 0
+    set room [expr {$::env(B0_GATE_LIMIT) - [llength $gates] - [llength $flops]}]
+    set driven {}
+    dict for {id inst} $assigned {
+      set flop [string match flop:* $id]
+      set output [$inst findITerm [expr {$flop ? "QN" : "Y"}]]
+      set net [$output getNet]
+      if {$::env(B0_REPEAT_UM) <= 0 || $net eq "NULL" || [$net isDoNotTouch] || [llength [$net getBTerms]] \
+          || [$net getSigType] eq "CLOCK"} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      set loads {}
+      set clocked 0
+      foreach iterm [$net getITerms] {
+        lassign [center [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+        if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+          set clocked 1
+        }
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI"} {
+          continue
+        }
+        if {!$flop || [string match spare_* [[$iterm getInst] getName]]} {
+          lappend loads $iterm
+        }
+      }
+      set xs [lsort -integer $xs]
+      set ys [lsort -integer $ys]
+      set length [expr {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]}]
+      if {!$clocked && [llength $loads] && $length > $::env(B0_REPEAT_UM) * 1000} {
+        lappend driven [list $output $length $loads]
+      }
+    }
+
+    foreach entry [lsort -integer -decreasing -index 1 $driven] {
+      lassign $entry output length loads
+      set net [$output getNet]
+      if {$repeaters >= $room} {
+        puts [format "eco_b0: %s has no gate left to repeat %s (%s um)" $change [$net getName] [um $length]]
+        continue
+      }
+      lassign [center [$output getInst]] dx dy
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $loads {
+        lassign [center [$iterm getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set lx [expr {$sum_x / [llength $loads]}]
+      set ly [expr {$sum_y / [llength $loads]}]
+
+      # The x1 driver's wire counts in full and the repeater's at 0.6, so
+      # the repeater lands nearer the driver and takes the far loads.
+      set repeater NULL
+      set best 1e30
+      foreach spare [dict get $::free_gates XOR2x2_ASAP7_75t_L] {
+        if {[dict exists $::all_taken [$spare getName]]} {
+          continue
+        }
+        lassign [center $spare] sx sy
+        set cost [expr {max(hypot($sx - $dx, $sy - $dy), 0.6 * hypot($sx - $lx, $sy - $ly))}]
+        if {$cost < $best} {
+          set best $cost
+          set repeater $spare
+        }
+      }
+      if {$repeater eq "NULL"} {
+        error "eco_b0: no free spare XOR2x2_ASAP7_75t_L left"
+      }
+      lassign [center $repeater] sx sy
+      set far {}
+      foreach iterm $loads {
+        lassign [center [$iterm getInst]] x y
+        if {hypot($x - $sx, $y - $sy) < hypot($x - $dx, $y - $dy)} {
+          lappend far $iterm
+        }
+      }
+      if {[llength $far] == 0} {
+        continue
+      }
+      dict set ::all_taken [$repeater getName] 1
+      incr repeaters
+      set repeated [odb::dbNet_create $block "eco_b0_rep_[incr repeat_nets]"]
+      move_pin [$repeater findITerm A] $net
+      move_pin [$repeater findITerm Y] $repeated
+      foreach iterm $far {
+        move_pin $iterm $repeated
+      }
+      set pins {}
+      foreach pin {A B Y} {
+        lappend pins "$pin=[[[$repeater findITerm $pin] getNet] getName]"
+      }
+      lappend report [format "gate      %-8s %-4s %-18s %-22s %8s %8s  %-24s %s" $change r$repeaters [$repeater getName] \
+        XOR2x2_ASAP7_75t_L [um $sx] [um $sy] (A*!B)+(!A*B) [join $pins " "]]
+      puts [format "eco_b0: %s repeats %s (%s um, %d loads) at %s, %d loads moved, %s um from the driver" \
+        $change [$net getName] [um $length] [llength $loads] [$repeater getName] [llength $far] \
+        [um [expr {hypot($sx - $dx, $sy - $dy)}]]]
+    }
+    lappend report [format "end       %-8s gates %d flops %d" $change [expr {[llength $gates] + $repeaters}] [llength $flops]]
   }
 
   # ---------------------------------------------------------------- wires
