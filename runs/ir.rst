@@ -145,6 +145,59 @@ at x = 20, next to the column, as VSS has them here at 1.58%. A VDD bump
 nearer the predictor column, or the column moved east, is needed to meet 2%
 with this grid.
 
+Write-clock gating and the floorplan
+====================================
+
+Three grids reached the bar of M8 and M9, so the fourth attempt lowers the
+current next to the west wall. Each 1R1W table (the four predictor tables and
+the ITB) had its write clock on the free-running clock. The macros' Liberty
+views charge 1.345 pJ on each clock edge, 2.42 mW a pin at 900 MHz, and the
+power check's workload (the bench's ``+test=workload`` run) decodes code with
+no branch, so it writes the tables only in the reset sweep. A clock gate in
+front of each ``wclk`` pin, enabled by the write enable with the sweep, takes
+12.1 mW (17.3 mA at 0.7 V) out of the west column. The read clocks and the
+single-port macros stay free, since their enables hold ``f0_valid``.
+
+The release database was being rebuilt for the first judgement, with the five
+write-clock rows of its power report cut by 2.42 mW each, but that rebuild was
+stopped in its global route to free the machine for the gated layout, so the
+gating was judged on placements. The power report was replaced by one made
+from the macro figures of the specification (section 12.4), 45.3 mW of
+Liberty power over the 13 macros, and 16.0 mW of cell power spread over the
+cells by area (``IR_SPREAD=1``). ``IR_CUT`` takes the 2.42 mW off each
+table's row. On the placement of the gated RTL in the release floorplan the
+ungated figures read 17.7 mV at the bimodal table, 0.7 mV under the sign-off
+figure of the release layout (18.4 mV), which calibrates the stand-in.
+
+Each candidate floorplan was placed from the gated netlist and probed. The
+predictor columns were moved east (``FLOORPLAN_EAST``) and down
+(``FLOORPLAN_OUTER_DROP``, ``FLOORPLAN_INNER_DROP``), the data macros and
+tags following in x. The results are in the following table, with the
+placement's worst setup slack at SS on ideal clocks before repair.
+
+==========  ====================  ==================  ==================  ===============================
+Candidate   East, outer, inner    VDD worst           VSS worst           Placed WNS at SS, worst path
+            drop (um)
+==========  ====================  ==================  ==================  ===============================
+E           0, 0, 0               11.9 mV (1.70%)     10.5 mV (1.51%)     -141.8 ps, ``r1_bytes_q``
+E ungated   0, 0, 0               17.7 mV (2.53%)     10.9 mV (1.55%)     -
+G           0, 10, 20             10.4 mV (1.48%)     10.7 mV (1.53%)     -410.0 ps, ``u_byteq``
+C           20, 26.4, 20          6.9 mV (0.99%)      11.3 mV (1.61%)     -693.6 ps, ``u_lendec.r2_length``
+==========  ====================  ==================  ==================  ===============================
+
+Moving every macro 20 um east (C) more than halves the drop, but the east
+logic loses 20 of its 69.5 um, and the length decoder's F2 paths were placed
+apart (nets of 36 fF, 690 ps over at placement). Dropping the columns alone
+(G) gains 1.5 mV. Its first global route after the clock tree read -360.2 ps
+at SS, with 1,036,319 um of wire and an overflow of 13 on M5 and M6, against
+-105.8 ps, 821,485 um and none for E at the same stage (the release layout
+read -95.1 ps there). G was stopped in the route's repair. With the gating
+in, the release arrangement (E) reads 1.70% on the probe, about 1.8% with
+the calibration, so no move was needed and the floorplan was kept. E's
+repaired global route read -20.1 ps at SS and +9.6 ps of hold at FF (the
+release layout: -10.0 and +10.9 ps). The lines are in
+``runs/excerpts/ir_gating_probe.txt``.
+
 What was not checked
 ====================
 

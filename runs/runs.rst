@@ -104,4 +104,8 @@ views, B0 release 2    400 ps       views          +5.0        -           +0.3 
 sign-off B0, rel. 2b   400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``eco_b0.rst``
 release 3, A0          400 ps       routed, GDS    +10.1       0.000       +0.104 FF   0         0      9,792             ``release.rst``
 release 3, B0          400 ps       routed, GDS    +5.0        0.000       +0.297 FF   0         67     9,792             ``release.rst``
+IR probe E, gated      400 ps       placement      -141.8      -4.711      -           -         -      -                 ``ir.rst``
+IR probe G, columns    400 ps       global route   -360.2      -100.6      -42.7 FF    13        -      -                 ``ir.rst``
+IR probe C, all east   400 ps       placement      -693.6      -103.1      -           -         -      -                 ``ir.rst``
+gated A0, E            400 ps       global route   -20.1       -0.132      +9.6 FF     0         -      -                 ``ir.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

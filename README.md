@@ -23,7 +23,48 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 Neither revision is **signed off**. Release 1.0 (commit 0d1cb75, section
 Release below) rebuilt both from a clean clone in one unbroken `make
-signoff` with the figures given here. A0 was first rebuilt from a clean clone by
+signoff` with the figures given here.
+
+Work toward release 1.1 changed the design after release 1.0, so main no
+longer builds release 1.0's layout:
+
+* The write clock of each 1R1W table (the four predictor tables and the ITB)
+  now passes a clock gate enabled by its write enable with the reset sweep,
+  hung beside the macro branch's head with a BUFx12 to the pin
+  (specification, sections 11.5 and 12.4). The locked bench, coverage and
+  mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`,
+  all five passing, the lock check counted), and CI passed at 0665fa7. On
+  the IR probe, with power made from the specification's macro figures,
+  the kept floorplan drops 1.70% on VDD with the gates and 2.53% without
+  (the release layout's sign-off read 2.63%). Moves of the predictor
+  columns toward the VDD bumps read 1.48% and 0.99% but cost 250 to 550 ps
+  of placed or routed setup, so the floorplan is kept (`runs/ir.rst`).
+  The gated A0 reached global route with -20.1 ps at SS and +9.6 ps of hold
+  at FF (release: -10.0 and +10.9 ps). Its detailed route, ECO stage and
+  sign-off had not finished when this was written, so its IR drop is not
+  yet a sign-off figure, and the table below is still release 1.0's.
+* B0's edit step puts a spare XOR2x2 as a buffer on each new spare-driven
+  net over 40 um (`B0_REPEAT_UM`), within the 30 gates of a change. It has
+  been tried only on a clock-tree stand-in of A0 (worst estimated slew 384
+  to 203 ps at SS, return change at 30 of 30 gates); no routed B0 has been
+  made with it.
+* `make b0-frozen-probe` probes what the frozen check's M1 item compares
+  (`runs/frozen_probe.rst`). Rehearsed on the platform's gcd example, a
+  VIA12 kept at its A0 place on a new net was not counted. It has not run
+  on B0, so the `tool:` row stands.
+* B0 is still routed in a separate session. The incremental route of the
+  whole B0 database, with pin-end obstructions, a VIA12 comparison and the
+  XOR as a gate of the stage, has not been built (design review, section 5,
+  C1).
+
+The lock check compares the project with a lock folder beside the
+checkout. It passed in the function checks above and in the runs made in
+the project's own checkout. The release runs' clones had no such folder, so
+their sign-offs gave it N/A, which is why they count 27 and 24 checks
+passed. A clean-clone `make signoff` of 8010bd1 made on another machine,
+with the lock beside the clone, reproduced release 1.0 (exit status 0 in
+4 h 03 min, the same figures) and counted the lock check as passed, giving
+28 and 25. A0 was first rebuilt from a clean clone by
 `make signoff`, the second release run (`runs/release.rst`, sections 10
 and 11), and `signoff run signoff/ifu.toml`, both modes and all three
 corners, passes every check on it but one: 27 checks pass and IR drop on
@@ -176,9 +217,9 @@ SIGNOFF OPEN on IR drop (VDD 2.63%, three grids), and B0 is SIGNOFF OPEN on
 IR drop, routing (67 markers), DRC (17), slew (14 pins; no fix tried yet)
 and the frozen check's M1 item (a tool row), each under its row in
 `signoff/pending`. `make views` wrote and read back both revisions' views in
-that clone. Later commits change records only (README, `runs/` and the
-reasons in `signoff/pending`), so the flow, design and bench files of main
-are those of 0d1cb75.
+that clone. Commits up to 8010bd1 changed records only (README, `runs/` and the
+reasons in `signoff/pending`). Later ones change the RTL, the flow and the B0
+stage (Status above), and no release run has been made of them.
 
 Earlier runs. The first such run (`runs/release.rst`) started from
 commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
