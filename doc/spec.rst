@@ -1176,6 +1176,21 @@ way 3's data macro, where the upper layers add little. VSS meets the
 limit. VDD misses it by 4.2 mV. M8 and M9 take 16.2 mV against their 8.0 mV,
 while every layer below M8 is within its share.
 
+The write clocks of the five 1R1W tables are gated (section 11.5). A
+macro's Liberty view charges 1.345 pJ on each clock edge, so a running
+clock pin costs 2 x 1.345 pJ x 0.9 GHz = 2.42 mW, or 3.46 mA at 0.7 V. The
+workload decodes code without a branch, so after the reset sweep it writes
+no table, and the gates take 12.1 mW (17.3 mA) out of the west column,
+which falls from 69 to 52 mA. These figures rest on the abstract Liberty
+views of the macros and are estimates. On the IR probe of a placement of
+this floorplan (``runs/ir.rst``) the worst VDD drop falls from 17.7 mV
+(2.53%) to 11.9 mV (1.70%). The update of a conditional branch writes up
+to three tables (bimodal, one gshare half and the chooser), and that of an
+indirect branch the ITB. With all five write clocks running in every cycle, as with one
+update of every table in every cycle, the drop is the ungated one, 2.53%
+on the probe and 2.63% in the sign-off of the ungated release layout, so
+the limit holds only while updates stay rare.
+
 ==================
 13. Timing budgets
 ==================
