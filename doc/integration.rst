@@ -138,6 +138,14 @@ through the bumps to the pads belongs to the chip's share. The block's drop is
 computed at the power of its workload run, with 3 mW added for each data macro
 and 1.5 mW for each other macro. The measured drop is given in section 9.
 
+From commit 0665fa7 on, the write clocks of the five 1R1W tables are gated
+by their write enables, which takes an estimated 12.1 mW (17.3 mA) out of
+the block's west side while no table is written (specification, section
+12.4). The block's drop then depends on the rate of branch updates. With
+every write clock running it is that of release 1.0, 2.63% on VDD. The
+gated layout has not yet been signed off, so its drop and power at the
+workload are not yet sign-off figures.
+
 ==============================
 5. Clocks and port timing
 ==============================
@@ -151,7 +159,10 @@ register port and drives only the ``reg_clk`` side of the port. The two clocks
 are asynchronous, and the block needs no relation between them. The macro
 clock pins are driven from the register tree about 40 ps ahead of the
 registers' mean arrival at FF, which is inside the block and needs nothing
-from the chip.
+from the chip. From commit 0665fa7 on, the write clock of each 1R1W table
+passes a clock gate fed from the same trunk net as the macro branch, so the
+arrivals of the table below are release 1.0's and will be measured again
+on the gated layout.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore balance its clock so that its own registers at the
