@@ -33,7 +33,9 @@ longer builds release 1.0's layout:
   hung beside the macro branch's head with a BUFx12 to the pin
   (specification, sections 11.5 and 12.4). The locked bench, coverage and
   mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`,
-  all five passing, the lock check counted), and CI passed at 0665fa7. On
+  all five passing, the lock check counted). CI passed at 0665fa7 in
+  3,406 s and at 6a9a1f3 in 2,939 s, both at the lowest priority beside the
+  gated A0's detailed route, which held 12 of the 15 cores. On
   the IR probe, with power made from the specification's macro figures,
   the kept floorplan drops 1.70% on VDD with the gates and 2.53% without
   (the release layout's sign-off read 2.63%). Moves of the predictor
