@@ -198,6 +198,50 @@ repaired global route read -20.1 ps at SS and +9.6 ps of hold at FF (the
 release layout: -10.0 and +10.9 ps). The lines are in
 ``runs/excerpts/ir_gating_probe.txt``.
 
+Gated A0, routed
+================
+
+The kept floorplan with the gated RTL (candidate E) was taken through the
+detailed route, the ECO stage and the finish stage in its own build folder,
+at the flow's pinned thread counts. The detailed route took 2 h 22 min at 12
+threads (with CI and the candidates' probes beside it at the lowest
+priority for its first hour), with a peak of 31.4 GB, and left 37,014,
+9,762, 8,550, 352, 39, 9, 4, 4 and 0 violations after its nine iterations
+(release 1.0: 37,698 to 0 in ten). The ECO stage's swaps took the flow's
+setup estimate from -20.6 to -6.4 ps at SS on ``u_icache.r1_bytes_q[89]``
+and no further in two more rounds.
+
+The whole ``signoff run signoff/ifu.toml`` on it gave the figures of the
+following table. The ir check passed on both rails.
+
+=============================  ======================  =======================
+Figure                         Release 1.0             Gated A0
+=============================  ======================  =======================
+VDD drop                       18.4 mV (2.63%)         13.0 mV (1.857%), at the bimodal table
+VSS drop                       pass                    10.5 mV (1.506%), at the tag of way 3
+Power at the workload          87.3 mW                 76.1 mW
+Setup at SS                    +10.1 ps                +5.8 ps
+Hold at FF                     +0.104 ps               +3.2 ps
+Wire length                    707,489 um              691,319 um
+DRC, routing, electrical       pass                    pass
+=============================  ======================  =======================
+
+Each 1R1W table's row in the power report fell from 4.97 to 2.76 mW, and
+the BUFx12 after each gate draws 1.4 uW, so the gated clocks ran only in
+the reset sweep. On the probe the same floorplan had read 1.70%, so the
+probe read 1.1 mV low here, against 0.7 mV for the ungated release layout.
+The finish stage's report gives each table's write clock 22 to 25 ps ahead
+of its read clock at FF (``wclk`` 118.8 to 130.1 ps, ``rclk`` 141.9 to
+154.0 ps), since the gate stands in for the branch's head buffer and its
+wire. Hold at the write pins is +53.3 ps at FF at the least
+(``u_itb.buffer.macro/wdata_in[54]``), and setup +250.9 ps at SS.
+
+The probe on the final database with the sign-off's power report reads the
+sign-off's figures (13.0 and 10.5 mV). Its drop map, VDD left and VSS right
+on the scale of the earlier maps, follows.
+
+.. image:: ir_gated.png
+
 What was not checked
 ====================
 

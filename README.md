@@ -8,9 +8,9 @@ PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 65,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the routed layout of the release runs (`make
-signoff` in a clean clone; the first from commit c4d8131, the second from
-bb2d87a, whose layout differs only in three cells' Vt): the 13 macros outlined and named, the
+The layout picture shows the routed layout of A0 with gated write clocks,
+built in the project's checkout from commits 0665fa7 to 6626ddc, in the
+floorplan of the release runs: the 13 macros outlined and named, the
 standard-cell density shaded and the signal wiring drawn lightly, by
 `flow/layout_picture.py` from the final DEF. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
@@ -35,16 +35,27 @@ longer builds release 1.0's layout:
   mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`,
   all five passing, the lock check counted). CI passed at 0665fa7 in
   3,406 s and at 6a9a1f3 in 2,939 s, both at the lowest priority beside the
-  gated A0's detailed route, which held 12 of the 15 cores. On
-  the IR probe, with power made from the specification's macro figures,
-  the kept floorplan drops 1.70% on VDD with the gates and 2.53% without
-  (the release layout's sign-off read 2.63%). Moves of the predictor
-  columns toward the VDD bumps read 1.48% and 0.99% but cost 250 to 550 ps
-  of placed or routed setup, so the floorplan is kept (`runs/ir.rst`).
-  The gated A0 reached global route with -20.1 ps at SS and +9.6 ps of hold
-  at FF (release: -10.0 and +10.9 ps). Its detailed route, ECO stage and
-  sign-off had not finished when this was written, so its IR drop is not
-  yet a sign-off figure, and the table below is still release 1.0's.
+  gated A0's detailed route, which held 12 of the 15 cores. On the IR probe,
+  with power made from the specification's macro figures, the kept
+  floorplan dropped 1.70% on VDD with the gates and 2.53% without. Moves of
+  the predictor columns toward the VDD bumps read 1.48% and 0.99% but cost
+  250 to 550 ps of placed or routed setup, so the floorplan is kept
+  (`runs/ir.rst`).
+* The gated A0 was routed in the project's checkout, not in a clean clone
+  (`runs/ir.rst`, section Gated A0, routed). Its whole `signoff run
+  signoff/ifu.toml` passed IR drop on both rails (VDD 1.857%, 13.0 mV, and
+  VSS 1.506%), setup (+5.8 ps at SS), hold (+3.2 ps at FF), electrical,
+  DRC, routing, LVS, equivalence and gate-level simulation, 27 checks in
+  all. It failed only on the `ifu:ir` pending row, which nothing failed
+  under any more and which is now removed, and on the record of power
+  (76.1 mW, against 87.3 mW) and wire length. A second whole run with
+  `--record` follows in the section on the closing session below. The
+  floorplan check and the project checks pass (SLVT 3.18%, spares 2.23%
+  within 27.3 um, eight chains, both reset runs) except the B0 margin:
+  `make checks` fails because the finish stage's report finds no figure
+  for `sel_ras`, whose net drives an inverter (`_068252_`) ahead of the
+  select registers in this layout, and the report follows only buffers.
+  The other eight points keep 277 ps and more.
 * B0's edit step puts a spare XOR2x2 as a buffer on each new spare-driven
   net over 40 um (`B0_REPEAT_UM`), within the 30 gates of a change. It has
   been tried only on a clock-tree stand-in of A0 (worst estimated slew 384
