@@ -21,7 +21,9 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-Neither revision is **signed off**. Release 1.0 (commit 0d1cb75, section
+A0 with gated write clocks gave SIGNOFF PASS in the project's checkout
+(below), and no release run has been made of it. B0 is not **signed off**.
+Release 1.0 (commit 0d1cb75, section
 Release below) rebuilt both from a clean clone in one unbroken `make
 signoff` with the figures given here.
 
@@ -49,7 +51,15 @@ longer builds release 1.0's layout:
   all. It failed only on the `ifu:ir` pending row, which nothing failed
   under any more and which is now removed, and on the record of power
   (76.1 mW, against 87.3 mW) and wire length. A second whole run with
-  `--record` follows in the section on the closing session below. The
+  `--record`, on the same layout with the row removed, gave **SIGNOFF PASS**
+  for `ifu` with 28 checks passed and exit status 0
+  (`runs/excerpts/gated_a0_signoff_pass.txt`). It was run in the project's
+  checkout on a layout built there over several commits, not by `make
+  signoff` from a clean clone, so release 1.1 has not been made. Where the
+  command sampled, its notes say so: `drc` ran the deck on 59 of the die's
+  294 windows (no further seeds were run), and `rtl` left 29 of 20,883
+  compare points of `u_lendec.r2_length` to 20,000 random cycles, so its
+  equivalence is not a full proof there. The
   floorplan check and the project checks pass (SLVT 3.18%, spares 2.23%
   within 27.3 um, eight chains, both reset runs) except the B0 margin:
   `make checks` fails because the finish stage's report finds no figure
