@@ -354,19 +354,21 @@ the run that covers each and its state.
 |      |          | paths about 25 ps, which placed      | because with the gating in the probe | -360 ps at SS and 26% more wire  |
 |      |          | timing does not show.                | of the release arrangement reads     | at the first global route        |
 |      |          |                                      | 1.70%, and every move tried cost     | against -106 ps kept. A0 ir in   |
-|      |          |                                      | timing.                              | the sign-off run: not yet run,   |
-|      |          |                                      |                                      | the gated A0 being in its        |
-|      |          |                                      |                                      | detailed route at this record.   |
-|      |          |                                      |                                      | Open..                           |
+|      |          |                                      | timing.                              | the sign-off run: VDD 1.857% and |
+|      |          |                                      |                                      | VSS 1.506% in the whole sign-off |
+|      |          |                                      |                                      | of the routed gated A0           |
+|      |          |                                      |                                      | (runs/ir.rst). Passed..          |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C3   | medium   | A macro clock pin costs 2.42 mW.     | Only the five wclk pins are gated,   | Locked bench, coverage and       |
 |      |          | Every read and single-port enable    | by the write enable with the sweep,  | mutants pass on the gated RTL    |
 |      |          | holds f0_valid, high in every cycle, | each gate beside the branch's head   | (the function checks of signoff  |
 |      |          | so gating every pin saves only the   | with a BUFx12 to its pin. The        | run --only). Sign-off rtl and    |
-|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: not yet run.      |
-|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | Write-pin hold at FF in the      |
-|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | finish report: not yet run.      |
-|      |          |                                      |                                      | Open..                           |
+|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: pass, with 29     |
+|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | compare points left to random    |
+|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | cycles. Write-pin hold at FF in  |
+|      |          |                                      |                                      | the finish report: +53.3 ps at   |
+|      |          |                                      |                                      | the least, setup +250.9 ps at    |
+|      |          |                                      |                                      | SS. Passed..                     |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C4   | medium   | The IR probe takes instance power    | The probe cuts named rows (IR_CUT)   | The release database was not     |
 |      |          | from a power report and stops under  | and spreads unmatched cell power by  | rebuilt (its run was stopped in  |
