@@ -67,10 +67,15 @@ longer builds release 1.0's layout:
   select registers in this layout, and the report follows only buffers.
   The other eight points keep 277 ps and more.
 * B0's edit step puts a spare XOR2x2 as a buffer on each new spare-driven
-  net over 40 um (`B0_REPEAT_UM`), within the 30 gates of a change. It has
-  been tried only on a clock-tree stand-in of A0 (worst estimated slew 384
-  to 203 ps at SS, return change at 30 of 30 gates); no routed B0 has been
-  made with it.
+  net over 40 um (`B0_REPEAT_UM`), within the 30 gates of a change. B0 made
+  by `make b0-eco` on the gated A0 used 25 gates and 4 flops for the return
+  change and 11 and 1 for force bimodal, six of the gates as buffers, and
+  its netlist matched B0's (`runs/eco_b0.rst`, section 12). Its whole
+  sign-off passed electrical, so B0's slew misses are gone, and failed LVS
+  on two M2 shorts that the separate-session route left and hold by 23.0 ps
+  at FF at a spare flop fed from the input `be_update_record[32]`. Both
+  stand under new rows of `signoff/pending`, with routing, DRC and the
+  frozen M1 item. B0 is not signed off.
 * `make b0-frozen-probe` probes what the frozen check's M1 item compares
   (`runs/frozen_probe.rst`). Rehearsed on the platform's gcd example, a
   VIA12 kept at its A0 place on a new net was not counted. It has not run
