@@ -108,4 +108,6 @@ IR probe E, gated      400 ps       placement      -141.8      -4.711      -    
 IR probe G, columns    400 ps       global route   -360.2      -100.6      -42.7 FF    13        -      -                 ``ir.rst``
 IR probe C, all east   400 ps       placement      -693.6      -103.1      -           -         -      -                 ``ir.rst``
 gated A0, E            400 ps       global route   -20.1       -0.132      +9.6 FF     0         -      -                 ``ir.rst``
+sign-off, gated A0     400 ps       routed, GDS    +5.8        0.000       +3.2 FF     0         0      9,775             ``ir.rst``
+eco B0, gated A0       400 ps       routed, GDS    met         -           -23.0 FF    -         46     -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
