@@ -188,6 +188,8 @@ frozen outline to 57.58% at the start.
 Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
+Rows of the gated A0 and its B0 name those runs; the other rows are release
+1.0's or earlier and were not measured again on the gated layout.
 The third release run (commit 0d1cb75, `runs/release.rst`, section 12) gave
 again the table's figures of the detailed route, both sign-offs (setup,
 hold, IR drop, electrical, routing and DRC), the project checks, B0's gate
@@ -213,8 +215,8 @@ figures were not compared.
 | Setup at SS, global-route parasitics | 0 ps, repaired with 30 ps in hand | -10.0 ps (TNS -0.07 ns), hold +12.1 ps SS, +10.9 ps FF | `runs/release.rst`, release run (c4d8131/4d95a85) |
 | ECO margin at the B0 insertion points | 100 ps | 392.7 to 1,921.4 ps at all 9 points with the nearest spare | finish stage and `make checks`, second release run (bb2d87a/a83ddf2) |
 | Detailed route | no violation | 0 after ten iterations (707,489 um, 999,708 vias), both release runs alike | `runs/release.rst`, second release run (bb2d87a/a83ddf2) |
-| Setup and hold, routed and extracted | 0 ps | SS setup +10.1 ps, hold +0.104 ps (FF); -0.48 ps FF on the first release run, -41.6 ps setup at 49b31c8 | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| IR drop | at most 2% per rail | VDD 2.63%, VSS pass (8.72% and 5.42% at 49b31c8) | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF) on the gated A0; +10.1 ps and +0.104 ps in release 1.0 | whole `signoff run` of the gated A0 in the checkout (aa63311, `runs/ir.rst`) |
+| IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506% on the gated A0; VDD 2.63% in release 1.0 | whole `signoff run` of the gated A0 in the checkout (aa63311, `runs/ir.rst`) |
 | Spare cells | at least 2% of cell area, 30 um | 2.24%, every row point within 26.3 um (177 groups) | `checks/spares`, second release run (bb2d87a/a83ddf2) |
 | SLVT share | at most 28% of cells | 3.99% (3,167 of 79,410) | `checks/vt_share`, second release run (bb2d87a/a83ddf2) |
 | Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
@@ -224,9 +226,10 @@ figures were not compared.
 | B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the second release run's A0, stage of aa0d7e6 |
 | B0 setup and hold, routed and extracted | 0 ps | SS setup +5.0 ps, hold +0.297 ps FF (-311.7 ps on the closure run's A0) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
 | B0 routing and DRC | no marker | 67 routing and 17 DRC corner and end-of-line markers between rerouted and held nets | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 electrical | no miss | 14 pins over the slew limit at SS (worst 0.535 ns), on nets that x1 spare cells drive | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 electrical | no miss | pass with the spare buffers (14 pins over the slew limit in release 1.0) | `make b0-signoff` on B0 of the gated A0 in the checkout (c492b80, `runs/eco_b0.rst` section 12), run not ended |
+| B0 LVS and hold | pass, 0 ps | 2 M2 shorts; hold -23.0 ps at FF at `spare_127_ff0/D` | `make b0-signoff` on B0 of the gated A0 in the checkout (c492b80, `runs/eco_b0.rst` section 12), run not ended |
 | B0 equivalence, bench, gate-level simulation, LVS | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 IR drop | at most 2% per rail | VDD 2.63%, VSS pass, as A0 | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
+| B0 IR drop | at most 2% per rail | VDD 2.63%, VSS pass, as A0, in release 1.0; not yet reported on B0 of the gated A0 | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
 | Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
 | Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
