@@ -114,8 +114,11 @@ proc eco_in_cone {iterm patterns} {
   return 1
 }
 
-# The loads of a net in the cone, looking through a buffer whose loads lie
-# partly outside it.
+# The loads of a net in the cone, looking through a buffer or an inverter
+# whose loads lie partly outside it. Repair may put either between a named
+# net and its registers (the routed layout of the gated A0 has an inverter
+# after sel_ras). The trial then cuts the net that the loads share, and the
+# polarity, which B0 settles by its own mapping, is not modelled.
 proc eco_cone_loads {net patterns} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -124,7 +127,7 @@ proc eco_cone_loads {net patterns} {
     }
     if {[eco_in_cone $iterm $patterns]} {
       lappend loads $iterm
-    } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
       set out [[$iterm getInst] findITerm Y]
       if {[$out getNet] ne "NULL"} {
         lappend loads {*}[eco_cone_loads [$out getNet] $patterns]
@@ -187,6 +190,16 @@ foreach {point name role patterns} $eco_cuts {
       continue
     }
     set loads [eco_cone_loads $net $patterns]
+    if {[llength $loads]} {
+      set net [[lindex $loads 0] getNet]
+      set shared {}
+      foreach iterm $loads {
+        if {[$iterm getNet] eq $net} {
+          lappend shared $iterm
+        }
+      }
+      set loads $shared
+    }
   }
   if {![llength $loads]} {
     puts [format "eco margin: %-14s no load of %s in the cone in this layout" $point $name]
