@@ -7,7 +7,7 @@ ECO_START     ?= build/ifu/6_final.odb
 ECO_START_GDS ?= $(ECO_START:.odb=.gds)
 B0_SYNTH      ?= $(B0_DIR)/1_synth.v
 B0_OPENROAD   := openroad -no_init -no_splash -exit -threads 4
-B0_STEP        = BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) B0_REPEAT_UM=$(B0_REPEAT_UM) \
+B0_STEP        = BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) B0_REPEAT_UM=$(B0_REPEAT_UM) B0_HOLD_UM=$(B0_HOLD_UM) \
                  B0_GATE_LIMIT=$(B0_GATES_PER_CHANGE) $(B0_OPENROAD)
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
@@ -18,14 +18,24 @@ B0_GATES_PER_CHANGE := 30
 # a spare XOR2x2 as a buffer, within the change's limit, and 0 adds none.
 B0_REPEAT_UM ?= 40
 
+# A port path into a spare flop shorter than this (um) counts against a
+# mapping, since B0 has no hold buffer for it. At 45 um the B0 of the gated
+# A0 missed hold at FF by 23.0 ps in sign-off (15.9 ps on the edit's
+# estimate); at 90 um the edit's estimate read +14.8 ps there, about 0.6 ps
+# a um (runs/eco_b0.rst, section 13).
+B0_HOLD_UM ?= 90
+
 # Each change is named by the points it alters.
 B0_CHANGES := --change 'return=*u_branch.*,*u_itb.*,*u_lendec.*,*u_nfa.*,*u_ras.*' \
               --change 'bimodal=*u_regs.*,*u_bpred.*'
 
 .PHONY: b0-eco b0-gds b0-count b0-xor b0-checks b0-checks-bad b0-signoff
 
+# The layout XOR of the layers below M2, M1 included, against A0 is a gate
+# of the stage: any difference fails it.
 b0-eco: b0-synth
 	$(MAKE) --no-print-directory $(B0_DIR)/eco_b0.rpt $(B0_DIR)/6_final.gds
+	$(MAKE) --no-print-directory b0-xor
 
 b0-gds: $(B0_DIR)/6_final.gds
 
@@ -62,7 +72,7 @@ $(B0_DIR)/eco_patch.tcl: $(B0_DIR)/a0.v $(B0_SYNTH) $(B0_LIBS)
 # ---------------------------------------------------------------- edit, route, splice
 # The edit's settings are kept in a file of their own, which changes only
 # with them, so that a new value edits and routes again.
-B0_EDIT_SETTINGS = repeat $(B0_REPEAT_UM) limit $(B0_GATES_PER_CHANGE)
+B0_EDIT_SETTINGS = repeat $(B0_REPEAT_UM) hold $(B0_HOLD_UM) limit $(B0_GATES_PER_CHANGE)
 
 $(B0_DIR)/stamps/edit.txt: FORCE
 	@mkdir -p $(@D)
@@ -111,6 +121,22 @@ B0_PARALLEL     := 3
 B0_WAVE_THREADS := 4
 ECO_START_DEF ?= $(ECO_START:.odb=.def)
 
+# With B0_ROUTE=incremental the touched nets are routed instead in the whole
+# patched database, in which every A0 net is an ordinary routed net that the
+# router may take up, for at most B0_ROUTE_ITERATIONS iterations, and the M1
+# landings of the nets that it took up are kept (eco/b0_eco.py keep).
+B0_ROUTE            ?= separate
+B0_ROUTE_ITERATIONS ?= 20
+
+ifeq ($(B0_ROUTE),incremental)
+$(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
+	@test -f $(ECO_START_DEF) || (echo "b0: no start DEF $(ECO_START_DEF)"; false)
+	ECO_STEP=incremental ECO_ROUTE_THREADS=$(B0_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
+	  ECO_ROUTED=$(B0_DIR)/eco_incremental.def $(B0_STEP) -log $(B0_DIR)/eco_incremental.log $(FLOW_DIR)/eco_b0.tcl
+	$(PYTHON) eco/b0_eco.py keep --a0 $(ECO_START_DEF) --routed $(B0_DIR)/eco_incremental.def \
+	  --nets $(B0_DIR)/eco_nets.txt --landings $(B0_DIR)/eco_landings.txt --stubs $(B0_DIR)/eco_stubs.txt \
+	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --report $(B0_DIR)/eco_route.rpt --out $@
+else
 $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	@test -f $(ECO_START_DEF) || (echo "b0: no start DEF $(ECO_START_DEF)"; false)
 	$(PYTHON) eco/b0_eco.py batches --nets $(B0_DIR)/eco_nets.txt --def $< --size $(B0_BATCH) --span $(B0_SPAN) \
@@ -121,6 +147,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
 	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
 	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
+endif
 
 # ---------------------------------------------------------------- B0 views and timing
 $(B0_DIR)/6_final.odb $(B0_DIR)/6_final.def $(B0_DIR)/6_final.v $(B0_DIR)/eco_timing_after.rpt &: $(B0_DIR)/eco_spliced.def

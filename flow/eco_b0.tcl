@@ -597,10 +597,10 @@ if {$step eq "edit"} {
     # cell in turn tries the free spares of its kind near it and the places
     # of the other cells of its kind, and keeps the move that lowers the
     # longest port path, half the sum of the port paths and a quarter of the
-    # pulls' length. A port path into a spare flop shorter than 45 um
+    # pulls' length. A port path into a spare flop shorter than B0_HOLD_UM
     # leaves too little hold at FF, because its inputs may arrive at 0 ps and
     # B0 has no hold buffer to add, so every um that it lacks costs twice.
-    set ::hold_length 45000
+    set ::hold_length [expr {$::env(B0_HOLD_UM) * 1000}]
     set drivers {}
     dict for {id cell} $cells {
       foreach connection [lindex $cell 1] {
@@ -1488,6 +1488,195 @@ if {$step eq "route"} {
     error "eco_b0: nets left unrouted: $open"
   }
 
+  write_def $::env(ECO_ROUTED)
+  exit
+}
+
+# ================================================================ incremental route
+# The touched nets are routed in the whole patched database, in which every
+# A0 net is an ordinary routed net that the router may take up on M2 to M7.
+# A new landing on an M1 pin must lie inside the pin, so that M1 keeps its
+# shape: the router's via-in-pin rule holds only the cut, so every end of
+# each M1 pin shape of every signal pin gets a thin M1 obstruction beyond
+# it, less the pin's own shapes and the M1 of the A0 wiring already there.
+# The obstructions leave the database before it is written, and the M1 of
+# each A0 net that the router took up is kept by eco/b0_eco.py keep.
+if {$step eq "incremental"} {
+  read_db $build/eco_patched.odb
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m1 [$tech findLayer M1]
+
+  set handle [open $build/eco_nets.txt]
+  set touched {}
+  foreach name [split [string trim [read $handle]] \n] {
+    dict set touched $name 1
+  }
+  close $handle
+
+  # M1 of the routed wiring, in bins of 1 um
+  set via_m1 {}
+  foreach via [$tech getVias] {
+    foreach box [$via getBoxes] {
+      if {[$box getTechLayer] eq $m1} {
+        dict set via_m1 [$via getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set wired {}
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set iterator [odb::new_dbWirePathItr]
+    odb::dbWirePathItr_begin $iterator [$net getWire]
+    while {[odb::dbWirePathItr_getNextPath $iterator $path]} {
+      while {[odb::dbWirePathItr_getNextShape $iterator $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || ![dict exists $via_m1 [$via getName]]} {
+            continue
+          }
+          set bbox [$via getBBox]
+          lassign [dict get $via_m1 [$via getName]] x1 y1 x2 y2
+          set dx [expr {[$shape xMin] - [$bbox xMin]}]
+          set dy [expr {[$shape yMin] - [$bbox yMin]}]
+          set rect [list [expr {$x1 + $dx}] [expr {$y1 + $dy}] [expr {$x2 + $dx}] [expr {$y2 + $dy}]]
+        } elseif {[$shape getTechLayer] eq $m1} {
+          set rect [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        } else {
+          continue
+        }
+        dict lappend wired "[expr {[lindex $rect 0] / 1000}],[expr {[lindex $rect 1] / 1000}]" $rect
+      }
+    }
+    odb::delete_dbWirePathItr $iterator
+  }
+
+  # A cap less the shapes that it meets, cut along its long side.
+  proc cap_pieces {cap shapes} {
+    lassign $cap cx1 cy1 cx2 cy2
+    set along_x [expr {$cx2 - $cx1 >= $cy2 - $cy1}]
+    set spans [list [expr {$along_x ? [list $cx1 $cx2] : [list $cy1 $cy2]}]]
+    foreach other $shapes {
+      lassign $other ox1 oy1 ox2 oy2
+      if {!($cx1 < $ox2 && $cx2 > $ox1 && $cy1 < $oy2 && $cy2 > $oy1)} {
+        continue
+      }
+      lassign [expr {$along_x ? [list $ox1 $ox2] : [list $oy1 $oy2]}] cut1 cut2
+      set kept {}
+      foreach span $spans {
+        lassign $span low high
+        if {$cut1 > $low} {
+          lappend kept [list $low [expr {min($high, $cut1)}]]
+        }
+        if {$cut2 < $high} {
+          lappend kept [list [expr {max($low, $cut2)}] $high]
+        }
+      }
+      set spans $kept
+    }
+    set pieces {}
+    foreach span $spans {
+      lassign $span low high
+      if {$high > $low} {
+        lappend pieces [expr {$along_x ? [list $low $cy1 $high $cy2] : [list $cx1 $low $cx2 $high]}]
+      }
+    }
+    return $pieces
+  }
+
+  set caps {}
+  set pins 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set origin_x [$box xMin]
+    set origin_y [$box yMin]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr pins
+      set shapes {}
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach geometry [$mpin getGeometry] {
+          if {[$geometry getTechLayer] ne $m1} {
+            continue
+          }
+          set x1 [$geometry xMin]
+          set x2 [$geometry xMax]
+          set y1 [$geometry yMin]
+          set y2 [$geometry yMax]
+          if {$orient in {MY R180}} {
+            lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+          }
+          if {$orient in {MX R180}} {
+            lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+          }
+          lappend shapes [list [expr {$origin_x + $x1}] [expr {$origin_y + $y1}] [expr {$origin_x + $x2}] [expr {$origin_y + $y2}]]
+        }
+      }
+      foreach shape $shapes {
+        lassign $shape x1 y1 x2 y2
+        set ends [list [list $x1 $y2 $x2 [expr {$y2 + 12}]] [list $x1 [expr {$y1 - 12}] $x2 $y1]]
+        if {$x2 - $x1 > $y2 - $y1} {
+          lappend ends [list [expr {$x1 - 12}] $y1 $x1 $y2] [list $x2 $y1 [expr {$x2 + 12}] $y2]
+        }
+        foreach cap $ends {
+          set near $shapes
+          lassign $cap cx1 cy1 cx2 cy2
+          for {set bx [expr {$cx1 / 1000 - 1}]} {$bx <= $cx2 / 1000} {incr bx} {
+            for {set by [expr {$cy1 / 1000 - 1}]} {$by <= $cy2 / 1000} {incr by} {
+              if {[dict exists $wired "$bx,$by"]} {
+                lappend near {*}[dict get $wired "$bx,$by"]
+              }
+            }
+          }
+          foreach piece [cap_pieces $cap $near] {
+            lappend caps [odb::dbObstruction_create $block $m1 {*}$piece]
+          }
+        }
+      }
+    }
+  }
+  puts "eco_b0: [llength $caps] M1 caps at the pin ends of $pins signal pins"
+
+  # The router's threads, for the pin access too, are pinned by
+  # ECO_ROUTE_THREADS (eco/b0.mk).
+  set_thread_count $::env(ECO_ROUTE_THREADS)
+  set_routing_layers -signal M2-M7
+  pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+  global_route -verbose -allow_congestion
+  detailed_route \
+    -via_in_pin_bottom_layer M1 \
+    -via_in_pin_top_layer M1 \
+    -droute_end_iter $::env(ECO_ROUTE_ITERATIONS) \
+    -output_drc $::env(ECO_ROUTED).drc \
+    -verbose 1
+
+  set open {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend open $name
+    }
+  }
+  if {[llength $open]} {
+    error "eco_b0: nets left unrouted: $open"
+  }
+  foreach cap $caps {
+    odb::dbObstruction_destroy $cap
+  }
   write_def $::env(ECO_ROUTED)
   exit
 }
