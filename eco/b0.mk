@@ -125,13 +125,25 @@ ECO_START_DEF ?= $(ECO_START:.odb=.def)
 # patched database, in which every A0 net is an ordinary routed net that the
 # router may take up, for at most B0_ROUTE_ITERATIONS iterations, and the M1
 # landings of the nets that it took up are kept (eco/b0_eco.py keep).
+# B0_CAPS (all or touched) names the pins whose ends get M1 caps, B0_GUIDES
+# (all or touched) the nets that keep their guides, and B0_EXTRA a file of
+# pins without an access point whose nets are routed again too. No setting
+# converged on the gated A0 (runs/eco_b0.rst, section 14): with every guide
+# the router routed every net and passed 36 GB in its first iteration, and
+# with the touched nets' guides alone it stopped on pins of untouched nets
+# without an access point (137, then 45 others once those were routed), so
+# the separate session stays the default.
 B0_ROUTE            ?= separate
 B0_ROUTE_ITERATIONS ?= 20
+B0_CAPS             ?= touched
+B0_GUIDES           ?= touched
+B0_EXTRA            ?=
 
 ifeq ($(B0_ROUTE),incremental)
 $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	@test -f $(ECO_START_DEF) || (echo "b0: no start DEF $(ECO_START_DEF)"; false)
 	ECO_STEP=incremental ECO_ROUTE_THREADS=$(B0_ROUTE_THREADS) ECO_ROUTE_ITERATIONS=$(B0_ROUTE_ITERATIONS) \
+	  ECO_CAPS=$(B0_CAPS) ECO_GUIDES=$(B0_GUIDES) ECO_EXTRA=$(B0_EXTRA) \
 	  ECO_ROUTED=$(B0_DIR)/eco_incremental.def $(B0_STEP) -log $(B0_DIR)/eco_incremental.log $(FLOW_DIR)/eco_b0.tcl
 	$(PYTHON) eco/b0_eco.py keep --a0 $(ECO_START_DEF) --routed $(B0_DIR)/eco_incremental.def \
 	  --nets $(B0_DIR)/eco_nets.txt --landings $(B0_DIR)/eco_landings.txt --stubs $(B0_DIR)/eco_stubs.txt \

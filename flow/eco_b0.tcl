@@ -1501,6 +1501,8 @@ if {$step eq "route"} {
 # it, less the pin's own shapes and the M1 of the A0 wiring already there.
 # The obstructions leave the database before it is written, and the M1 of
 # each A0 net that the router took up is kept by eco/b0_eco.py keep.
+# No setting of this step converged on the gated A0 (eco/b0.mk, and
+# runs/eco_b0.rst section 14), so the separate session is the stage's route.
 if {$step eq "incremental"} {
   read_db $build/eco_patched.odb
   set block [ord::get_db_block]
@@ -1513,6 +1515,33 @@ if {$step eq "incremental"} {
     dict set touched $name 1
   }
   close $handle
+
+  # ECO_EXTRA lists pins (instance/pin) that the router found without an
+  # access point on the wired database (DRT-1231), all on untouched nets.
+  # Their nets lose their wiring too and are routed with the touched nets.
+  set extra 0
+  if {[info exists ::env(ECO_EXTRA)] && $::env(ECO_EXTRA) ne ""} {
+    set handle [open $::env(ECO_EXTRA)]
+    foreach line [split [string trim [read $handle]] \n] {
+      set name [string map {\\ {}} [string trim $line]]
+      set slash [string last / $name]
+      set inst [find_object Inst [string range $name 0 [expr {$slash - 1}]]]
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco_b0: no net on pin $name"
+      }
+      set net [$iterm getNet]
+      if {![dict exists $touched [$net getName]]} {
+        dict set touched [$net getName] 1
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        incr extra
+      }
+    }
+    close $handle
+  }
+  puts "eco_b0: $extra untouched nets routed again for pins without an access point"
 
   # M1 of the routed wiring, in bins of 1 um
   set via_m1 {}
@@ -1589,11 +1618,20 @@ if {$step eq "incremental"} {
     return $pieces
   }
 
+  # ECO_CAPS all caps every signal pin; touched only the touched nets' pins.
   set caps {}
   set pins 0
+  set capped_insts {}
+  if {$::env(ECO_CAPS) eq "touched"} {
+    dict for {name _} $touched {
+      foreach iterm [[$block findNet $name] getITerms] {
+        dict set capped_insts [$iterm getInst] 1
+      }
+    }
+  }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock]} {
+    if {[$master isBlock] || ($::env(ECO_CAPS) eq "touched" && ![dict exists $capped_insts $inst])} {
       continue
     }
     set box [$inst getBBox]
@@ -1604,6 +1642,9 @@ if {$step eq "incremental"} {
     set orient [$inst getOrient]
     foreach iterm [$inst getITerms] {
       if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      if {$::env(ECO_CAPS) eq "touched" && ![dict exists $touched [[$iterm getNet] getName]]} {
         continue
       }
       incr pins
@@ -1657,6 +1698,18 @@ if {$step eq "incremental"} {
   set_routing_layers -signal M2-M7
   pin_access -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
   global_route -verbose -allow_congestion
+  # The detailed router routes every net that has guides, so with
+  # ECO_GUIDES touched the other nets lose theirs and keep their wiring.
+  if {$::env(ECO_GUIDES) eq "touched"} {
+    set cleared 0
+    foreach net [$block getNets] {
+      if {![dict exists $touched [$net getName]] && ![$net isSpecial]} {
+        $net clearGuides
+        incr cleared
+      }
+    }
+    puts "eco_b0: guides of $cleared untouched nets cleared"
+  }
   detailed_route \
     -via_in_pin_bottom_layer M1 \
     -via_in_pin_top_layer M1 \
