@@ -97,26 +97,74 @@ other side, and a via in its A0 place with A0's via definition is not
 counted, whatever its net. The router also landed the VIA12 of four nets
 that the change did not touch (two of them clock nets) in new places.
 
-3. Conclusion
+3. On B0 of the gated A0
+========================
+
+``make b0-frozen-probe`` then ran on the B0 of the gated A0 that
+``runs/eco_b0.rst`` section 12 describes (its ``build/b0`` folder, whose
+sign-off counted 91 items under ``layer/M1``), with these settings:
+
+::
+
+    make b0-frozen-probe B0_DIR=build/b0 PROBE_OWN_NET='_000000_' \
+      PROBE_NEW_NET='be_update_record[32]' PROBE_AT='194.859 17.865'
+
+The target's default nets did not fit this B0. ``_008553_`` has other pins
+in it, so its A0 wiring cannot stand for it (the script stops on that), and
+no net that the change routed again kept its pins: every one of the 94
+touched nets gained or lost a pin. Case 1 was therefore run on
+``_000000_``, an untouched net with three VIA12, which makes ``own_net`` the
+same layout as ``b0_same``; it says nothing of its own, and case 1 as the
+plan meant it (a touched net's via put back in its A0 place) was not run.
+Case 3 used ``be_update_record[32]``, which B0 lands at 194.859, 17.865 on
+the input of spare inverter ``spare_168_inv`` that A0 tied low through
+``spare_168_low``, whose VIA12 stands 18 nm away at 194.877, 17.865. The
+``layer/M1`` item of each case is given in the following table; the other
+items of the check were not read.
+
+==========  ========  ================================================================================
+Case        Result    ``layer/M1``
+==========  ========  ================================================================================
+a0_same     pass      0 changes
+a0_moved    fail      1 change: ``_000000_ (VIA12 new at 47.637 31.131)``
+a0_new_net  pass      0 changes: the tie net's VIA12 handed to ``be_update_record[32]`` in its place
+b0_same     fail      91 changes: ``_008553_ (VIA12 new at 15.579 96.075)``, ``_008554_``,
+                      ``be_update_record[32] (VIA12 new at 194.859 17.865)``, ``be_update_record[33]``,
+                      ``be_update_record[34]`` and 86 more
+own_net     fail      91 changes, as ``b0_same`` (``_000000_`` is untouched)
+moved       fail      92 changes: ``_000000_ (VIA12 new at 47.637 31.131)`` and the 91 of ``b0_same``
+new_net     fail      90 changes: the 91 of ``b0_same`` less ``be_update_record[32]``
+==========  ========  ================================================================================
+
+So on the design too a VIA12 in its A0 place with A0's via is not counted,
+whatever net it serves now, and a via one track away is. The item compares
+places and via definitions; it does not key a via by its net.
+
+4. Conclusion
 =============
 
-On the rehearsal the third case passes, so the item compares places and
-via definitions, not nets. B0 can then land every released spare input and
-every cut load on the A0 via of its pin, and ``layer/M1`` can pass only if
-each connection lands exactly on an A0 via. That needs a landing and a
-short M2 stub for each spare output in A0, and a B0 route that keeps A0's
-landings, since the router's own access point here lay 0.18 um away. Until
-the probe has run on B0 the ``tool:`` row of ``signoff/pending`` stands,
-with the layout XOR as the check in its place.
+The third case passes on the rehearsal and on B0, so the item is not a
+limit of the command that no metal-only change can meet: ``layer/M1``
+can pass if every B0 connection lands exactly on a VIA12 that A0 has. A
+released spare input and a cut load have one (the tie net's via and the
+load's old via). A spare output has none, since A0 leaves it unconnected,
+so A0 needs a landing and a short M2 stub on each spare output, and the B0
+route must keep every A0 landing in place, where the router's own access
+point lay 18 nm to 0.18 um away. Neither is built: the A0 landings change
+A0's layout and need a new detailed route of A0, and the B0 route has no
+step that holds a landing. The ``signoff/pending`` row for the item
+therefore no longer starts with ``tool:``: the item is the design's to meet,
+and the layout XOR of M1, which is clean, is no stand-in for it.
 
-4. What failed or went unchecked
+5. What failed or went unchecked
 ================================
 
-``make b0-frozen-probe`` was not run on the design, because no routed A0 or
-B0 was available, so none of the seven cases was judged on ``ifu``. The
-rehearsal used a layout of another design and rests on one via of each
-kind. The default nets of the make target come from B0 of the second
-release run and must be checked against the B0 that the probe is run on.
+On the design the probe ran on one B0 only, the one of ``runs/eco_b0.rst``
+section 12, and not on the B0 of section 13, whose mapping differs. Case 1
+was run on an untouched net, so it repeats ``b0_same``, and a touched net's
+via put back in its A0 place was not judged. Case 3 rests on one via. The
+target's default nets (``_008553_``, ``be_update_record[31]``) fit neither
+B0 of the gated A0 and must be set on the command line, as above.
 
 Only the database step was tried on ``ifu``. A0's clock-tree database,
 written out as DEF, was read back by ``flow/frozen_probe.tcl`` with the
