@@ -330,21 +330,29 @@ the RTL and the run records. Every figure of the review is an estimate from
 the records and the sheet model of section 12.4 of the specification. The
 findings are listed in the following table, numbered C1 to C5 within this
 section (the C numbers of section 2 are other findings). The last column names
-the run that covers each and its state.
+the run that covers each and its state. The table is written by
+``doc/tables/grid_table.py`` from ``doc/tables/review_closing.json``.
 
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | No.  | Severity | Failing case                         | Fix, or reason for none              | Covered by                       |
 +======+==========+======================================+======================================+==================================+
 | C1   | high     | In the router's incremental mode on  | Pin-end M1 obstructions on every M1  | B0 stage with the incremental    |
-|      |          | the whole database an A0 net beside  | pin before the route, the VIA12 set  | route: not built. B0 is still    |
-|      |          | a marker is taken up with its pin    | of every A0 net compared with A0's   | routed in a separate session, so |
-|      |          | access. VIA12 lands at the end of an | after it with each lost enclosure    | routing and DRC stay under their |
-|      |          | M1 pin with half its enclosure       | kept as an M1 patch, and the XOR of  | pending rows. The XOR of 20      |
-|      |          | outside it, so a rerouted A0 net     | the front-end layers and M1 as a     | layers runs after the stage      |
-|      |          | loses landings and makes new ones,   | gate of the B0 stage.                | (make b0-xor). Open.             |
-|      |          | 12 M1 XOR differences in a first     |                                      |                                  |
-|      |          | stand-in. A0's detailed routes peak  |                                      |                                  |
-|      |          | at 30.1 and 32.1 GB.                 |                                      |                                  |
+|      |          | the whole database an A0 net beside  | pin before the route, the VIA12 set  | route (runs/eco_b0.rst, section  |
+|      |          | a marker is taken up with its pin    | of every A0 net compared with A0's   | 14): three attempts on the gated |
+|      |          | access. VIA12 lands at the end of an | after it with each lost enclosure    | A0, none converged. With every   |
+|      |          | M1 pin with half its enclosure       | kept as an M1 patch, and the XOR of  | guide the router routed every    |
+|      |          | outside it, so a rerouted A0 net     | the front-end layers and M1 as a     | net and passed 36 GB in its      |
+|      |          | loses landings and makes new ones,   | gate of the B0 stage.                | first iteration; with the        |
+|      |          | 12 M1 XOR differences in a first     |                                      | touched nets' guides it stopped  |
+|      |          | stand-in. A0's detailed routes peak  |                                      | on 137, then 45 other pins of    |
+|      |          | at 30.1 and 32.1 GB.                 |                                      | untouched nets without an access |
+|      |          |                                      |                                      | point. No result was written, so |
+|      |          |                                      |                                      | the VIA12 comparison never ran.  |
+|      |          |                                      |                                      | B0 stays routed in a separate    |
+|      |          |                                      |                                      | session, and routing and DRC     |
+|      |          |                                      |                                      | stay under their pending rows.   |
+|      |          |                                      |                                      | The XOR of 20 layers is now a    |
+|      |          |                                      |                                      | gate of make b0-eco. Open.       |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C2   | high     | No VDD feed lies north of die y =    | The move is sized on the IR probe in | IR probe per candidate           |
 |      |          | 80.16, and moving the column pair 20 | x and y, counted only together with  | (runs/ir.rst): release           |
@@ -354,21 +362,15 @@ the run that covers each and its state.
 |      |          | paths about 25 ps, which placed      | because with the gating in the probe | -360 ps at SS and 26% more wire  |
 |      |          | timing does not show.                | of the release arrangement reads     | at the first global route        |
 |      |          |                                      | 1.70%, and every move tried cost     | against -106 ps kept. A0 ir in   |
-|      |          |                                      | timing.                              | the sign-off run: VDD 1.857% and |
-|      |          |                                      |                                      | VSS 1.506% in the whole sign-off |
-|      |          |                                      |                                      | of the routed gated A0           |
-|      |          |                                      |                                      | (runs/ir.rst). Passed..          |
+|      |          |                                      | timing.                              | the sign-off run: {A0_IR}.       |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C3   | medium   | A macro clock pin costs 2.42 mW.     | Only the five wclk pins are gated,   | Locked bench, coverage and       |
 |      |          | Every read and single-port enable    | by the write enable with the sweep,  | mutants pass on the gated RTL    |
 |      |          | holds f0_valid, high in every cycle, | each gate beside the branch's head   | (the function checks of signoff  |
 |      |          | so gating every pin saves only the   | with a BUFx12 to its pin. The        | run --only). Sign-off rtl and    |
-|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: pass, with 29     |
-|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | compare points left to random    |
-|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | cycles. Write-pin hold at FF in  |
-|      |          |                                      |                                      | the finish report: +53.3 ps at   |
-|      |          |                                      |                                      | the least, setup +250.9 ps at    |
-|      |          |                                      |                                      | SS. Passed..                     |
+|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: {A0_RTL}.         |
+|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | Write-pin hold at FF in the      |
+|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | finish report: {WHOLD}.          |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C4   | medium   | The IR probe takes instance power    | The probe cuts named rows (IR_CUT)   | The release database was not     |
 |      |          | from a power report and stops under  | and spreads unmatched cell power by  | rebuilt (its run was stopped in  |
@@ -381,11 +383,14 @@ the run that covers each and its state.
 |      |          |                                      |                                      | reading (17.7 against 18.4 mV).  |
 |      |          |                                      |                                      | Partly covered.                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
-| C5   | medium   | The frozen check keys each VIA12 by  | The probe adds a third case, a VIA12 | make b0-frozen-probe             |
-|      |          | net. A landing can stay in place     | kept at its A0 place on a new net.   | (runs/frozen_probe.rst). On the  |
-|      |          | while its net changes, as at a       | Only if that passes are spare        | rehearsal on the platform's gcd  |
-|      |          | released spare input or a cut load,  | outputs given landings in A0.        | example the third case passed.   |
-|      |          | which a probe that only keeps a via  |                                      | Not yet run on B0, so the tool:  |
-|      |          | on its own net or moves it would not |                                      | row stands. Open.                |
-|      |          | settle.                              |                                      |                                  |
+| C5   | medium   | The frozen check keys each VIA12 by  | The probe adds a third case, a VIA12 | make b0-frozen-probe on B0 of    |
+|      |          | net. A landing can stay in place     | kept at its A0 place on a new net.   | the gated A0                     |
+|      |          | while its net changes, as at a       | Only if that passes are spare        | (runs/frozen_probe.rst, section  |
+|      |          | released spare input or a cut load,  | outputs given landings in A0.        | 3): the third case passed (90    |
+|      |          | which a probe that only keeps a via  |                                      | changes against 91 of B0 as it   |
+|      |          | on its own net or moves it would not |                                      | is). So spare outputs need       |
+|      |          | settle.                              |                                      | landings in A0 and the B0 route  |
+|      |          |                                      |                                      | must keep A0's landings; neither |
+|      |          |                                      |                                      | is built. The pending row no     |
+|      |          |                                      |                                      | longer starts with tool:. Open.  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
