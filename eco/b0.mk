@@ -97,8 +97,12 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl $(B0_DIR)/stamps/edit.txt
 # in grew a round from 77 nets and 87 new markers to 99 nets, and the 69
 # keep-outs of the first round left 68 violations after five router
 # iterations on 29 nets and a session past 32 GB. The route therefore ends
-# after its first session and check (B0_ROUNDS=0), and the markers left are
-# listed in its report for sign-off's routing and drc checks. A session alone runs at B0_ROUTE_THREADS,
+# after its first session and check (B0_ROUNDS=0). B0_AGAIN_RULES names the
+# marker rules whose nets alone go round again when rounds are asked for
+# (Short, with B0_ROUNDS=1 and B0_TAKE_HELD=1, for the 5 shorts of the first
+# session on the gated A0: runs/eco_b0.rst, section 13); that setting has not
+# run to its end, so it is not the default. The markers left are listed in the route's
+# report for sign-off's routing and drc checks. A session alone runs at B0_ROUTE_THREADS,
 # and halves of a failed batch whose windows stay 2 um apart run side by
 # side, up to B0_PARALLEL at B0_WAVE_THREADS each, and are checked together. Clock
 # nets, one-pin nets and nets wider than B0_HELD_SPAN are never taken in. A
@@ -114,6 +118,7 @@ B0_AGAIN_MARGIN := 3
 B0_KEEPOUT      := 0.1
 B0_TAKE_HELD    := 0
 B0_ROUNDS       := 0
+B0_AGAIN_RULES  :=
 B0_HELD_SPAN    := 150
 B0_MEMORY       := 32000
 B0_ROUTE_THREADS := 12
@@ -156,7 +161,7 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(PYTHON) eco/b0_eco.py route --nets $(B0_DIR)/eco_nets.txt --patched $< \
 	  --a0 $(ECO_START_DEF) --batches $(B0_DIR)/eco_batch --landings $(B0_DIR)/eco_landings.txt \
 	  --stubs $(B0_DIR)/eco_stubs.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --margin $(B0_MARGIN) \
-	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
+	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --again-rules '$(B0_AGAIN_RULES)' --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
 	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
 	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
 endif
