@@ -143,8 +143,12 @@ by their write enables, which takes an estimated 12.1 mW (17.3 mA) out of
 the block's west side while no table is written (specification, section
 12.4). The block's drop then depends on the rate of branch updates. With
 every write clock running it is that of release 1.0, 2.63% on VDD. The
-gated layout has not yet been signed off, so its drop and power at the
-workload are not yet sign-off figures.
+whole sign-off of A0 in release 1.1 read 1.857%
+(13.0 mV) on VDD and 1.506% on VSS at the workload, whose branch updates
+are rare, and 76.1 mW of block power (87.3 mW ungated), an estimate since
+the macros' power rests on their abstract views (``runs/ir.rst``, section
+Gated A0, routed). A chip whose workload updates the predictor often must
+budget the drop of every write clock running.
 
 ==============================
 5. Clocks and port timing
@@ -160,37 +164,41 @@ are asynchronous, and the block needs no relation between them. The macro
 clock pins are driven from the register tree about 40 ps ahead of the
 registers' mean arrival at FF, which is inside the block and needs nothing
 from the chip. From commit 0665fa7 on, the write clock of each 1R1W table
-passes a clock gate fed from the same trunk net as the macro branch, so the
-arrivals of the table below are release 1.0's and will be measured again
-on the gated layout.
+passes a clock gate fed from the same trunk net as the macro branch; on the
+gated A0 each write clock reaches its pin 22 to 25 ps ahead of the table's
+read clock at FF.
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore balance its clock so that its own registers at the
 block's ports are clocked at that arrival. The arrivals on the extraction are
 given in the following table, measured from the clock pin and, as the
 sign-off does, through the assumed BUFx2 driver. The rows from the pin are
-those of the release run's views (``runs/release.rst``), and the other rows
-were measured on the routed layout of commit 49b31c8 and not again.
+those of ``make views`` on A0 of release 1.1 in its clone (section 9),
+with release 1.0's in brackets, and the BUFx2
+row was measured on the routed layout of commit 49b31c8 and not again.
 
-==============================================  =================  ===========  =================
-Figure                                          SS                 TT           FF
-==============================================  =================  ===========  =================
-``clk`` mean register arrival from the pin      307.0 ps           not written  197.6 ps
-``clk`` mean register arrival, BUFx2 driver     336.3 ps           251.0 ps     203.6 ps
-``clk`` tree arcs of the timing model           176.6 to 311.0 ps  not written  118.9 to 207.6 ps
-``reg_clk`` mean register arrival from the pin  59.5 ps            not written  37.8 ps
-==============================================  =================  ===========  =================
+==============================================  ==============================  ===========  ==============================
+Figure                                          SS                              TT           FF
+==============================================  ==============================  ===========  ==============================
+``clk`` mean register arrival from the pin      308.0 ps (307.0)                not written  198.8 ps (197.6)
+``clk`` mean register arrival, BUFx2 driver     336.3 ps                        251.0 ps     203.6 ps
+``clk`` tree arcs of the timing model           193.9 to 351.4 ps (176.6 to     not written  128.5 to 233.0 ps (118.9 to
+                                                311.0)                                       207.6)
+``reg_clk`` mean register arrival from the pin  54.9 ps (59.5)                  not written  33.9 ps (37.8)
+==============================================  ==============================  ===========  ==============================
 
 The tree arcs of the timing model run from the earliest sink, a macro clock
-pin, to the latest register. The sign-off measured 41.3 ps of skew between the
-``clk`` registers.
+pin, to the latest register. The whole sign-off of the gated A0 in the project's checkout measured a
+clock latency of 365.6 ps, 93.1 ps of skew over every ``clk`` sink, the
+macro pins included, and 51.2 ps of port skew; release 1.0's sign-off had
+measured 41.3 ps of skew between the ``clk`` registers.
 
 5.2 Port budgets
 ----------------
 
 The budgets are those of section 2 of the interface specification, in the
-functional mode. The figures are those of the second release run's views
-(``runs/release.rst``, section 10). The slack
+functional mode. The figures are those of ``make views`` on A0 of release 1.1
+in its clone (section 9). The slack
 that the block keeps at each group of ports under
 its own sign-off conditions (5% derate, 33 ps setup and 8 ps hold uncertainty)
 is given in the following table. It is taken with no driver on the inputs, as
@@ -200,21 +208,23 @@ driver and wire add to.
 ================  =========  ===============  =============  ==============
 Ports             Budget     Setup, SS        Hold, FF       Hold, SS
 ================  =========  ===============  =============  ==============
-``be_*`` in       610 ps     40.8 ps          10.6 ps        13.4 ps
-``l2_fill_*`` in  610 ps     127.4 ps         12.1 ps        43.3 ps
-``itlb_*`` in     500 ps     35.8 ps          3.0 ps         8.4 ps
-``dec_ready``     555 ps     39.1 ps          26.5 ps        51.4 ps
-``l2_req_*`` out  555 ps     230.3 ps         86.3 ps        160.5 ps
-``itlb_*`` out    500 ps     73.0 ps          68.9 ps        137.8 ps
-``dec_*`` out     445 ps     363.9 ps         31.4 ps        66.3 ps
-``reg_*`` in      4 ns       5,866.3 ps       15.5 ps        43.6 ps
-``reg_*`` out     4 ns       5,766.0 ps       42.3 ps        88.4 ps
+``be_*`` in       610 ps     37.9 ps          3.7 ps         13.8 ps
+``l2_fill_*`` in  610 ps     90.8 ps          10.9 ps        55.9 ps
+``itlb_*`` in     500 ps     21.2 ps          5.1 ps         23.9 ps
+``dec_ready``     555 ps     58.1 ps          13.3 ps        37.5 ps
+``l2_req_*`` out  555 ps     188.5 ps         86.4 ps        160.1 ps
+``itlb_*`` out    500 ps     112.9 ps         84.8 ps        165.4 ps
+``dec_*`` out     445 ps     390.8 ps         27.0 ps        65.6 ps
+``reg_*`` in      4 ns       5,867.5 ps       15.2 ps        44.1 ps
+``reg_*`` out     4 ns       5,785.8 ps       43.8 ps        90.4 ps
+``scan_*`` in     444.4 ps   419.2 ps         2.7 ps         11.8 ps
+``scan_*`` out    444.4 ps   440.8 ps         50.4 ps        85.7 ps
 ================  =========  ===============  =============  ==============
 
-Every input keeps hold with no driver at all, by 3.0 ps at ``itlb_*`` at
-FF and more elsewhere, so a driver faster than the interface's BUFx2 leaves
-hold met. The block's own worst hold, +0.104 ps at FF, is inside it, on a
-scan link.
+Every input keeps hold with no driver at all, by 2.7 ps at ``scan_*`` and
+3.7 ps at ``be_*`` at FF and more elsewhere, so a driver faster than the
+interface's BUFx2 leaves hold met. The block's own worst hold, +3.2 ps at
+FF in its whole sign-off, is inside it.
 
 ==========
 6. Reset
@@ -326,38 +336,40 @@ the same.
 9. Sign-off status
 ===================
 
-A0 and B0 are signed off when one full sign-off run passes at every level.
-Until then every miss stands in ``signoff/pending``. The figures of the
-following table are those of the full ``signoff run`` of the second release
-run of A0, made by ``make signoff`` from a clean clone (``runs/release.rst``,
-sections 10 and 11), of the A0 closure run before it
-(``runs/closure.rst``) and of B0 made by ``make b0-eco`` on the second
-release run's A0 (``runs/eco_b0.rst``, section 11). Neither revision is
-signed off.
+A revision is signed off when one full sign-off run passes at every level.
+Every miss stands in ``signoff/pending``. The figures of the following table
+are those of release 1.1, one ``make signoff`` from a fresh clone of commit
+563aaa9 (``runs/release.rst``, section 13), with release 1.0's A0 beside
+them. **A0 is signed off** (SIGNOFF PASS, 29 checks passed); B0 is not
+(SIGNOFF OPEN, 25 checks passed).
 
-================================  ==========  ==========================  ========================  =========================
-Figure                            Limit       A0, second release run      A0, closure run           B0, second release run
-================================  ==========  ==========================  ========================  =========================
-Setup at SS, extracted            0 ps        +10.1 ps                    -5.4 ps, 3 endpoints      +5.0 ps
-Hold at FF, extracted             0 ps        +0.104 ps                   -0.75 ps, one scan link   +0.297 ps
-Static IR drop, VDD               2%          2.63% (18.4 mV)             2.63% (18.4 mV)           2.63% (18.4 mV)
-Static IR drop, VSS               2%          pass                        pass                      pass
-Slew                              320 ps      pass                        361 ps, 48 pins at SS     535 ps, 14 pins at SS on
-                                                                                                    nets of B0's spare cells
-Ports with a buffer               every port  every port                  5 scan outputs without    every port
-Routing and DRC markers           none        none                        none                      67 routing, 17 DRC, at
-                                                                                                    rerouted B0 nets
-ECO margin at the B0 points       100 ps      392.7 ps and more at all 9  392 ps and more at 5 of   57.8 ps after the change,
-                                                                          10 points                 at the depth register
-Layout XOR with A0                identical   -                           -                         identical, 20 layers
-Block power at the workload       none        87.3 mW, an estimate        87.2 mW, an estimate      87.3 mW, an estimate
-================================  ==========  ==========================  ========================  =========================
+================================  ==========  ==========================  ==========================  =========================
+Figure                            Limit       A0, release 1.1             A0, release 1.0             B0, release 1.1
+================================  ==========  ==========================  ==========================  =========================
+Verdict                           PASS        SIGNOFF PASS                SIGNOFF OPEN (IR drop)      SIGNOFF OPEN
+Setup at SS, extracted            0 ps        +5.8 ps                     +10.1 ps                    +5.7 ps
+Hold at FF, extracted             0 ps        +3.2 ps                     +0.104 ps                   +2.7 ps
+Static IR drop, VDD               2%          1.857% (13.0 mV)            2.63% (18.4 mV)             pass
+Static IR drop, VSS               2%          1.506%                      pass                        pass
+Slew, capacitance, fanout         limits      pass                        pass                        pass
+Ports with a buffer               every port  every port                  every port                  every port
+Routing markers                   none        none                        none                        63, 5 of them shorts
+DRC markers, windows drawn        none        none                        none                        17
+LVS                               match       pass                        pass                        4 shorts
+Frozen layers below M2            no change   -                           -                           M1: 95 new VIA12
+ECO margin at the B0 points       100 ps      277.4 ps and more at all 9  392.7 ps and more at all 9  -
+Spare cells per change            30          -                           -                           30 and 12
+Layout XOR with A0                identical   -                           -                           identical, 20 layers
+Block power at the workload       none        76.1 mW, an estimate        87.3 mW, an estimate        76.1 mW, an estimate
+================================  ==========  ==========================  ==========================  =========================
 
-B0's views were built by ``make views REV=b0`` from that layout and read
-back; timed on them, B0 reads +5.0 ps of setup at SS and +0.3 ps of hold at
-FF, its layout's figures. At the port budgets its sign-off slacks are
-within 1.1 ps of A0's in every group but one: hold at the ``back_end_in``
-inputs at FF is 3.7 ps against A0's 10.6 ps, since B0 reroutes five
-``be_update_record`` inputs to its spare gates. The figures are those of
-``make views`` for A0 and ``make views REV=b0`` in the second release run's
-clone.
+The B0 misses come from its route: the changed nets are routed in a session
+of their own, which sees the A0 nets beside them only as fixed wiring, and
+its new VIA12 stand where A0 has no landing. A chip that takes B0 must wait
+for a B0 that passes these checks.
+
+The views of section 8 of both revisions were written and read back by
+``make views`` and ``make views REV=b0`` in release 1.1's clone. A0's models
+give the figures of the views' own timing session on the layout
+(functional mode: setup 4.6 ps at SS, hold 2.3 ps at FF), 1.2 and 0.9 ps
+under sign-off's; where that difference comes from was not traced.

@@ -500,3 +500,79 @@ routes each, on slew with no fix tried, and on the frozen check's M1 item
 under its tool row, which this run tried again with signoff 1.6d and found
 as before. The lock was not compared in the clone, which has no lock beside
 it.
+
+13. Release 1.1: one make signoff of the gated A0 and its B0
+============================================================
+
+``make signoff`` was started at 11:50 UTC in a fresh clone of commit
+563aaa9 with no build folder, on a machine of the same kind (15 cores, 47
+GB), with the lock folder beside the clone, as::
+
+   make signoff > make_signoff.log 2>&1; echo $? > make_signoff.status
+
+It ran to its end without a stop, a change to the clone or a hand-made
+step, and ended at 15:56:52 UTC, 4 h 06 min 50 s (14,810 s) after the
+start, with exit status **0** in the status file. Its output is excerpted in
+``runs/excerpts/release11_make_signoff.txt``. ``make ci`` ran beside its
+first 15 minutes on a clean worktree of the same commit and passed in 867 s.
+
+======================  ==========  ============================================
+Stage                   Ends at     Notes
+======================  ==========  ============================================
+synthesis to pdn        11:53       3 minutes
+placement and repair    12:02       global placement 8 minutes
+clock tree              12:09       SS setup -19.4 ps, hold +10.7 SS, +4.8 FF
+global route            12:37       -20.1 ps (TNS -0.132 ns), hold +16.0 SS,
+                                    +9.6 FF, 821,485 um, no overflow
+detailed route          14:10       1 h 33 min at 12 threads; last six
+                                    iterations 352, 39, 9, 4, 4, 0 violations;
+                                    691,318 um, 994,101 vias
+ECO stage               14:26       three swap rounds, -20.6 to -6.4 ps on its
+                                    own extraction; no hold endpoint missed
+finish, GDS             14:32       B0 margin at all 9 points
+A0 sign-off             14:43       ``signoff run signoff/ifu.toml``, 10.5 min
+floorplan, own checks   14:47
+B0 synthesis to GDS     15:20       edit 3 min, route 16.4 min at 12 threads
+                                    (peak 29.6 GB), XOR gate identical
+B0 sign-off             15:55       ``signoff run signoff/ifu_b0.toml -j 4``
+B0 gate count, XOR      15:57
+======================  ==========  ============================================
+
+A0: ``signoff run signoff/ifu.toml`` gave **SIGNOFF PASS** with 29 checks
+passed, the lock check among them, and none open (N/A: frozen, antenna,
+rebuilt, levels, faults). Setup +5.794 ps at SS, hold +3.225 ps at FF,
+power 76.079 mW at the workload (an estimate where the macros' views are
+abstract), wire 6.913e5 um, and the record within its 2% of
+``runs/signoff.csv``; IR drop and every other figure passed as in the
+project's checkout (``runs/ir.rst``, section Gated A0, routed): these are
+the checkout run's figures exactly. The floorplan check on the final layout
+passed, and so did every project check: SLVT 3.18% (2,539 of 79,865 cells),
+spares 2.23% with every row point within 27.3 um, eight chains of 6,570
+flops (longest 934), both four-state reset runs, and the B0 margin at all
+nine points (worst ``itb_write`` 277.4 ps). ``make picture`` in the clone
+wrote the committed layout picture byte for byte.
+
+B0: the edit used 26 gates and 4 flops for the return change (30 of 30) and
+11 gates and 1 flop for force bimodal, with the 90 um hold table
+(``runs/eco_b0.rst``, section 13). The route of 98 nets took 16.4 minutes and
+left 5 shorts and 63 other markers, as in section 13 of that record, and
+the XOR of the 20 layers below M2 was identical both as the stage's gate and
+in ``make b0-checks``. ``signoff run signoff/ifu_b0.toml`` gave SIGNOFF OPEN
+with 25 checks passed: setup +5.733 ps at SS and hold +2.693 ps at FF in
+both modes, electrical, IR, equivalence, bench, gate-level simulation (24
+items) and mutants pass; open under their rows are frozen (95 new VIA12
+counted as changes of M1), LVS (4 shorts), routing (63 markers of 9 rules
+and layers, and the 5 shorts), DRC (M2.S.6 4, M3.S.6 11, M4.S.2 2 in the
+windows drawn) and the record, whose B0 rows were those of the ungated
+A0's B0 (power 76.086 against 87.246 mW, wire 6.928e5 against 7.097e5 um).
+
+Where the command sampled, its notes say so: ``drc`` ran the deck on 59 of
+the die's 294 windows in each configuration, and ``rtl`` left 29 of 20,883
+compare points of ``u_lendec.r2_length`` to 20,000 random cycles, so
+equivalence there is not a full proof. Further ``drc`` seeds on both
+layouts are in ``runs/drc_seeds.rst``.
+
+What this run does not give: B0 is not signed off. Its shorts, routing and
+DRC markers come from the separate-session route (``runs/eco_b0.rst``,
+sections 13 and 14), and its frozen M1 item from new VIA12 where A0 has no
+landing (``runs/frozen_probe.rst``, section 4).

@@ -8,11 +8,11 @@ PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 65,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the routed layout of A0 with gated write clocks,
-built in the project's checkout from commits 0665fa7 to 6626ddc, in the
-floorplan of the release runs: the 13 macros outlined and named, the
-standard-cell density shaded and the signal wiring drawn lightly, by
-`flow/layout_picture.py` from the final DEF. The specification is
+The layout picture shows the routed layout of A0 of release 1.1, with gated
+write clocks, in the floorplan of the release runs: the 13 macros outlined
+and named, the standard-cell density shaded and the signal wiring drawn
+lightly, by `make picture` (`flow/layout_picture.py`) from the final DEF in the
+release's clone. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, and the plan reviews in
 `doc/design_review.rst`.
@@ -21,180 +21,122 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-A0 with gated write clocks gave SIGNOFF PASS in the project's checkout
-(below), and no release run has been made of it. B0 is not **signed off**.
-Release 1.0 (commit 0d1cb75, section
-Release below) rebuilt both from a clean clone in one unbroken `make
-signoff` with the figures given here.
+**A0 is signed off.** Release 1.1 (commit 563aaa9, section Release) rebuilt
+A0 and B0 from a fresh clone with an empty build folder in one `make
+signoff`, which ended with exit status 0 after 4 h 07 min. In it, `signoff
+run signoff/ifu.toml` gave **SIGNOFF PASS** for `ifu` with 29 checks passed,
+the lock check among them, and the floorplan check and every project check
+passed. **B0 is not signed off**: `signoff run signoff/ifu_b0.toml` gave
+SIGNOFF OPEN with 25 checks passed and frozen, LVS, routing, DRC and record
+open under their rows in `signoff/pending` (below).
 
-Work toward release 1.1 changed the design after release 1.0, so main no
-longer builds release 1.0's layout:
+What changed from release 1.0 to 1.1:
 
-* The write clock of each 1R1W table (the four predictor tables and the ITB)
-  now passes a clock gate enabled by its write enable with the reset sweep,
-  hung beside the macro branch's head with a BUFx12 to the pin
-  (specification, sections 11.5 and 12.4). The locked bench, coverage and
-  mutants pass on it (`signoff run --only lock,design,bench,coverage,mutants`,
-  all five passing, the lock check counted). CI passed at 0665fa7 in
-  3,406 s and at 6a9a1f3 in 2,939 s, both at the lowest priority beside the
-  gated A0's detailed route, which held 12 of the 15 cores. On the IR probe,
-  with power made from the specification's macro figures, the kept
-  floorplan dropped 1.70% on VDD with the gates and 2.53% without. Moves of
-  the predictor columns toward the VDD bumps read 1.48% and 0.99% but cost
-  250 to 550 ps of placed or routed setup, so the floorplan is kept
-  (`runs/ir.rst`).
-* The gated A0 was routed in the project's checkout, not in a clean clone
-  (`runs/ir.rst`, section Gated A0, routed). Its whole `signoff run
-  signoff/ifu.toml` passed IR drop on both rails (VDD 1.857%, 13.0 mV, and
-  VSS 1.506%), setup (+5.8 ps at SS), hold (+3.2 ps at FF), electrical,
-  DRC, routing, LVS, equivalence and gate-level simulation, 27 checks in
-  all. It failed only on the `ifu:ir` pending row, which nothing failed
-  under any more and which is now removed, and on the record of power
-  (76.1 mW, against 87.3 mW) and wire length. A second whole run with
-  `--record`, on the same layout with the row removed, gave **SIGNOFF PASS**
-  for `ifu` with 28 checks passed and exit status 0
-  (`runs/excerpts/gated_a0_signoff_pass.txt`). It was run in the project's
-  checkout on a layout built there over several commits, not by `make
-  signoff` from a clean clone, so release 1.1 has not been made. Where the
-  command sampled, its notes say so: `drc` ran the deck on 59 of the die's
-  294 windows (no further seeds were run), and `rtl` left 29 of 20,883
-  compare points of `u_lendec.r2_length` to 20,000 random cycles, so its
-  equivalence is not a full proof there. The
-  floorplan check and the project checks pass (SLVT 3.18%, spares 2.23%
-  within 27.3 um, eight chains, both reset runs) except the B0 margin:
-  `make checks` fails because the finish stage's report finds no figure
-  for `sel_ras`, whose net drives an inverter (`_068252_`) ahead of the
-  select registers in this layout, and the report follows only buffers.
-  The other eight points keep 277 ps and more.
-* B0's edit step puts a spare XOR2x2 as a buffer on each new spare-driven
-  net over 40 um (`B0_REPEAT_UM`), within the 30 gates of a change. B0 made
-  by `make b0-eco` on the gated A0 used 25 gates and 4 flops for the return
-  change and 11 and 1 for force bimodal, six of the gates as buffers, and
-  its netlist matched B0's (`runs/eco_b0.rst`, section 12). Its whole
-  sign-off passed electrical, so B0's slew misses are gone, and failed LVS
-  on two M2 shorts that the separate-session route left and hold by 23.0 ps
-  at FF at a spare flop fed from the input `be_update_record[32]`. Both
-  stand under new rows of `signoff/pending`, with routing, DRC and the
-  frozen M1 item. B0 is not signed off.
-* `make b0-frozen-probe` probes what the frozen check's M1 item compares
-  (`runs/frozen_probe.rst`). Rehearsed on the platform's gcd example, a
-  VIA12 kept at its A0 place on a new net was not counted. It has not run
-  on B0, so the `tool:` row stands.
-* B0 is still routed in a separate session. The incremental route of the
-  whole B0 database, with pin-end obstructions, a VIA12 comparison and the
-  XOR as a gate of the stage, has not been built (design review, section 5,
-  C1).
+* IR drop. The write clock of each 1R1W table (the four predictor tables and
+  the ITB) passes a clock gate enabled by its write enable with the reset
+  sweep, hung beside the macro branch's head with a BUFx12 to the pin
+  (specification, sections 11.5 and 12.4). The drop on VDD fell from 2.63%
+  to 1.857% (VSS 1.506%). The floorplan is kept: moves of the predictor
+  columns toward the VDD bumps read 1.48% and 0.99% on the IR probe but cost
+  250 to 550 ps of placed or routed setup (`runs/ir.rst`; design review,
+  section 5, C2 to C4). The locked bench, coverage and mutants pass on the
+  gated RTL, and equivalence proves the gates as enables.
+* Setup +5.8 ps at SS and hold +3.2 ps at FF on the gated A0 (+10.1 and
+  +0.104 ps in release 1.0); power 76.1 mW at the workload, against 87.3,
+  an estimate where the macros' views are abstract.
+* The B0 margin report looks through an inverter as well as a buffer, since
+  repair put one between `sel_ras` and its select registers; all nine points
+  keep 277.4 ps and more.
+* B0's edit puts a spare XOR2x2 as a buffer on each new spare-driven net
+  over 40 um (`B0_REPEAT_UM`), which cleared release 1.0's 14 slew pins, and
+  asks each input-to-spare-flop path for 90 um of wire (`B0_HOLD_UM`), which
+  cleared a hold miss of 23.0 ps at FF (`runs/eco_b0.rst`, sections 12 and
+  13). The layout XOR with A0 is a gate of `make b0-eco`.
+* The frozen check's M1 item was probed on a copy of B0
+  (`runs/frozen_probe.rst`): a VIA12 kept at its A0 place on a new net is not
+  counted, and one a track away is. The item compares places, so the miss is
+  the design's, and its row no longer starts with `tool:`.
+
+Open, each under its row in `signoff/pending`:
+
+* B0 LVS: 4 shorts, and B0 routing and DRC: 63 routing markers (corner
+  spacing 15 on M2, 32 on M3 and 2 on M4, end-of-line and one metal spacing
+  on M4, and the 5 markers of the shorts) and 17 DRC markers in the windows drawn. The separate-session route
+  of the 98 changed nets sees the A0 nets beside them only as fixed special
+  wiring. The incremental route of the whole database (plan section 12.2)
+  was tried in three settings and none converged (`runs/eco_b0.rst`,
+  section 14); a second round on shorts alone (`B0_AGAIN_RULES`) is built
+  but has not run to its end, so it is not the default.
+* B0 frozen M1: 95 new VIA12. A0 has no landing and M2 stub on the spare
+  outputs, and the B0 route does not keep A0's landings; neither is built,
+  and building them changes A0.
+* The record's B0 rows held the figures of release 1.0's B0 during release
+  1.1; `signoff run signoff/ifu_b0.toml --record` on release 1.1's B0
+  renewed them (`runs/signoff.csv`).
+
+What the command sampled or estimated: `drc` ran the deck on 59 of the
+die's 294 windows in each full run, and further runs with `--seed` drew
+others (`runs/drc_seeds.rst`); `rtl` left 29 of 20,883 compare points of
+`u_lendec.r2_length` to 20,000 random cycles, so equivalence there is not a
+full proof; power and IR drop rest on the macros' abstract views.
 
 The lock check compares the project with a lock folder beside the
-checkout. It passed in the function checks above and in the runs made in
-the project's own checkout. The release runs' clones had no such folder, so
-their sign-offs gave it N/A, which is why they count 27 and 24 checks
-passed. A clean-clone `make signoff` of 8010bd1 made on another machine,
-with the lock beside the clone, reproduced release 1.0 (exit status 0 in
-4 h 03 min, the same figures) and counted the lock check as passed, giving
-28 and 25. A0 was first rebuilt from a clean clone by
-`make signoff`, the second release run (`runs/release.rst`, sections 10
-and 11), and `signoff run signoff/ifu.toml`, both modes and all three
-corners, passes every check on it but one: 27 checks pass and IR drop on
-VDD stays open (2.63%, with VSS passing), so A0 is SIGNOFF OPEN. The last
-`make signoff` in that clone, at commit 267e273 with every A0 stage up to
-date, gave that result and passed the floorplan check and every project
-check in one pass. Setup is met at every
-corner (+10.1 ps at SS, against -41.6 ps on the first routed layout), hold
-at every corner (+0.104 ps at FF), every pin is inside its slew,
-capacitance and fanout limits, every port meets a buffer, and every project
-check passes, the B0 margin included. B0 status follows below.
+checkout. It passed in release 1.1, whose clone had the lock beside it, and
+in the runs made in the project's checkout. Release 1.0's clones had no
+such folder, so their sign-offs gave it N/A and counted 27 and 24 checks
+passed; a clean-clone `make signoff` of 8010bd1 on another machine, with the
+lock beside the clone, reproduced release 1.0 and counted 28 and 25.
+
+Closure measures that stand from release 1.0:
 
 * Setup. The route stage's wire estimate was fitted to the routed extraction
   (`runs/correlation.rst`), global route repairs with 30 ps in hand, and the
   F2 start-length sum lost an adder (`runs/lendec.rst`). The ECO stage
   repairs the routed database on its extraction by up to three rounds of Vt
   swaps on the routed wires (`runs/eco.rst`), and never routes again unless
-  told to (`ECO_FULL_REPAIR=1`). Both release runs went from -34.0 ps after
-  the detailed route to +2.0 ps in 191 swaps.
-* Hold. Global route keeps 12 ps in hand at FF, and the routed clock still
-  took 11.4 ps of it on two scan links (-0.48 ps). The ECO stage ends with
+  told to (`ECO_FULL_REPAIR=1`).
+* Hold. Global route keeps 12 ps in hand at FF. The ECO stage ends with
   Vt-swap trials on the hold and slew misses that remain, judged on the
   extraction in a session without the resizer (`runs/eco.rst`, sections 6
-  and 7). On the second release run they took the two capturing flops'
-  clock buffers to SLVT, which left hold at +0.1 ps, and the slew pin's
-  driver. A step that puts delay buffers on the routed database where up to
-  40 hold endpoints still miss follows them; it found nothing to do there,
-  so its route has not run on this design.
-* IR drop. Grid C widens M7 to M9 and gives the narrow macros grids of their
-  own (`runs/ir.rst`, specification section 12.4). Three grids missed 2% on
-  VDD. The rest of the drop is in M8 and M9 between the nearest VDD bumps and
-  the west macro column, which draws 56% of the rail.
+  and 7), and a step that puts delay buffers on the routed database where up
+  to 40 hold endpoints still miss; in release 1.1 no endpoint missed there.
 * Electrical. Every input and output meets a buffer at its pin. Global route
   repairs slew with 35% in hand, since long nets of 47 to 66 loads read 1.53
-  times their estimate once extracted (`runs/closure.rst`, section 7). The
-  last pin over the limit (0.3212 ns at FF) met it once its driver went to
-  SLVT in the ECO stage.
-* CI. `make ci` runs the function checks beside the flow to placement and
-  took 34 minutes at commit abc87d3, against 41 one after the other, 29
-  minutes at aa0d7e6 beside B0's finish stage and sign-off, and 32 at
-  2e993da beside B0's second sign-off, where global placement alone took 21
-  minutes. On the present machine (an AMD EPYC, 15 cores) it passed at
-  0d1cb75 in 1,145 s (19 minutes) at nice 10 beside B0's stages and A0's
-  views, and at 0d4fede in 1,173 s with nothing beside it; global placement
-  took 8 minutes, so the 20-minute aim is met there (`runs/release.rst`, sections 10 to 12).
+  times their estimate once extracted (`runs/closure.rst`, section 7).
+* CI. `make ci` runs the function checks beside the flow to placement. It
+  passed at 563aaa9 in 867 s (14.5 minutes) on a clean worktree beside the
+  first stages of release 1.1, and in 1,145 to 1,173 s at release 1.0.
 * B0 margin. The RTL keeps the nets at the insertion points, the flow buffers
   the chooser half selects and holds the kept nets out of repair, and the
   finish stage reports the margin at each point with the nearest free spare
   spliced in on trial. `make checks` fails on any point under 100 ps or
-  without a figure. The release run keeps 392.7 ps and more at all nine.
+  without a figure.
 * B0. The changes are specified (specification section 15, interface section
   11), the RTL and bench patches are in `eco/`, the reference model has a B0
   option, and the B0 bench passes on the B0 RTL and fails on A0
   (`runs/b0_bench.rst`). The metal-only ECO stage (`make b0-eco`,
-  `runs/eco_b0.rst`) made B0 on the second release run's A0 (section 11):
-  the return change in 21 spare gates and 4 spare flops, force bimodal in 9
-  and 1, and its 83 nets routed in one session on the whole die (20.5
-  minutes at 12 threads), every other net held. The finish stage reads
-  setup +3.1 ps at SS and hold +0.3 ps at FF on B0's extraction, +57.8 ps
-  at the worst changed register. The route's own check keeps 72 spacing
-  markers where rerouted nets pass held A0 nets, which the scratch router
-  sees only as special wiring: two kinds of further rounds (held nets
-  routed again, or each marker's box blocked) did not converge, so the
-  route ends after its first session and the markers stand under the
-  `ifu_b0:routing` and `ifu_b0:drc` rows. The whole `signoff run
-  signoff/ifu_b0.toml` on it (`make b0-signoff`) gave SIGNOFF FAIL with 23
-  checks passed: setup (+5.0 ps at SS) and hold (+0.297 ps at FF) are met
-  in both modes, equivalence, LVS, bench, gate-level simulation and goals
-  pass, routing (67 markers) and DRC (17) stay open under their rows, IR is
-  A0's, and two checks failed without a row: 14 pins over the slew limit,
-  each on a net that an x1 spare cell drives between spare groups, now
-  listed as `ifu_b0:electrical` and not yet worked on, and the record of
-  the old B0's setup figure, renewed since by `--only slack,electrical
-  --record`. The whole configuration run again at commit 94e214b gave
-  SIGNOFF OPEN with 24 checks passed (open: frozen, routing, ir, drc,
-  electrical). The gate count gives 25 and 10 of 30, the layout XOR is
-  identical on all 20 layers below M2, and `make views REV=b0` built and
-  read back B0's views.
-  The frozen check counts every new VIA12 as an M1 change, a fault of the
-  command listed as a `tool:` row, for which the layout XOR (`make b0-xor`)
-  stands in.
+  `runs/eco_b0.rst`) maps the changes onto spare cells, edits A0's final
+  database, routes the changed nets in one session on the whole die with
+  every other net held, and checks the XOR. `make views REV=b0` builds and
+  reads back B0's views.
 
 The RTL was frozen at commit e6482d5, and the core outline is 203.904 x
 127.440 um (25,985.5 um2; die 208.224 x 131.760 um, 27,435.6 um2) at 55.98%
 starting utilization and an aspect ratio of 1.600 (specification, section
-12.1). The floorplan stage sets that outline by its sites and rows. Three
+12.1). The floorplan stage sets that outline by its sites and rows. Four
 changes followed the freeze, each with its reason: commit 3de3695 predicts
 every branch of a block in parallel (plan review S5), commit 4c0587c keeps
-the nets at the B0 insertion points (review B1), and commit ce09995 shortens
-the F2 start-length sum after the routed timing report. The RTL fills the
+the nets at the B0 insertion points (review B1), commit ce09995 shortens
+the F2 start-length sum after the routed timing report, and commit 0665fa7
+gates the five write clocks after the IR report (review C2). The RTL fills the
 frozen outline to 57.58% at the start.
 
 Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
-Rows of the gated A0 and its B0 name those runs; the other rows are release
-1.0's or earlier and were not measured again on the gated layout.
-The third release run (commit 0d1cb75, `runs/release.rst`, section 12) gave
-again the table's figures of the detailed route, both sign-offs (setup,
-hold, IR drop, electrical, routing and DRC), the project checks, B0's gate
-count and XOR and the views; its placement, clock-tree and global-route
-figures were not compared.
+Rows that name release 1.1 (commit 563aaa9, `runs/release.rst`, section 13)
+were measured in its `make signoff`; the other rows are release 1.0's or
+earlier and were not measured again on the gated layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -203,40 +145,60 @@ figures were not compared.
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
 | Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
 | Taken branch to redirected fetch | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
-| Mutants caught | 85% overall, 70% control | 100% and 100% | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695 |
-| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 65,073 at ce09995 | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1 |
-| Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.58% for ce09995 in it | floorplan stage, e6482d5; floorplan check, CI at fc022a2 |
+| Mutants caught | 85% overall, 70% control | 100% and 100% | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695; coverage passed in release 1.1 (563aaa9) |
+| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
+| Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.38% at the start, 66.25% placed | floorplan stage, e6482d5; floorplan check, release 1.1 (563aaa9) |
 | Placed setup at SS, ideal clocks | 0 ps | -3.0 ps (TNS -11 ps) | `runs/release.rst`, release run (c4d8131/4d95a85) |
-| Setup and hold after the clock tree | 0 ps | SS setup -14.5 ps, hold +5.6 ps SS, +5.0 ps FF | `runs/release.rst`, release run (c4d8131/4d95a85) |
+| Setup and hold after the clock tree | 0 ps | SS setup -19.4 ps, hold +10.7 ps SS, +4.8 ps FF | `runs/release.rst` section 13, release 1.1 (563aaa9) |
 | Clock skew at the registers | no limit of its own | clk 43.2 ps SS, 31.1 ps FF | `flow/clock_report.tcl`, 49b31c8 |
 | Macro clock advance at FF | about 40 ps | 39.2 ps mean, 25.3 to 57.4 ps by macro | `flow/clock_report.tcl`, 49b31c8 |
-| Global route overflow | 0 | 0 (773 in the first floorplan) | `runs/release.rst`, release run (c4d8131/4d95a85) |
-| Setup at SS, global-route parasitics | 0 ps, repaired with 30 ps in hand | -10.0 ps (TNS -0.07 ns), hold +12.1 ps SS, +10.9 ps FF | `runs/release.rst`, release run (c4d8131/4d95a85) |
-| ECO margin at the B0 insertion points | 100 ps | 392.7 to 1,921.4 ps at all 9 points with the nearest spare | finish stage and `make checks`, second release run (bb2d87a/a83ddf2) |
-| Detailed route | no violation | 0 after ten iterations (707,489 um, 999,708 vias), both release runs alike | `runs/release.rst`, second release run (bb2d87a/a83ddf2) |
-| Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF) on the gated A0; +10.1 ps and +0.104 ps in release 1.0 | whole `signoff run` of the gated A0 in the checkout (aa63311, `runs/ir.rst`) |
-| IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506% on the gated A0; VDD 2.63% in release 1.0 | whole `signoff run` of the gated A0 in the checkout (aa63311, `runs/ir.rst`) |
-| Spare cells | at least 2% of cell area, 30 um | 2.24%, every row point within 26.3 um (177 groups) | `checks/spares`, second release run (bb2d87a/a83ddf2) |
-| SLVT share | at most 28% of cells | 3.99% (3,167 of 79,410) | `checks/vt_share`, second release run (bb2d87a/a83ddf2) |
-| Scan shift | every chain | 8 chains, 6,572 flops, longest 934, every bit right | `checks/scan_shift`, second release run (bb2d87a/a83ddf2) |
-| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, second release run (bb2d87a/a83ddf2) |
+| Global route overflow | 0 | 0 (773 in the first floorplan) | `runs/release.rst` section 13, release 1.1 (563aaa9) |
+| Setup at SS, global-route parasitics | 0 ps, repaired with 30 ps in hand | -20.1 ps (TNS -0.132 ns), hold +16.0 ps SS, +9.6 ps FF | `runs/release.rst` section 13, release 1.1 (563aaa9) |
+| ECO margin at the B0 insertion points | 100 ps | 277.4 ps and more at all 9 points with the nearest spare | finish stage and `make checks`, release 1.1 (563aaa9) |
+| Detailed route | no violation | 0 at its end (691,318 um, 994,101 vias) | `runs/release.rst` section 13, release 1.1 (563aaa9) |
+| Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF); +10.1 ps and +0.104 ps in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
+| SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
+| Scan shift | every chain | 8 chains, 6,570 flops, longest 934, every bit right | `checks/scan_shift`, release 1.1 (563aaa9) |
+| Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release 1.1 (563aaa9) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
-| B0 spare cells per change | at most 30 | return 21 gates and 4 flops (25), force bimodal 9 and 1 (10) | `make b0-count`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-xor`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 setup and hold, routed and extracted | 0 ps | SS setup +5.0 ps, hold +0.297 ps FF (-311.7 ps on the closure run's A0) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 routing and DRC | no marker | 67 routing and 17 DRC corner and end-of-line markers between rerouted and held nets | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 electrical | no miss | pass with the spare buffers (14 pins over the slew limit in release 1.0) | `make b0-signoff` on B0 of the gated A0 in the checkout (c492b80, `runs/eco_b0.rst` section 12), run not ended |
-| B0 LVS and hold | pass, 0 ps | 2 M2 shorts; hold -23.0 ps at FF at `spare_127_ff0/D` | `make b0-signoff` on B0 of the gated A0 in the checkout (c492b80, `runs/eco_b0.rst` section 12), run not ended |
-| B0 equivalence, bench, gate-level simulation, LVS | pass | pass (16 bench items, 24 gatesim items) | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| B0 IR drop | at most 2% per rail | VDD 2.63%, VSS pass, as A0, in release 1.0; not yet reported on B0 of the gated A0 | full `signoff run signoff/ifu_b0.toml`, B0 on the second release run's A0, stage of aa0d7e6 |
-| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| Equivalence, RTL match, crossings, structure | pass | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 87.3 mW at the workload | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| Electrical | no miss | pass, every port buffered (1 pin at 0.3212 ns at FF on the first release run, 48 pins at SS on the closure run) | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
-| DRC | no marker beyond a stock block's | pass | full `signoff run` at 12ea2c4, second release run (bb2d87a/a83ddf2) |
+| B0 spare cells per change | at most 30 | return 26 gates and 4 flops (30), force bimodal 11 and 1 (12) | `make b0-checks`, release 1.1 (563aaa9) |
+| B0 layout XOR with A0, base layers and M1 | identical | identical, 20 layers | `make b0-eco` and `make b0-checks`, release 1.1 (563aaa9) |
+| B0 setup and hold, routed and extracted | 0 ps | SS setup +5.7 ps, hold +2.7 ps FF | `signoff run signoff/ifu_b0.toml`, release 1.1 (563aaa9) |
+| B0 routing and DRC | no marker | 63 routing markers, 5 of them shorts; 17 DRC markers in the windows drawn | `signoff run signoff/ifu_b0.toml`, release 1.1 (563aaa9) |
+| B0 LVS | pass | 4 shorts | `signoff run signoff/ifu_b0.toml`, release 1.1 (563aaa9) |
+| B0 frozen layers | no change below M2 | placement, base layers and clock tree pass; M1 item counts 95 new VIA12 | `signoff run signoff/ifu_b0.toml`, release 1.1 (563aaa9) |
+| B0 electrical, IR, equivalence, bench, gate-level simulation | pass | pass (16 bench items, 24 gatesim items; IR as A0's) | `signoff run signoff/ifu_b0.toml`, release 1.1 (563aaa9) |
+| Gate-level simulation | every run, random starts and all ones | 22 of 22 items | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Equivalence, RTL match, crossings, structure | pass | pass; 29 compare points of `u_lendec.r2_length` on random cycles | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Routing, LVS, parasitics, clocks, corners, power | pass | pass, 76.1 mW at the workload (an estimate) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Electrical | no miss | pass, every port buffered | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on the further seeds of `runs/drc_seeds.rst` | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 
 ## Release
+
+### Release 1.1
+
+Release 1.1 is commit 563aaa9 (`runs/release.rst`, section 13;
+`runs/excerpts/release11_make_signoff.txt`). `make signoff` in a fresh
+clone of it with no build folder, and with the lock folder beside the
+clone, rebuilt A0 and B0 to GDS, ran `signoff run` on both configurations,
+the floorplan check and every project check, B0's gate count and XOR
+included, in one unbroken run of 4 h 06 min 50 s, started as `make signoff
+> make_signoff.log 2>&1; echo $? > make_signoff.status`; the status file
+holds **0**. A0 is **signed off**: SIGNOFF PASS for `ifu` with 29 checks
+passed, the lock check counted. B0 is not signed off: SIGNOFF OPEN for
+`ifu_b0` with 25 checks passed, the lock check counted, and frozen (95 new
+VIA12 on M1), LVS (4 shorts), routing (63 markers), DRC (17 markers in the
+windows drawn) and record (the B0 rows of release 1.0) open under their
+rows in `signoff/pending`. `make views` and `make views REV=b0` wrote and
+read back both revisions' views in that clone. Later commits change
+records only (README, `runs/`, `doc/`, `runs/signoff.csv` from B0's
+`--record` run, and the rows of `signoff/pending`).
+
+### Release 1.0
 
 Release 1.0 is commit 0d1cb75, the commit of the third release run
 (`runs/release.rst`, section 12; `runs/excerpts/release3_make_signoff.txt`).
@@ -250,7 +212,7 @@ and the frozen check's M1 item (a tool row), each under its row in
 `signoff/pending`. `make views` wrote and read back both revisions' views in
 that clone. Commits up to 8010bd1 changed records only (README, `runs/` and the
 reasons in `signoff/pending`). Later ones change the RTL, the flow and the B0
-stage (Status above), and no release run has been made of them.
+stage (Status above), and release 1.1 was made of them.
 
 Earlier runs. The first such run (`runs/release.rst`) started from
 commit c4d8131 and took 3 h 55 min to the ECO stage at 8 threads. Its clone
