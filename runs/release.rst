@@ -566,6 +566,32 @@ and layers, and the 5 shorts), DRC (M2.S.6 4, M3.S.6 11, M4.S.2 2 in the
 windows drawn) and the record, whose B0 rows were those of the ungated
 A0's B0 (power 76.086 against 87.246 mW, wire 6.928e5 against 7.097e5 um).
 
+``make views`` ran in the clone, for A0 beside B0's sign-off (15:21 to
+15:32 UTC) and for B0 after the run (15:57 to 16:20 UTC), and read every
+view back, with the GDS at the abstract's size and 13 macros. The models
+give the figures of the views' own timing session on each layout, and
+the mean ``clk`` register arrival is 308.0 ps at SS and 198.8 ps at FF on
+A0 (308.1 and 198.8 on B0). A0's views:
+
+::
+
+   views: func  ss setup     4.6 ps (layout     4.6)  hold     9.6 ps (layout     9.6)
+   views: func  ff setup   198.5 ps (layout   198.5)  hold     2.3 ps (layout     2.3)
+   views: shift ss setup   927.9 ps (layout   927.9)  hold    25.1 ps (layout    25.1)
+   views: shift ff setup  1016.5 ps (layout  1016.5)  hold     6.8 ps (layout     6.8)
+
+B0's views:
+
+::
+
+   views: func  ss setup     4.4 ps (layout     4.4)  hold     8.9 ps (layout     8.9)
+   views: func  ff setup   198.2 ps (layout   198.2)  hold     1.9 ps (layout     1.9)
+   views: shift ss setup   928.8 ps (layout   928.8)  hold    24.2 ps (layout    24.2)
+   views: shift ff setup  1016.7 ps (layout  1016.7)  hold     6.6 ps (layout     6.6)
+
+The views' session reads 1.2 ps less setup at SS and 0.9 ps less hold at
+FF than sign-off on A0 (1.3 and 0.8 ps on B0); the cause was not traced.
+
 Where the command sampled, its notes say so: ``drc`` ran the deck on 59 of
 the die's 294 windows in each configuration, and ``rtl`` left 29 of 20,883
 compare points of ``u_lendec.r2_length`` to 20,000 random cycles, so
