@@ -362,15 +362,25 @@ the run that covers each and its state. The table is written by
 |      |          | paths about 25 ps, which placed      | because with the gating in the probe | -360 ps at SS and 26% more wire  |
 |      |          | timing does not show.                | of the release arrangement reads     | at the first global route        |
 |      |          |                                      | 1.70%, and every move tried cost     | against -106 ps kept. A0 ir in   |
-|      |          |                                      | timing.                              | the sign-off run: {A0_IR}.       |
+|      |          |                                      | timing.                              | the sign-off run: VDD 1.857% and |
+|      |          |                                      |                                      | VSS 1.506%, passing, in release  |
+|      |          |                                      |                                      | 1.1 (runs/release.rst, section   |
+|      |          |                                      |                                      | 13).                             |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C3   | medium   | A macro clock pin costs 2.42 mW.     | Only the five wclk pins are gated,   | Locked bench, coverage and       |
 |      |          | Every read and single-port enable    | by the write enable with the sweep,  | mutants pass on the gated RTL    |
 |      |          | holds f0_valid, high in every cycle, | each gate beside the branch's head   | (the function checks of signoff  |
 |      |          | so gating every pin saves only the   | with a BUFx12 to its pin. The        | run --only). Sign-off rtl and    |
-|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: {A0_RTL}.         |
-|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | Write-pin hold at FF in the      |
-|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | finish report: {WHOLD}.          |
+|      |          | five write clocks (12.1 mW, 17.3     | specification states the write       | gatesim on A0: both pass in      |
+|      |          | mA), and an ICGx1 alone gives the 25 | activity and the drop with all five  | release 1.1, with 29 compare     |
+|      |          | fF pin about 290 ps of transition.   | write clocks running (section 12.4). | points of u_lendec.r2_length     |
+|      |          |                                      |                                      | left to random cycles by rtl.    |
+|      |          |                                      |                                      | Write-pin hold at FF in the      |
+|      |          |                                      |                                      | finish report: met, worst 53.3   |
+|      |          |                                      |                                      | ps at                            |
+|      |          |                                      |                                      | u_itb.buffer.macro/wdata_in[54], |
+|      |          |                                      |                                      | each wclk 23 to 25 ps ahead of   |
+|      |          |                                      |                                      | its rclk, in release 1.1.        |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C4   | medium   | The IR probe takes instance power    | The probe cuts named rows (IR_CUT)   | The release database was not     |
 |      |          | from a power report and stops under  | and spreads unmatched cell power by  | rebuilt (its run was stopped in  |
@@ -381,7 +391,10 @@ the run that covers each and its state. The table is written by
 |      |          |                                      |                                      | specification's macro figures    |
 |      |          |                                      |                                      | and calibrated on its ungated    |
 |      |          |                                      |                                      | reading (17.7 against 18.4 mV).  |
-|      |          |                                      |                                      | Partly covered.                  |
+|      |          |                                      |                                      | Release 1.1 then rebuilt and     |
+|      |          |                                      |                                      | routed the gated A0, whose       |
+|      |          |                                      |                                      | sign-off read VDD 1.857%         |
+|      |          |                                      |                                      | (runs/release.rst, section 13).  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | C5   | medium   | The frozen check keys each VIA12 by  | The probe adds a third case, a VIA12 | make b0-frozen-probe on B0 of    |
 |      |          | net. A landing can stay in place     | kept at its A0 place on a new net.   | the gated A0                     |

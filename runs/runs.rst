@@ -110,4 +110,7 @@ IR probe C, all east   400 ps       placement      -693.6      -103.1      -    
 gated A0, E            400 ps       global route   -20.1       -0.132      +9.6 FF     0         -      -                 ``ir.rst``
 sign-off, gated A0     400 ps       routed, GDS    +5.8        0.000       +3.2 FF     0         0      9,775             ``ir.rst``
 eco B0, gated A0       400 ps       routed, GDS    met         -           -23.0 FF    -         46     -                 ``eco_b0.rst``
+release 1.1, A0        400 ps       routed, GDS    +5.8        0.000       +3.2 FF     0         0      9,775             ``release.rst``
+release 1.1, B0        400 ps       routed, GDS    +5.7        0.000       +2.7 FF     0         63     9,775             ``release.rst``
+views, release 1.1     400 ps       views          +4.6        -           +2.3 FF     -         -      -                 ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
