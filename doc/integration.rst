@@ -165,8 +165,8 @@ clock pins are driven from the register tree about 40 ps ahead of the
 registers' mean arrival at FF, which is inside the block and needs nothing
 from the chip. From commit 0665fa7 on, the write clock of each 1R1W table
 passes a clock gate fed from the same trunk net as the macro branch; on the
-gated A0 each write clock reaches its pin 22 to 25 ps ahead of the table's
-read clock at FF.
+A0 of release 1.1 each write clock reaches its pin 23.1 to 25.0 ps ahead
+of the table's read clock at FF (the finish stage's report).
 
 The port budgets count from the mean clock arrival at the block's registers.
 The chip must therefore balance its clock so that its own registers at the
