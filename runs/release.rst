@@ -596,7 +596,9 @@ Where the command sampled, its notes say so: ``drc`` ran the deck on 59 of
 the die's 294 windows in each configuration, and ``rtl`` left 29 of 20,883
 compare points of ``u_lendec.r2_length`` to 20,000 random cycles, so
 equivalence there is not a full proof. Further ``drc`` seeds on both
-layouts are in ``runs/drc_seeds.rst``.
+layouts are in ``runs/drc_seeds.rst``: on A0, eleven draws reached 200 of
+the 294 windows with no judged marker, and the 94 never drawn lie mostly
+over macros.
 
 What this run does not give: B0 is not signed off. Its shorts, routing and
 DRC markers come from the separate-session route (``runs/eco_b0.rst``,

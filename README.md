@@ -75,8 +75,10 @@ Open, each under its row in `signoff/pending`:
   renewed them (`runs/signoff.csv`).
 
 What the command sampled or estimated: `drc` ran the deck on 59 of the
-die's 294 windows in each full run, and further runs with `--seed` drew
-others (`runs/drc_seeds.rst`); `rtl` left 29 of 20,883 compare points of
+die's 294 windows in each full run. On A0, ten further runs with `--seed`
+brought it to 200 windows, with no judged marker; the 94 never drawn hold
+every window that lies 90% or more under macros, so the deck has not run
+there (`runs/drc_seeds.rst`), and a seed draws the same windows on B0; `rtl` left 29 of 20,883 compare points of
 `u_lendec.r2_length` to 20,000 random cycles, so equivalence there is not a
 full proof; power and IR drop rest on the macros' abstract views.
 
@@ -175,7 +177,7 @@ earlier and were not measured again on the gated layout.
 | Equivalence, RTL match, crossings, structure | pass | pass; 29 compare points of `u_lendec.r2_length` on random cycles | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Routing, LVS, parasitics, clocks, corners, power | pass | pass, 76.1 mW at the workload (an estimate) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Electrical | no miss | pass, every port buffered | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
-| DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on the further seeds of `runs/drc_seeds.rst` | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on 200 of 294 windows in eleven draws (`runs/drc_seeds.rst`) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 
 ## Release
 
