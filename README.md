@@ -65,8 +65,9 @@ Open, each under its row in `signoff/pending`:
   of the 98 changed nets sees the A0 nets beside them only as fixed special
   wiring. The incremental route of the whole database (plan section 12.2)
   was tried in three settings and none converged (`runs/eco_b0.rst`,
-  section 14); a second round on shorts alone (`B0_AGAIN_RULES`) is built
-  but has not run to its end, so it is not the default.
+  section 14); a second round on shorts alone (`B0_AGAIN_RULES`) took the
+  router from 5 violations to 2 on release 1.1's A0, and was stopped before
+  its check (`runs/eco_b0.rst`, section 13), so it is not the default.
 * B0 frozen M1: 95 new VIA12. A0 has no landing and M2 stub on the spare
   outputs, and the B0 route does not keep A0's landings; neither is built,
   and building them changes A0.
