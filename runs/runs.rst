@@ -113,4 +113,5 @@ eco B0, gated A0       400 ps       routed, GDS    met         -           -23.0
 release 1.1, A0        400 ps       routed, GDS    +5.8        0.000       +3.2 FF     0         0      9,775             ``release.rst``
 release 1.1, B0        400 ps       routed, GDS    +5.7        0.000       +2.7 FF     0         63     9,775             ``release.rst``
 views, release 1.1     400 ps       views          +4.6        -           +2.3 FF     -         -      -                 ``release.rst``
+eco B0, shorts round   400 ps       stopped        -           -           -           -         2      -                 ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
