@@ -31,7 +31,8 @@ seed 10                      pass        0                5             18.9
 seed 11                      pass        0                2             19.7
 ===========================  ==========  ===============  ============  ========
 
-Eleven draws reached 200 of the 294 windows, with no judged marker in any
+Seeds 12 and 13 were still running when this record was written and
+are not in it. Eleven draws reached 200 of the 294 windows, with no judged marker in any
 (the markers of the 18 rules that stock blocks break too are counted apart
 by the command and not judged). 94 windows were never drawn, and the draws
 add fewer new windows each time (2 in the last). None of the 200 drawn

@@ -199,7 +199,9 @@ windows drawn) and record (the B0 rows of release 1.0) open under their
 rows in `signoff/pending`. `make views` and `make views REV=b0` wrote and
 read back both revisions' views in that clone. Later commits change
 records only (README, `runs/`, `doc/`, `runs/signoff.csv` from B0's
-`--record` run, and the rows of `signoff/pending`).
+`--record` run, and the rows of `signoff/pending`), and
+`flow/drc_windows.py`, a report script that no build stage or sign-off
+runs.
 
 ### Release 1.0
 
