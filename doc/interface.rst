@@ -65,6 +65,9 @@ Clock          ``func``     ``shift``    Note
 ``reg_clk``    10 ns        10 ns        register port, asynchronous to ``clk``
 =============  ===========  ===========  =======================================
 
+The register handshake works at any ratio of the two clocks. The edge counts
+of sections 7.1 and 10 hold at the ``func`` periods of this table.
+
 ``reg_addr``, ``reg_write`` and ``reg_wdata`` are also sampled in the ``clk``
 domain. They are held stable by the handshake (section 7), so their paths into
 ``clk`` registers carry a bounded delay rather than a clocked check.
@@ -194,12 +197,13 @@ Port                          Dir  Width  Content
 ============================  ===  =====  ================================================
 
 One update can be given in every cycle outside core reset, in the order the
-branches resolve. Updates are dropped until the predictor sweep after a core
-reset has ended (status bit ``sweep_done``). A JCC or LOOP update changes the
-counters only when its record names bimodal or gshare as the source. An update
-of a kind other than JCC, LOOP, JMP_IND and CALL_IND changes nothing in
-revision A0. Revision B0 also writes the ITB for a RET whose record
-``ras_depth`` is 0 (section 11).
+branches resolve. The predictor sweep after a core reset writes in the first
+128 cycles out of reset, and status bit ``sweep_done`` is 0 until they end. An
+update presented in the last of them is written and stands, and earlier ones
+are dropped. A JCC or LOOP update changes the counters only when its record
+names bimodal or gshare as the source. An update of a kind other than JCC,
+LOOP, JMP_IND and CALL_IND changes nothing in revision A0. Revision B0 also
+writes the ITB for a RET whose record ``ras_depth`` is 0 (section 11).
 
 ========
 5. L2
@@ -305,7 +309,7 @@ Address  Name        Access  Reset         Content
 4        MISSES      RW      0             line requests sent
 5        REDIRECTS   RW      0             back-end redirects taken
 6        TAKEN       RW      0             redirects made by F4
-7        LANES       RW      0             instructions taken by decode
+7        LANES       RW      0             lanes taken by decode, fault lanes included
 8 to 15  none        none    none          reads 0, writes ignored
 =======  ==========  ======  ============  ===================================================
 
@@ -383,7 +387,9 @@ Field            Bits      Content
 ``source``       [42:41]   source of the direction (``SRC_*``)
 ``static``       [43]      static prediction, 1 for taken
 ``taken``        [44]      predicted taken
-``itb_hit``      [45]      the ITB entry was valid and its tag matched
+``itb_hit``      [45]      1 on a JMP_IND or CALL_IND lane whose ITB entry was valid with a
+                           matching tag and in use (block read after the sweep and
+                           ``static_only`` 0), else 0
 ===============  ========  ================================================================
 
 ==============================
@@ -466,12 +472,15 @@ pin rises              4      the first cycle out of reset begins, and
 =====================  =====  ===============================================
 
 Until edge 3 the ports work as usual, and a transfer in those cycles completes.
+When edge 2 of a fall comes at or before edge 4 of the rise before it, the
+reset continues without a break, and ``itlb_va_valid`` stays low.
 
 The core reset is followed by the predictor sweep of 128 ``clk`` cycles. Fetch
 starts in the first cycle after the core reset ends, at address
-``48'h0000_FFFF_FFF0`` in 16-bit mode, and the first lanes reach decode after
-the ITLB and the L2 have answered. Until the sweep ends, every branch is
-predicted by the static rule and updates are dropped.
+``48'h0000_FFFF_FFF0`` in 16-bit mode, with the global history, the return
+stack pointer and the return stack depth at 0. The first lanes reach decode
+after the ITLB and the L2 have answered. Until the sweep ends, every branch is
+predicted by the static rule, and updates are treated as section 4.2 gives.
 
 10.2 Each reset alone
 ---------------------
@@ -498,7 +507,13 @@ following table.
 |                       | the reset completes with the data it read. | taken. A handshake in flight is           |
 |                       | A request not yet accepted waits for the   | abandoned, and the core finishes its side |
 |                       | end of the reset and then completes.       | when the synchronized request falls. The  |
-|                       |                                            | registers keep their contents.            |
+|                       |                                            | registers keep their contents, and a      |
+|                       |                                            | write whose ``reg_req`` was sampled high  |
+|                       |                                            | before edge 3 is made in the core.        |
+|                       |                                            | ``reg_rdata`` can load at edge 3 for an   |
+|                       |                                            | access whose ``reg_ack`` never rises, and |
+|                       |                                            | it is valid again from the next rise of   |
+|                       |                                            | ``reg_ack``.                              |
 +-----------------------+--------------------------------------------+-------------------------------------------+
 
 A transfer in the first cycle after a reset ends is taken. A back-end redirect
@@ -547,8 +562,8 @@ and ``taken`` 1. A RET at depth 0 leaves the pointer and the depth unchanged.
 An update of kind RET whose record ``ras_depth`` is 0 writes the ITB entry at
 row ``be_update_pc[9:4]`` with tag ``be_update_pc[24:10]`` and target
 ``be_update_target``, as an update of kind JMP_IND or CALL_IND does. It does so
-whatever ``be_update_taken`` and ``static_only`` are, and is dropped during the
-sweep. A block whose address is presented on ``itlb_va`` from the second cycle
+whatever ``be_update_taken`` and ``static_only`` are, and follows the sweep
+rule of section 4.2. A block whose address is presented on ``itlb_va`` from the second cycle
 after the update onward reads the new entry, and one presented in the first
 cycle after it reads the old one. An update of kind RET with any other depth
 changes nothing. One entry serves every indirect branch and every RET at depth

@@ -53,7 +53,8 @@ Byte queue                         ``QUEUE_DEPTH`` entries of 16 bytes, 3 to 6
                                    (default 4)
 Back-end redirect to decode        7 cycles at most
 Predicted-taken direct branch      fetch redirected within 6 cycles of the read
-                                   of its block
+                                   of its block, while decode is ready and the
+                                   byte queue has room
 Clocks                             ``clk`` 1.111 ns, ``reg_clk`` 10 ns,
                                    asynchronous
 =================================  ===============================================
@@ -158,7 +159,8 @@ Firing pushes the block of R3 into the queue.
 Latencies are counted in clock edges, where edge k ends cycle k-1. Cycle 0 of a
 back-end redirect is the cycle in which ``be_redirect_valid`` is presented. The
 two latency targets are traced in the following table for a redirect or branch
-whose blocks hit in the cache while decode is ready.
+whose blocks hit in the cache while decode is ready and the byte queue has
+room.
 
 ==================================  =========================  =================
 Step                                Back-end redirect          Taken direct
@@ -183,7 +185,9 @@ Limit                               7 cycles                   6 cycles
 
 The taken-branch latency does not depend on how many branches the block holds
 or on the position of the taken one among them, because F3 predicts every
-branch of the block in the same cycle (section 8.4).
+branch of the block in the same cycle (section 8.4). Each ``stall`` cycle after
+the read of the block and before F4 fires adds one cycle to it, because R1 to
+R3 hold and F0 reads the block in F1 again (section 4).
 
 The redirect cannot enter F0 in its own cycle. It arrives 610 ps after the
 clock, and ``itlb_va`` must leave the block by 578 ps (section 13.4).
@@ -721,21 +725,22 @@ ITB                   written for JMP_IND and CALL_IND, at row ``pc[9:4]``, with
 
 Only JCC and LOOP branches whose record names bimodal or gshare as the source
 update the counters, so a branch predicted while the tables were not in use
-trains nothing. Updates are dropped while the sweep runs. Only the table that
-was right, or that was the source, learns, as in the WinChip 4 (WinChip 4
-Thumbs Nose at ILP, section "Dual Dynamic Predictors Are Small But Effective").
-A counter is written with the value that the record carries, stepped once. Two
-updates of one counter from predictions that overlapped in flight therefore
-count once.
+trains nothing. An update whose write cycle falls in the sweep is dropped. A
+table that was right learns, as in the WinChip 4 (WinChip 4 Thumbs Nose at
+ILP, section "Dual Dynamic Predictors Are Small But Effective"). The source
+also learns when it was wrong, so that a branch that both tables mispredict
+still trains. A counter is written with the value that the record carries,
+stepped once. Two updates of one counter from predictions that overlapped in
+flight therefore count once.
 
 8.9 Sweep after reset
 ---------------------
 
 After the core reset ends, a 7-bit counter writes every row of the four counter
 macros with weak counters (``COUNTER_WEAK``, 2'b10) and every ITB row as
-invalid, one row a cycle for 128 cycles. Updates are dropped and prediction is
-static until the sweep ends, which ``sweep_done`` shows in the status register.
-Fetch does not wait for it.
+invalid, one row a cycle for 128 cycles. Prediction is static until the sweep
+ends, which ``sweep_done`` shows in the status register, and updates are
+dropped as section 8.8 gives. Fetch does not wait for it.
 
 ===========================
 9. Byte queue and aligner

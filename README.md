@@ -147,7 +147,7 @@ earlier and were not measured again on the gated layout.
 | Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, 3de3695 |
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
 | Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
-| Taken branch to redirected fetch | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
+| Taken branch to redirected fetch, while decode is ready and the byte queue has room | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
 | Mutants caught | 85% overall, 70% control | 100% and 100% | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695; coverage passed in release 1.1 (563aaa9) |
 | Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
