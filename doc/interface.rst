@@ -222,7 +222,7 @@ Port                  Dir  Width  Content
 
 At most one line request is outstanding. A request is outstanding from the
 cycle of ``l2_req_valid`` until the fourth beat has been taken, and the next
-request comes later. The L2 has no ready and must accept every request. The L2
+request leaves only after the line has been written to the cache. The L2 has no ready and must accept every request. The L2
 returns the line as four beats in order, beat b holding bytes ``16b`` to
 ``16b+15`` of the line. The first beat may come in the cycle after the request
 at the earliest, and beats may have gaps of any length between them. A beat
@@ -328,7 +328,9 @@ CTRL       1    ``force_bimodal``   A0 reads 0 and ignores writes. B0 is RW with
                                     (section 11)
 STATUS     0    ``sweep_done``      the predictor sweep after reset has ended
 STATUS     1    ``fill_busy``       a line request is outstanding, until its tag is
-                                    written
+                                    written with the last beat, which can come
+                                    after the fourth beat arrives (specification,
+                                    section 6.2)
 STATUS     2    ``fetch_stopped``   fetch stopped after an ITLB fault
 STATUS     3    ``replay_pending``  a block waits to be fetched again
 =========  ===  ==================  =======================================================
@@ -402,13 +404,19 @@ outcome is given in the following table.
 +-----------------------------+--------------------------------------------------------------+
 | Requests                    | Outcome                                                      |
 +=============================+==============================================================+
-| Fill write and fetch read   | The fill writes, and the written way gives no hit to that    |
-| in one data or tag macro    | fetch. The fetch hits or misses on the other three ways, and |
-|                             | is fetched again when none hits while the written way is     |
-|                             | valid in its set.                                            |
+| Fill write and fetch read   | The fetch reads, and the beat waits in the line buffer,      |
+| of a valid line in the      | when the fetch reads a set whose line in the fill's way is   |
+| fill's way                  | valid. A fetch of a valid line never loses its read to a     |
+|                             | fill.                                                        |
++-----------------------------+--------------------------------------------------------------+
+| Fill write and fetch read   | The fill writes. The fetch hits or misses on the other       |
+| of an invalid line in the   | three ways, and is fetched again when the write was the last |
+| fill's way                  | one and its set is the fill's, whose line is then valid.     |
 +-----------------------------+--------------------------------------------------------------+
 | Fetch of the line being     | The fetch waits until the valid bit is set after the last    |
-| filled                      | beat, and is then fetched again. No second request leaves.   |
+| filled                      | beat is written, and is then fetched again. No second        |
+|                             | request leaves. A redirect in the cycle of the last beat to  |
+|                             | the line being filled is such a fetch.                       |
 +-----------------------------+--------------------------------------------------------------+
 | Miss while a fill runs      | The fetch waits for the fill to end and is then fetched      |
 |                             | again, which may send its own request.                       |

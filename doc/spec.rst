@@ -341,9 +341,10 @@ Cache miss      One line request leaves on ``l2_req_valid`` in the next cycle,
                 with the address ``{itlb_ppn, addr[11:6]}``. The victim way's
                 valid bit is cleared in the same cycle, and the block is
                 replayed after the fill.
-Fill conflict   No way hits, and a valid way returned no data because a fill
-                wrote its macro in the cycle of the read. The block is replayed
-                at once.
+Fill conflict   No way hits, and the fill's way is valid but returned no data,
+                because F0 read the fill's own set in the cycle in which the
+                last beat and the tag were written. The block is replayed at
+                once.
 ==============  ===================================================================
 
 A miss found while a fill is in progress sends no second request. The block
@@ -354,11 +355,21 @@ being filled too.
 ---------
 
 The L2 returns a line as four 128-bit beats in order, each qualified by
-``l2_fill_valid``, with any gaps between them. Each beat is registered and then
-written to the victim way's data macro at row ``{set, beat}`` through a per-way
-address select. The tag is written with the last beat, and the valid bit is set
-at the end of that cycle, which also ends the fill. While the fill runs, fetch
-goes on reading the other three ways.
+``l2_fill_valid``, with any gaps between them. Each beat is registered in a
+four-entry line buffer. The beats are written to the victim way's data macro in
+order, one a cycle, at row ``{set, beat}`` through a per-way address select,
+from the cycle after each arrives. A beat is written only in a cycle in which
+F0 reads no set whose line in the victim way is valid, so a fill never takes
+the read of a valid line from fetch. Without such reads each beat is written in
+the cycle after it arrives. The tag is written with the last beat, and the
+valid bit is set at the end of that cycle, which also ends the fill and clears
+``fill_busy``. While the fill runs, fetch goes on reading every way.
+
+A fetch that waits for the fill (a miss, or a fetch of the line being filled)
+leaves F0 idle or on the fill's own set, whose victim way is invalid, and a
+fetch stop leaves F0 idle, so every fill ends. A fetch that keeps hitting in
+sets whose victim way is valid can hold the last writes back for as long as it
+runs.
 
 The set, way and tag of the fill are held apart from the replay address. A
 back-end redirect during a fill therefore leaves the fill to complete, and it

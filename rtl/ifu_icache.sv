@@ -61,8 +61,8 @@ module ifu_icache
   logic [WAYS-1:0]  valid_q [SETS];
   logic [2:0]       plru_q [SETS];
 
-  logic [WAYS-1:0]  data_write_q;
-  logic [WAYS-1:0]  tag_write_q;
+  logic [WAYS-1:0]  data_write;
+  logic [WAYS-1:0]  tag_write;
   logic [WAYS-1:0]  busy_q;
   logic [127:0]     data_out [WAYS];
   logic [PPN_W-1:0] tag_out [WAYS];
@@ -106,8 +106,12 @@ module ifu_icache
   logic             beat;
   logic             beats_done_q;
   logic [1:0]       beat_count_q;
-  logic [1:0]       beat_row_q;
-  logic [127:0]     beat_data_q;
+  logic [127:0]     line_buffer_q [4];
+  logic [2:0]       beats_held_q;
+  logic [2:0]       beats_written_q;
+  logic [SETS-1:0]  fill_way_valid;
+  logic             write_free;
+  logic             write_beat;
 
   logic             r1_clk;
   logic             r1_valid_q;
@@ -129,22 +133,22 @@ module ifu_icache
     logic [7:0] data_row;
     logic [5:0] tag_row;
 
-    assign data_row = data_write_q[way] ? {fill_set_q, beat_row_q} : f0_addr;
-    assign tag_row  = tag_write_q[way] ? fill_set_q : f0_addr[11:6];
+    assign data_row = data_write[way] ? {fill_set_q, beats_written_q[1:0]} : f0_addr;
+    assign tag_row  = tag_write[way] ? fill_set_q : f0_addr[11:6];
 
     ifu_sram_data data_way (
       .clk        (clk),
-      .enable     (f0_valid | data_write_q[way]),
-      .write      (data_write_q[way]),
+      .enable     (f0_valid | data_write[way]),
+      .write      (data_write[way]),
       .addr       (data_row),
-      .write_data (beat_data_q),
+      .write_data (line_buffer_q[beats_written_q[1:0]]),
       .read_data  (data_out[way])
     );
 
     ifu_sram_tag tag_way (
       .clk        (clk),
-      .enable     (f0_valid | tag_write_q[way]),
-      .write      (tag_write_q[way]),
+      .enable     (f0_valid | tag_write[way]),
+      .write      (tag_write[way]),
       .addr       (tag_row),
       .write_data (fill_ppn_q),
       .read_data  (tag_out[way])
@@ -326,7 +330,7 @@ module ifu_icache
   assign l2_req_valid = request_q;
   assign l2_req_addr  = {fill_ppn_q, fill_set_q};
   assign fill_busy    = fill_busy_q;
-  assign fill_done    = |tag_write_q;
+  assign fill_done    = |tag_write;
 
   // beats
   // The fill stays busy until its tag is written, so a beat that follows the
@@ -354,20 +358,43 @@ module ifu_icache
     end
   end
 
+  // line buffer
   always_ff @(posedge clk) begin
-    beat_row_q  <= beat_count_q;
-    beat_data_q <= l2_fill_data;
+    if (beat) begin
+      line_buffer_q[beat_count_q] <= l2_fill_data;
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
-      data_write_q <= '0;
-      tag_write_q  <= '0;
-      busy_q       <= '0;
+    if (core_reset | ~fill_busy_q) begin
+      beats_held_q    <= '0;
+      beats_written_q <= '0;
     end else begin
-      data_write_q <= {WAYS{beat}} & fill_way_onehot;
-      tag_write_q  <= {WAYS{beat & (beat_count_q == 2'd3)}} & fill_way_onehot;
-      busy_q       <= data_write_q;
+      beats_held_q    <= beats_held_q + 3'(beat);
+      beats_written_q <= beats_written_q + 3'(write_beat);
+    end
+  end
+
+  // fill way of each set
+  always_comb begin
+    for (int set = 0; set < SETS; set++) begin
+      fill_way_valid[set] = valid_q[set][fill_way_q];
+    end
+  end
+
+  // A held beat is written only in a cycle in which F0 reads no valid line of
+  // the fill's way, so a fill never costs a hit its read. A fetch that waits
+  // for the fill leaves F0 idle or on the fill's own set, so the fill ends.
+  assign write_free = ~f0_valid | ~fill_way_valid[f0_addr[11:6]];
+  assign write_beat = (beats_held_q != beats_written_q) & write_free;
+  assign data_write = {WAYS{write_beat}} & fill_way_onehot;
+  assign tag_write  = {WAYS{write_beat & (beats_written_q == 3'd3)}} & fill_way_onehot;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      busy_q <= '0;
+    end else begin
+      busy_q <= data_write;
     end
   end
 

@@ -1478,11 +1478,12 @@ module ifu_tb;
       review_presented();
   endtask
 
-  // the target block, or the next one that a crossing first instruction needs
+  // the target block, or the next one that a crossing first instruction
+  // needs, in the line being filled, whose last beat may come in this cycle
   function automatic bit target_line_filling(input logic [47:0] target);
     int page;
     logic [47:0] next_block;
-    if (!l2_busy)
+    if (!l2_busy && l2_last_beat != cycle)
       return 1'b0;
     next_block = target + 48'd16;
     if (translate(target, page) && l2_line == {page_memory[page].ppn, target[11:6]})
@@ -1501,17 +1502,14 @@ module ifu_tb;
     if (ring_request[cycle % RING] || ring_tlb_miss[cycle % RING])
       return;
 
-    // A fill beat written while the target blocks are read may hide the way
-    // that holds them, which the unit answers with a replay. Such redirects
-    // are kept apart, and each placement against the beats must still reach
-    // decode within the limit at least once.
+    // A redirect placed against the beats of a fill is measured like any
+    // other, and each placement must also have been seen.
     for (longint c = measure_start - 1; c <= measure_start + 2; c++)
       if (ring_beat[int'(c % RING)]) begin
         if (measure_phase >= 0 && latency <= 7)
           phase_fast[measure_phase] = 1'b1;
         if (measure_phase >= 0)
           phase_seen[measure_phase] = 1'b1;
-        return;
       end
     redirect_samples++;
     if (latency > redirect_worst)
@@ -2036,7 +2034,20 @@ module ifu_tb;
     presented_mark = 0;
   endtask
 
+  // the line after the branch marked for the invalidate during a fill
+  function automatic logic [33:0] refill_site_line();
+    for (int i = 0; i < TRACE_MAX; i++)
+      if (int'(trace_memory[i].mark) == MARK_FILL_INVALIDATE)
+        return line_of(trace_memory[i].pc + 48'(trace_memory[i].length));
+    return '1;
+  endfunction
+
   task automatic review_request(inout longint at);
+    // Fetch can request the line after the marked branch before decode takes
+    // the branch, so its first beat is held back until the invalidating
+    // redirect can be placed against it.
+    if (marks_armed && !mark_done[MARK_FILL_INVALIDATE] && l2_req_addr == refill_site_line())
+      at = cycle + 60;
     if (reset_miss_slow) begin
       reset_miss_slow = 1'b0;
       reset_miss_line = l2_req_addr;
