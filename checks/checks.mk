@@ -18,11 +18,11 @@ ECO_MARGIN_MIN_PS     := 100
 ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
-.PHONY: checks vt_share spares scan_shift xreset eco_margin checks-bad
+.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset eco_margin; do \
+	for check in vt_share spares scan_shift xreset eco_margin fill_write; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -44,6 +44,22 @@ eco_margin:
 
 xreset:
 	$(PYTHON) checks/xreset.py --models '$(CHECK_MODELS)' --bench checks/xreset_tb.sv --work $(CHECKS)/xreset
+
+# ---------------------------------------------------------------- fill writes
+FILL_WRITE_RTL   ?= rtl
+FILL_WRITE_WORK  ?= $(CHECKS)/fill_write
+FILL_WRITE_SEED  ?= 1
+FILL_WRITE_FILES := ifu_pkg.sv ifu_clkgate.sv ifu_sram_data.sv ifu_sram_tag.sv ifu_icache.sv
+
+fill_write:
+	@mkdir -p $(FILL_WRITE_WORK)
+	rm -f $(FILL_WRITE_WORK)/fill_write.vvp $(FILL_WRITE_WORK)/sim.log
+	$(PYTHON) checks/cell_models.py $(FILL_WRITE_WORK)/cells.v ICGx1_ASAP7_75t_L
+	iverilog -g2012 -o $(FILL_WRITE_WORK)/fill_write.vvp -s fill_write_tb \
+	  $(addprefix $(FILL_WRITE_RTL)/,$(FILL_WRITE_FILES)) $(CHECK_MODELS) $(FILL_WRITE_WORK)/cells.v \
+	  checks/fill_write_tb.sv > $(FILL_WRITE_WORK)/compile.log 2>&1 || { cat $(FILL_WRITE_WORK)/compile.log; false; }
+	vvp -n $(FILL_WRITE_WORK)/fill_write.vvp +seed=$(FILL_WRITE_SEED) | tee $(FILL_WRITE_WORK)/sim.log
+	grep -q '^FILL_WRITE PASS$$' $(FILL_WRITE_WORK)/sim.log
 
 # ---------------------------------------------------------------- bad inputs
 # Each check must fail on an input made bad on purpose. The inputs are made
@@ -85,6 +101,21 @@ checks-bad:
 	  json.dump(design, open("$(BAD)/design.json", "w"))'
 	! $(PYTHON) checks/xreset.py --design $(BAD)/design.json --models '$(CHECK_MODELS)' \
 	  --bench checks/xreset_tb.sv --work $(BAD)/xreset
+
+	# fill write looking up the valid bits of the neighbouring set
+	rm -rf $(BAD)/fill_set && mkdir -p $(BAD)/fill_set && cp rtl/*.sv $(BAD)/fill_set/
+	sed -i 's/fill_way_valid\[set\] = valid_q\[set\]/fill_way_valid[set] = valid_q[set ^ 1]/' $(BAD)/fill_set/ifu_icache.sv
+	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_set/ifu_icache.sv
+	! $(MAKE) --no-print-directory fill_write FILL_WRITE_RTL=$(BAD)/fill_set FILL_WRITE_WORK=$(BAD)/fill_set/run
+	grep -q '^FILL_WRITE FAIL' $(BAD)/fill_set/run/sim.log
+
+	# fill write whatever F0 reads
+	rm -rf $(BAD)/fill_free && mkdir -p $(BAD)/fill_free && cp rtl/*.sv $(BAD)/fill_free/
+	sed -i "s/^\( *assign write_free *=\).*/\1 1'b1;/" $(BAD)/fill_free/ifu_icache.sv
+	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_free/ifu_icache.sv
+	! $(MAKE) --no-print-directory fill_write FILL_WRITE_RTL=$(BAD)/fill_free FILL_WRITE_WORK=$(BAD)/fill_free/run
+	grep -q '^FILL_WRITE FAIL' $(BAD)/fill_free/run/sim.log
+
 	# floorplan: a macro turned, a pin on the wrong edge, a chain cut, spares gone
 	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl
 	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
