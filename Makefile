@@ -23,7 +23,7 @@ ci:
 
 ci-parts: function place early check-floorplan
 
-function:
+function: fill_lookup
 	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 early: place

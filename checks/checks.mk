@@ -18,11 +18,11 @@ ECO_MARGIN_MIN_PS     := 100
 ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
-.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write checks-bad
+.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_lookup checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset eco_margin fill_write; do \
+	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_lookup; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -60,6 +60,19 @@ fill_write:
 	  checks/fill_write_tb.sv > $(FILL_WRITE_WORK)/compile.log 2>&1 || { cat $(FILL_WRITE_WORK)/compile.log; false; }
 	vvp -n $(FILL_WRITE_WORK)/fill_write.vvp +seed=$(FILL_WRITE_SEED) | tee $(FILL_WRITE_WORK)/sim.log
 	grep -q '^FILL_WRITE PASS$$' $(FILL_WRITE_WORK)/sim.log
+
+# ---------------------------------------------------------------- fill lookup
+FILL_LOOKUP_RTL  ?= rtl
+FILL_LOOKUP_WORK ?= $(CHECKS)/fill_lookup
+
+# A failed, undecided or broken proof makes sby exit non-zero. Both result
+# lines are read as well, so a run that stops short of them also fails.
+fill_lookup:
+	@mkdir -p $(FILL_LOOKUP_WORK)
+	rm -rf $(FILL_LOOKUP_WORK)/proof
+	FILL_LOOKUP_RTL=$(FILL_LOOKUP_RTL) sby -f -d $(FILL_LOOKUP_WORK)/proof checks/fill_lookup.sby
+	grep -q 'summary: successful proof by k-induction\.$$' $(FILL_LOOKUP_WORK)/proof/logfile.txt
+	grep -q 'DONE (PASS, rc=0)$$' $(FILL_LOOKUP_WORK)/proof/logfile.txt
 
 # ---------------------------------------------------------------- bad inputs
 # Each check must fail on an input made bad on purpose. The inputs are made
@@ -115,6 +128,13 @@ checks-bad:
 	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_free/ifu_icache.sv
 	! $(MAKE) --no-print-directory fill_write FILL_WRITE_RTL=$(BAD)/fill_free FILL_WRITE_WORK=$(BAD)/fill_free/run
 	grep -q '^FILL_WRITE FAIL' $(BAD)/fill_free/run/sim.log
+
+	# fill way lookup of the return stack source from the wrong address bits
+	rm -rf $(BAD)/fill_lookup && mkdir -p $(BAD)/fill_lookup && cp rtl/*.sv $(BAD)/fill_lookup/
+	sed -i 's/fill_way_valid\[ras_target_q\[11:6\]\]/fill_way_valid[ras_target_q[10:5]]/' $(BAD)/fill_lookup/ifu_nfa.sv
+	! cmp -s rtl/ifu_nfa.sv $(BAD)/fill_lookup/ifu_nfa.sv
+	! $(MAKE) --no-print-directory fill_lookup FILL_LOOKUP_RTL=$(BAD)/fill_lookup FILL_LOOKUP_WORK=$(BAD)/fill_lookup/run
+	grep -q 'DONE (FAIL, rc=2)$$' $(BAD)/fill_lookup/run/proof/logfile.txt
 
 	# floorplan: a macro turned, a pin on the wrong edge, a chain cut, spares gone
 	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl

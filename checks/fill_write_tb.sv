@@ -51,6 +51,7 @@ module fill_write_tb;
   logic [PPN_W-1:0]   itlb_ppn = '0;
   logic               l2_fill_valid = 1'b0;
   logic [127:0]       l2_fill_data = '0;
+  logic               f0_fill_way_valid;
 
   logic               l2_req_valid;
   logic [PA_W-1:6]    l2_req_addr;
@@ -67,47 +68,53 @@ module fill_write_tb;
   logic               event_fault;
   logic               fill_busy;
   logic               fill_done;
+  logic [SETS-1:0]    fill_way_valid;
   logic               count_block;
   logic               count_miss;
 
   ifu_icache dut (
-    .clk           (clk),
-    .core_reset    (core_reset),
-    .flush         (flush),
-    .invalidate    (1'b0),
-    .stall         (stall),
-    .br_redirect   (br_redirect),
-    .scan_en       (1'b0),
-    .f0_valid      (f0_valid),
-    .f0_addr       (f0_block[11:4]),
-    .f1_valid      (f1_valid),
-    .f1_addr       (f1_block),
-    .f1_restart    (f1_restart),
-    .f1_offset     (f1_offset),
-    .fetch_mode    (fetch_mode),
-    .itlb_hit      (itlb_hit),
-    .itlb_fault    (itlb_fault),
-    .itlb_ppn      (itlb_ppn),
-    .l2_req_valid  (l2_req_valid),
-    .l2_req_addr   (l2_req_addr),
-    .l2_fill_valid (l2_fill_valid),
-    .l2_fill_data  (l2_fill_data),
-    .r1_valid      (r1_valid),
-    .r1_bytes      (r1_bytes),
-    .r1_addr       (r1_addr),
-    .r1_restart    (r1_restart),
-    .r1_offset     (r1_offset),
-    .r1_mode       (r1_mode),
-    .r1_long_mode  (r1_long_mode),
-    .r1_fault      (r1_fault),
-    .event_retry   (event_retry),
-    .event_miss    (event_miss),
-    .event_fault   (event_fault),
-    .fill_busy     (fill_busy),
-    .fill_done     (fill_done),
-    .count_block   (count_block),
-    .count_miss    (count_miss)
+    .clk               (clk),
+    .core_reset        (core_reset),
+    .flush             (flush),
+    .invalidate        (1'b0),
+    .stall             (stall),
+    .br_redirect       (br_redirect),
+    .scan_en           (1'b0),
+    .f0_valid          (f0_valid),
+    .f0_addr           (f0_block[11:4]),
+    .f0_fill_way_valid (f0_fill_way_valid),
+    .f1_valid          (f1_valid),
+    .f1_addr           (f1_block),
+    .f1_restart        (f1_restart),
+    .f1_offset         (f1_offset),
+    .fetch_mode        (fetch_mode),
+    .itlb_hit          (itlb_hit),
+    .itlb_fault        (itlb_fault),
+    .itlb_ppn          (itlb_ppn),
+    .l2_req_valid      (l2_req_valid),
+    .l2_req_addr       (l2_req_addr),
+    .l2_fill_valid     (l2_fill_valid),
+    .l2_fill_data      (l2_fill_data),
+    .r1_valid          (r1_valid),
+    .r1_bytes          (r1_bytes),
+    .r1_addr           (r1_addr),
+    .r1_restart        (r1_restart),
+    .r1_offset         (r1_offset),
+    .r1_mode           (r1_mode),
+    .r1_long_mode      (r1_long_mode),
+    .r1_fault          (r1_fault),
+    .event_retry       (event_retry),
+    .event_miss        (event_miss),
+    .event_fault       (event_fault),
+    .fill_busy         (fill_busy),
+    .fill_done         (fill_done),
+    .fill_way_valid    (fill_way_valid),
+    .count_block       (count_block),
+    .count_miss        (count_miss)
   );
+
+  // fill way lookup of the F0 set, as the fetch select makes it
+  assign f0_fill_way_valid = fill_way_valid[f0_block[11:6]];
 
   always #1 clk = ~clk;
 
