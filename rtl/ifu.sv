@@ -121,6 +121,8 @@ module ifu
   logic                event_fault;
   logic                fill_busy;
   logic                fill_done;
+  logic [63:0]         fill_way_valid;
+  logic                f0_fill_way_valid;
   logic                br_steer;
   logic [SEL_W-1:0]    br_sel;
   logic [VA_W-1:0]     br_target_q;
@@ -142,8 +144,10 @@ module ifu
     .event_fault        (event_fault),
     .fill_busy          (fill_busy),
     .fill_done          (fill_done),
+    .fill_way_valid     (fill_way_valid),
     .f0_valid           (f0_valid),
     .f0_addr            (f0_addr),
+    .f0_fill_way_valid  (f0_fill_way_valid),
     .itlb_va_valid      (itlb_va_valid),
     .itlb_va            (itlb_va),
     .f1_valid           (f1_valid),
@@ -177,6 +181,7 @@ module ifu
     .scan_en       (scan_en),
     .f0_valid      (f0_valid),
     .f0_addr       (f0_addr[11:4]),
+    .f0_fill_way_valid (f0_fill_way_valid),
     .f1_valid      (f1_valid),
     .f1_addr       (f1_addr),
     .f1_restart    (f1_restart),
@@ -202,6 +207,7 @@ module ifu
     .event_fault   (event_fault),
     .fill_busy     (fill_busy),
     .fill_done     (fill_done),
+    .fill_way_valid (fill_way_valid),
     .count_block   (count_block),
     .count_miss    (count_miss)
   );

@@ -16,6 +16,7 @@ module ifu_icache
   // F0 and F1 blocks
   input  logic              f0_valid,
   input  logic [11:4]       f0_addr,
+  input  logic              f0_fill_way_valid,
   input  logic              f1_valid,
   input  logic [VA_W-1:4]   f1_addr,
   input  logic              f1_restart,
@@ -49,6 +50,7 @@ module ifu_icache
   output logic              event_fault,
   output logic              fill_busy,
   output logic              fill_done,
+  output logic [63:0]       fill_way_valid,
 
   // statistics
   output logic              count_block,
@@ -109,7 +111,6 @@ module ifu_icache
   logic [127:0]     line_buffer_q [4];
   logic [2:0]       beats_held_q;
   logic [2:0]       beats_written_q;
-  logic [SETS-1:0]  fill_way_valid;
   logic             write_free;
   logic             write_beat;
 
@@ -385,7 +386,8 @@ module ifu_icache
   // A held beat is written only in a cycle in which F0 reads no valid line of
   // the fill's way, so a fill never costs a hit its read. A fetch that waits
   // for the fill leaves F0 idle or on the fill's own set, so the fill ends.
-  assign write_free = ~f0_valid | ~fill_way_valid[f0_addr[11:6]];
+  // The F0 set's bit is looked up in the fetch select, ahead of the F0 mux.
+  assign write_free = ~f0_valid | ~f0_fill_way_valid;
   assign write_beat = (beats_held_q != beats_written_q) & write_free;
   assign data_write = {WAYS{write_beat}} & fill_way_onehot;
   assign tag_write  = {WAYS{write_beat & (beats_written_q == 3'd3)}} & fill_way_onehot;

@@ -26,10 +26,12 @@ module ifu_nfa
   input  logic              event_fault,
   input  logic              fill_busy,
   input  logic              fill_done,
+  input  logic [63:0]       fill_way_valid,
 
   // F0
   output logic              f0_valid,
   output logic [VA_W-1:4]   f0_addr,
+  output logic              f0_fill_way_valid,
   output logic              itlb_va_valid,
   output logic [VA_W-1:12]  itlb_va,
 
@@ -99,6 +101,18 @@ module ifu_nfa
             | ({(VA_W-4){select[SEL_BE]}}     & be_target_q[VA_W-1:4])
             | ({(VA_W-4){select[SEL_REPLAY]}} & replay_addr_q)
             | ({(VA_W-4){select[SEL_HOLD]}}   & f1_addr_q);
+  end
+
+  // The fill way's valid bit of the F0 set is looked up for each source and
+  // then selected, since the write enables of the cache macros hang on it and
+  // the lookup after the F0 mux left them too little time.
+  always_comb begin
+    f0_fill_way_valid = (select[SEL_SEQ]    & fill_way_valid[sequential_q[11:6]])
+                      | (select[SEL_TARGET] & fill_way_valid[br_target_q[11:6]])
+                      | (select[SEL_RAS]    & fill_way_valid[ras_target_q[11:6]])
+                      | (select[SEL_BE]     & fill_way_valid[be_target_q[11:6]])
+                      | (select[SEL_REPLAY] & fill_way_valid[replay_addr_q[11:6]])
+                      | (select[SEL_HOLD]   & fill_way_valid[f1_addr_q[11:6]]);
   end
 
   always_comb begin
