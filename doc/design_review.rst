@@ -35,13 +35,16 @@ Landed means that the figure stands in the sizing record
 |      |          |                                      |                                      | Passed.                          |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | R2   | high     | A redirect whose target hits came    | The victim way is invalidated when   | Bench ``+test=misses``: a        |
-|      |          | during a wrong-path fill. The four   | the request leaves, and beats and    | back-end redirect one cycle      |
-|      |          | beats held the 1RW data macros and   | tag are written into that way alone  | before the first beat and at     |
-|      |          | the replay fetched the dead line     | through a per-way address select     | each beat, and a redirect whose  |
-|      |          | again, so the redirect took 9 to 10  | while the other ways keep fetching.  | target misses while a wrong-path |
-|      |          | cycles and fetched the wrong path.   | The fill state is kept apart from    | miss is outstanding. Passed.     |
-|      |          |                                      | the replay address, and any redirect |                                  |
-|      |          |                                      | cancels the replay.                  |                                  |
+|      |          | during a wrong-path fill. The four   | the request leaves. Beats wait in a  | back-end redirect one cycle      |
+|      |          | beats held the 1RW data macros and   | four-entry line buffer and are       | before the first beat and at     |
+|      |          | the replay fetched the dead line     | written into that way alone, through | each beat, and a redirect whose  |
+|      |          | again, so the redirect took 9 to 10  | a per-way address select, only in    | target misses while a wrong-path |
+|      |          | cycles and fetched the wrong path.   | cycles in which F0 reads no valid    | miss is outstanding. Every       |
+|      |          |                                      | line of that way, so no fetch of a   | redirect whose target hits is    |
+|      |          |                                      | valid line loses its read. The fill  | measured, beats or not, in all   |
+|      |          |                                      | state is kept apart from the replay  | eleven runs. Own check ``make    |
+|      |          |                                      | address, and any redirect cancels    | fill_write``. Passed at a3e7143. |
+|      |          |                                      | the replay.                          |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | R3   | medium   | A 32-byte aligner window gave 10     | The aligner reads 45 bytes, the head | Bench ``+test=workload`` on a    |
 |      |          | instructions in 6 cycles on a mix    | entry of the byte queue, the next    | varied mix averaging 8 bytes,    |
