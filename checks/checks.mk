@@ -117,7 +117,7 @@ checks-bad:
 
 	# fill write looking up the valid bits of the neighbouring set
 	rm -rf $(BAD)/fill_set && mkdir -p $(BAD)/fill_set && cp rtl/*.sv $(BAD)/fill_set/
-	sed -i 's/fill_way_valid\[set\] = valid_q\[set\]/fill_way_valid[set] = valid_q[set ^ 1]/' $(BAD)/fill_set/ifu_icache.sv
+	sed -i 's/fill_way_valid\[set\] <= valid_q\[set\]/fill_way_valid[set] <= valid_q[set ^ 1]/' $(BAD)/fill_set/ifu_icache.sv
 	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_set/ifu_icache.sv
 	! $(MAKE) --no-print-directory fill_write FILL_WRITE_RTL=$(BAD)/fill_set FILL_WRITE_WORK=$(BAD)/fill_set/run
 	grep -q '^FILL_WRITE FAIL' $(BAD)/fill_set/run/sim.log

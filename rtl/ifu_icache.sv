@@ -376,10 +376,14 @@ module ifu_icache
     end
   end
 
-  // fill way of each set
-  always_comb begin
+  // The fill way's valid bits are registered, since the way decode and the
+  // 256 valid bits left the write enables too little time. They lag by a
+  // cycle, which is safe: during a fill a bit rises only with the tag write
+  // that ends it, and the victim's own bit is cleared a cycle before its
+  // first beat can arrive.
+  always_ff @(posedge clk) begin
     for (int set = 0; set < SETS; set++) begin
-      fill_way_valid[set] = valid_q[set][fill_way_q];
+      fill_way_valid[set] <= valid_q[set][fill_way_q];
     end
   end
 
