@@ -43,7 +43,7 @@ Landed means that the figure stands in the sizing record
 |      |          |                                      | line of that way, so no fetch of a   | redirect whose target hits is    |
 |      |          |                                      | valid line loses its read. The fill  | measured, beats or not, in all   |
 |      |          |                                      | state is kept apart from the replay  | eleven runs. Own check ``make    |
-|      |          |                                      | address, and any redirect cancels    | fill_write``. Passed at a3e7143. |
+|      |          |                                      | address, and any redirect cancels    | fill_write``. Passed at ad5fe2e. |
 |      |          |                                      | the replay.                          |                                  |
 +------+----------+--------------------------------------+--------------------------------------+----------------------------------+
 | R3   | medium   | A 32-byte aligner window gave 10     | The aligner reads 45 bytes, the head | Bench ``+test=workload`` on a    |
