@@ -21,7 +21,11 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-**A0 is signed off.** Release 1.1 (commit 563aaa9, section Release) rebuilt
+The RTL since release 1.1 holds fill beats in a line buffer (changes below),
+so the layouts of release 1.1 are not of the current RTL, and no layout of
+the current RTL is signed off yet. The rest of this section is release 1.1's.
+
+**A0 of release 1.1 is signed off.** Release 1.1 (commit 563aaa9, section Release) rebuilt
 A0 and B0 from a fresh clone with an empty build folder in one `make
 signoff`, which ended with exit status 0 after 4 h 07 min. In it, `signoff
 run signoff/ifu.toml` gave **SIGNOFF PASS** for `ifu` with 29 checks passed,
@@ -29,6 +33,35 @@ the lock check among them, and the floorplan check and every project check
 passed. **B0 is not signed off**: `signoff run signoff/ifu_b0.toml` gave
 SIGNOFF OPEN with 25 checks passed and frozen, LVS, routing, DRC and record
 open under their rows in `signoff/pending` (below).
+
+What changed after release 1.1:
+
+* Cache fill. Each L2 beat waits in a four-entry line buffer and is written
+  into the victim way only in a cycle in which F0 reads no set whose line in
+  that way is valid, so a fill never costs a fetch of a valid line its read
+  (specification, section 6.2; interface, sections 5, 7.2 and 9). Before, a
+  beat took the way's macro whatever F0 read, and a redirect to a line in
+  that way took up to 18 cycles to decode. The fetch select looks up the
+  fill way's valid bit of each of its address sources ahead of the F0 mux,
+  from a registered copy of the 64 bits, to keep the macros' address paths
+  short. Synthesis grew by 3,980 cells to 68,650 (the 512 buffer flops and their
+  selects).
+* Testbench. The locked testbench measures every redirect whose target hits,
+  beats or not. On the RTL of 77036a4 seven of the eleven A0 runs fail it
+  (redirects of 10 to 18 cycles), and B0's alike; on ad5fe2e every run
+  passes, the worst redirect 7 cycles (`runs/excerpts/bench_fill_write.txt`).
+* Own checks. `make fill_write` runs a unit testbench of the cache against
+  the fill rule and kills the one mutant that the bench leaves, and `make
+  fill_lookup` proves the fetch select's lookup by k-induction. Both run in
+  `make checks`, and `make fill_lookup` in CI's function part.
+* Documents. The interface and the specification state the fill timing, the
+  `itb_hit` and LANES definitions, the state and the sweep edge after a core
+  reset, the register port under `reg_rst_n`, the clock ratio, the
+  taken-branch limit's condition on byte-queue room and the training rule of
+  the predictor's source table.
+* The frozen M1 probe (`make b0-frozen-probe`, `runs/frozen_probe.rst`)
+  names a net and a place of release 1.1's layout, so it runs at commit
+  77036a4 on that layout and is no part of the build or of CI.
 
 What changed from release 1.0 to 1.1:
 
@@ -143,13 +176,15 @@ earlier and were not measured again on the gated layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Fetch bandwidth on hits | at least 14.4 GB/s | 14.4 GB/s | bench `test=workload`, 3de3695 |
-| Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, 3de3695 |
+| Fetch bandwidth on hits | at least 14.4 GB/s | 14.4 GB/s | bench `test=workload`, ad5fe2e |
+| Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, ad5fe2e |
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
-| Back-end redirect to decode | at most 7 cycles | 7 | worst of eleven bench runs, 3de3695 |
-| Taken branch to redirected fetch, while decode is ready and the byte queue has room | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, 3de3695 |
-| Mutants caught | 85% overall, 70% control | 100% and 100% | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
-| Coverage | 90% of lines and branches | 100% of 1,124 lines and 395 branches | `signoff --only coverage`, 3de3695; coverage passed in release 1.1 (563aaa9) |
+| Back-end redirect to decode | at most 7 cycles | 7 (18 at 77036a4) | worst of eleven bench runs, every redirect whose target hits counted, ad5fe2e (`runs/excerpts/bench_fill_write.txt`) |
+| Taken branch to redirected fetch, while decode is ready and the byte queue has room | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, ad5fe2e |
+| Mutants caught | 85% overall, 70% control | 96.7% (29 of 30) and 100%; the survivor, a neighbouring set in the fill way's valid bits, fails `make fill_write` | `signoff --only mutants`, ad5fe2e |
+| Fill writes against fetch reads | no read of a valid line lost to a fill, every fill ends | pass: 3,994 fills, 2,410 with a held beat, 43,548 hits checked; fails on both bad copies and on 77036a4 | `make fill_write`, ad5fe2e (`runs/excerpts/fill_checks.txt`) |
+| Fill lookup in the fetch select | equal to the lookup after the F0 mux | proved by k-induction; fails on a bad copy | `make fill_lookup`, ad5fe2e |
+| Coverage | 90% of lines and branches | 100% of 1,133 lines and 399 branches | `signoff --only coverage`, ad5fe2e |
 | Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.38% at the start, 66.25% placed | floorplan stage, e6482d5; floorplan check, release 1.1 (563aaa9) |
 | Placed setup at SS, ideal clocks | 0 ps | -3.0 ps (TNS -11 ps) | `runs/release.rst`, release run (c4d8131/4d95a85) |
