@@ -604,3 +604,117 @@ What this run does not give: B0 is not signed off. Its shorts, routing and
 DRC markers come from the separate-session route (``runs/eco_b0.rst``,
 sections 13 and 14), and its frozen M1 item from new VIA12 where A0 has no
 landing (``runs/frozen_probe.rst``, section 4).
+
+14. Release run of the fill line buffer
+=======================================
+
+The cache wrote each L2 beat into the victim way's single-port data macro in
+the cycle after it arrived, whatever F0 read there, and masked that way in
+F1. A fetch of a valid line in the fill's way was then replayed, three cycles
+each time, and with beat gaps of two each replay met the next beat. The
+locked testbench measures every redirect whose target hits, beats or not,
+and on the RTL of 77036a4 seven of the eleven A0 runs failed it, with
+redirects of 10 to 18 cycles (``runs/excerpts/bench_fill_write.txt``).
+
+Commit 568a808 holds the beats in a four-entry line buffer and writes each
+only in a cycle in which F0 reads no set whose line in the fill's way is
+valid. Every bench run then passed, the worst redirect 7 cycles. Two own
+checks came with it: ``make fill_write``, a unit testbench of the cache that
+also kills the one mutant that the bench leaves (a neighbouring set in the
+fill way's valid bits), and ``make fill_lookup`` (``runs/excerpts/fill_checks.txt``).
+
+The write enable hangs on the lookup of the F0 set, and the macros' address
+select hangs on the write enable. Placements in the project's checkout (for
+ad5fe2e, the release run's own), with ideal clocks and before repair, read
+these paths as follows (the macros are clocked about 80 ps early once the
+tree is built):
+
+==========  ================================  ==============  ===========  ==========
+Commit      Lookup                            Worst macro     fill_busy_q  Worst of
+                                              address pin     D pin        the block
+==========  ================================  ==============  ===========  ==========
+568a808     after the F0 mux                  +1.5 ps         -0.3 ps      -111.1 ps
+a3e7143     per source, before the F0 mux     -25.8 ps        -10.9 ps     -142.8 ps
+ad5fe2e     per source, from registered bits  +60.3 ps        -32.0 ps     -160.9 ps
+==========  ================================  ==============  ===========  ==========
+
+At a3e7143 the worst address paths started at the fill way register: its
+decode, fanned out to the 64 sets, and the select of each set's valid bits
+took about 450 ps ahead of the lookup. Registering the 64 bits removed it.
+The block's worst paths at placement are the length decoder's and the
+cache's read (``u_lendec.r3_br_disp``, ``u_icache.r1_bytes_q``), which
+repair takes on, and the three placements differ throughout, so their worst
+figures are not the change's alone.
+
+``make signoff`` was started at 02:14:32 UTC in a fresh clone of commit
+1683cab (the RTL of ad5fe2e) with no build folder and the lock folder beside
+the clone, as in section 13. An earlier start at 01:50, from commit
+36e2429 (the RTL of a3e7143), was stopped during its placement once the
+paths above were read.
+
+======================  ==========  ============================================
+Stage                   Ends at     Notes
+======================  ==========  ============================================
+synthesis to pdn        02:18       68,650 cells (64,670 in release 1.1)
+placement and repair    02:34       -160.9 ps placed, -55.5 ps (TNS -0.256 ns)
+                                    after repair
+clock tree              02:46       SS setup -67.9 ps (TNS -0.333 ns), hold
+                                    +6.1 SS, +4.3 FF
+global route            03:37       -109.3 ps (TNS -0.452 ns), hold +14.0 SS,
+                                    +8.2 FF, 897,147 um, no overflow
+detailed route          05:43       2 h 03 min at 12 threads (peak 32.5 GB),
+                                    0 violations, 1,082,520 vias
+ECO stage               06:44       extraction -145.2 ps (TNS -0.978 ns);
+                                    three swap rounds of 667, 207 and 109 cells
+                                    to -79.1 ps on its own extraction
+finish, GDS             06:53       B0 margin at all 9 points
+A0 sign-off             07:07       ``signoff run signoff/ifu.toml``, 14.9 min
+======================  ==========  ============================================
+
+The setup misses from the clock tree on are seven bits of the length
+decoder's branch displacement register, ``u_lendec.r3_br_disp`` 17, 20 to 22
+and 24 to 26, which release 1.1 did not show. The placer put these flops 50
+to 80 um north of the logic that drives their D pins, among the line buffer
+flops, while their siblings stand beside that logic. Their last gate drives
+the wire to the flop (``AOI21x1``, 15.3 fF, 122 ps at SS after the tree), and
+the clock reaches them about 40 ps before the launching registers. The other
+misses at global route are two bits of ``u_icache.r1_bytes_q``, at -15.1
+and -10.3 ps.
+
+A0: ``signoff run signoff/ifu.toml`` gave **SIGNOFF FAIL** with 26 checks
+passed, failed slack and clocks, and the record open under its row.
+
+::
+
+   FAIL  slack        41 of 42 items passed, 369 s
+           fail setup/func/SS: -0.079098 ns (at least 0), u_lendec.r2_length[91]$_DFFE_PP_/QN
+           to u_lendec.r3_br_disp[22]$_DFFE_PN_/D; 8 of 15216 endpoints miss, by 0.2815 ns in all
+   FAIL  clocks       14 of 16 items passed, 890 s
+           fail slew/func/TT: 66.287 ps (at most 60), u_reg_rstsync.stage1$_DFF_PN1_/CLK; 2 of 7044 pins over
+           fail slew/shift/TT: 66.287 ps (at most 60), u_reg_rstsync.stage1$_DFF_PN1_/CLK; 2 of 7044 pins over
+   SIGNOFF FAIL ifu (not signed off): 26 passed; failed: slack, clocks; open: record; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+Bench (15 of 15), coverage, mutants (29 of 30, the survivor as in the
+project's checkout), equivalence, gate-level simulation (22 items), LVS,
+routing, DRC in the 59 windows drawn, IR drop (VDD 1.885%, VSS 1.521%) and
+hold (+3.4 ps at FF) passed. Against release 1.1 the layout has 68,637
+synthesized cells (64,670), 10,442 um2 of cells (9,775), 756,102 um of wire
+(691,319) and 77.1 mW at the workload (76.1). The five endpoints that the
+setup report lists are bits 20, 22, 24, 25 and 26 of
+``u_lendec.r3_br_disp``, the bits placed away from their logic.
+
+The ECO stage's swaps cannot close these paths, whose last gates are SLVT
+already and whose delay is in the wire. A full repair on trial
+(``ECO_FULL_REPAIR=1`` on a copy of the routed database, in a clone of the
+same commit) added, resized or moved 835 cells on 2,158 nets and estimated
+-59.6 ps (TNS -0.158 ns) at SS, and its incremental global route then
+stopped with GRT-0116, so nothing was routed or signed off from it. The
+cause is the placement of those flops, and the measure that would remove
+it, keeping ``u_lendec.r3_br_disp`` beside its driving logic during global
+placement, was not tried. The clock slew miss at ``u_reg_rstsync`` was not
+traced.
+
+Release 1.1's A0 passed the clocks check, and its layout is not of this RTL.
+The run was stopped in its B0 part at the session's end, so no B0 was built
+on this A0, and its record, the views and the DRC seeds were not made.

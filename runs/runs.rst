@@ -114,4 +114,10 @@ release 1.1, A0        400 ps       routed, GDS    +5.8        0.000       +3.2 
 release 1.1, B0        400 ps       routed, GDS    +5.7        0.000       +2.7 FF     0         63     9,775             ``release.rst``
 views, release 1.1     400 ps       views          +4.6        -           +2.3 FF     -         -      -                 ``release.rst``
 eco B0, shorts round   400 ps       stopped        -           -           -           -         2      -                 ``eco_b0.rst``
+place, 568a808         400 ps       repair         -4.0        -0.012      -           -         -      -                 ``release.rst``
+place, a3e7143         400 ps       placement      -142.8      -8.581      -           -         -      -                 ``release.rst``
+run 1683cab, A0        400 ps       global route   -109.3      -0.452      +8.2 FF     0         -      -                 ``release.rst``
+run 1683cab, A0        400 ps       routed         -145.2      -0.978      +1.7 FF     -         0      -                 ``release.rst``
+run 1683cab, A0 ECO    400 ps       Vt swaps       -79.1       -0.282      +3.4 FF     -         -      -                 ``release.rst``
+full repair, 1683cab   400 ps       stopped        -59.6 est.  -0.158      +7.4 FF     -         -      -                 ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -1,5 +1,5 @@
 name,figure,value
-ifu,bench_decode_bubbles,681
+ifu,bench_decode_bubbles,667
 ifu,bench_decode_ipc,2
 ifu,bench_fetch_gbps,14.4
 ifu,bench_redirect_cycles,7
@@ -17,7 +17,7 @@ ifu,setup_slack_ns,0.005794
 ifu,synth_cells,64670
 ifu,timed_endpoints,29722
 ifu,wire_length_um,691319
-ifu_b0,bench_decode_bubbles,681
+ifu_b0,bench_decode_bubbles,667
 ifu_b0,bench_decode_ipc,2
 ifu_b0,bench_fetch_gbps,14.4
 ifu_b0,bench_redirect_cycles,7

@@ -21,9 +21,22 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-The RTL since release 1.1 holds fill beats in a line buffer (changes below),
-so the layouts of release 1.1 are not of the current RTL, and no layout of
-the current RTL is signed off yet. The rest of this section is release 1.1's.
+**The current RTL is not signed off.** It holds fill beats in a line buffer
+(changes below), which brings every back-end redirect within 7 cycles. One
+`make signoff` of it from a fresh clone of commit 1683cab (section Release,
+release run of the fill line buffer) laid A0 out again: A0 misses setup at
+SS by 79.1 ps on 8 of 15,216 endpoints (0.282 ns in all), the five that
+its report lists all bits of the length decoder's branch displacement
+register (`u_lendec.r3_br_disp`), whose flops the placer put 50 to 80 um
+from the logic that drives them. It also misses the clock slew limit at TT
+on 2 pins (66.3 ps against 60 ps), and its `signoff run
+signoff/ifu.toml` gave SIGNOFF FAIL, failed slack and clocks, record open, 26 checks passed. That run's B0 part was stopped at the
+session's end, so no B0 of the current RTL exists. The misses stand in
+`signoff/pending`.
+
+Release 1.1 below is the last signed-off A0. It is of the RTL before the
+line buffer, whose redirects to a line in the fill's way take up to 18
+cycles. The rest of this section is release 1.1's.
 
 **A0 of release 1.1 is signed off.** Release 1.1 (commit 563aaa9, section Release) rebuilt
 A0 and B0 from a fresh clone with an empty build folder in one `make
