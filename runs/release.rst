@@ -669,6 +669,7 @@ ECO stage               06:44       extraction -145.2 ps (TNS -0.978 ns);
                                     to -79.1 ps on its own extraction
 finish, GDS             06:53       B0 margin at all 9 points
 A0 sign-off             07:07       ``signoff run signoff/ifu.toml``, 14.9 min
+floorplan, own checks   07:12       every check passed
 ======================  ==========  ============================================
 
 The setup misses from the clock tree on are seven bits of the length
@@ -714,6 +715,12 @@ cause is the placement of those flops, and the measure that would remove
 it, keeping ``u_lendec.r3_br_disp`` beside its driving logic during global
 placement, was not tried. The clock slew miss at ``u_reg_rstsync`` was not
 traced.
+
+The floorplan check on the final layout passed, and so did every project
+check: SLVT 5.65% (4,751 of 84,111 cells), spares 2.24% with every row
+point within 25.9 um, eight chains of 7,040 flops (longest 1,001), both
+four-state reset runs, the B0 margin at all nine points (worst
+``update_kind`` 401.4 ps), ``make fill_write`` and ``make fill_lookup``.
 
 Release 1.1's A0 passed the clocks check, and its layout is not of this RTL.
 The run was stopped in its B0 part at the session's end, so no B0 was built

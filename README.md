@@ -184,8 +184,10 @@ Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
 Rows that name release 1.1 (commit 563aaa9, `runs/release.rst`, section 13)
-were measured in its `make signoff`; the other rows are release 1.0's or
-earlier and were not measured again on the gated layout.
+were measured in its `make signoff`, and rows that name 1683cab in the
+release run of the fill line buffer (section 14), whose layout is the
+current RTL's; the other rows are release 1.0's or earlier and were not
+measured again on the gated layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -198,7 +200,7 @@ earlier and were not measured again on the gated layout.
 | Fill writes against fetch reads | no read of a valid line lost to a fill, every fill ends | pass: 3,994 fills, 2,410 with a held beat, 43,548 hits checked; fails on both bad copies and on 77036a4 | `make fill_write`, ad5fe2e (`runs/excerpts/fill_checks.txt`) |
 | Fill lookup in the fetch select | equal to the lookup after the F0 mux | proved by k-induction; fails on a bad copy | `make fill_lookup`, ad5fe2e |
 | Coverage | 90% of lines and branches | 100% of 1,133 lines and 399 branches | `signoff --only coverage`, ad5fe2e |
-| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
+| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares; current RTL 68,637 synthesized (1683cab) | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.38% at the start, 66.25% placed | floorplan stage, e6482d5; floorplan check, release 1.1 (563aaa9) |
 | Placed setup at SS, ideal clocks | 0 ps | -3.0 ps (TNS -11 ps) | `runs/release.rst`, release run (c4d8131/4d95a85) |
 | Setup and hold after the clock tree | 0 ps | SS setup -19.4 ps, hold +10.7 ps SS, +4.8 ps FF | `runs/release.rst` section 13, release 1.1 (563aaa9) |
@@ -209,9 +211,13 @@ earlier and were not measured again on the gated layout.
 | ECO margin at the B0 insertion points | 100 ps | 277.4 ps and more at all 9 points with the nearest spare | finish stage and `make checks`, release 1.1 (563aaa9) |
 | Detailed route | no violation | 0 at its end (691,318 um, 994,101 vias) | `runs/release.rst` section 13, release 1.1 (563aaa9) |
 | Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF); +10.1 ps and +0.104 ps in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
+| Setup and hold, routed and extracted, current RTL | 0 ps | SS setup -79.1 ps on 8 endpoints (missed), hold +3.4 ps (FF) | `signoff run signoff/ifu.toml`, 1683cab |
+| Clock slew, current RTL | 60 ps | 66.3 ps at 2 pins at TT (missed) | `signoff run signoff/ifu.toml`, 1683cab |
+| IR drop and power, current RTL | at most 2% per rail | VDD 1.885%, VSS 1.521%; 77.1 mW at the workload | `signoff run signoff/ifu.toml`, 1683cab |
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
 | SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
+| Project checks on the current RTL's layout | pass | SLVT 5.65%, spares 2.24% within 25.9 um, 8 chains of 7,040 flops, reset runs, B0 margin 401.4 ps and more, fill checks | `make checks`, 1683cab |
 | Scan shift | every chain | 8 chains, 6,570 flops, longest 934, every bit right | `checks/scan_shift`, release 1.1 (563aaa9) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release 1.1 (563aaa9) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
@@ -229,6 +235,19 @@ earlier and were not measured again on the gated layout.
 | DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on 200 of 294 windows in eleven draws (`runs/drc_seeds.rst`) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 
 ## Release
+
+### Release run of the fill line buffer
+
+`make signoff` in a fresh clone of commit 1683cab (the RTL of ad5fe2e) with
+no build folder, and with the lock folder beside the clone, was started at
+02:14 UTC and rebuilt A0 to GDS and its sign-off by 07:07
+(`runs/release.rst`, section 14; `runs/excerpts/release12_make_signoff.txt`).
+`signoff run signoff/ifu.toml` gave SIGNOFF FAIL with 26 checks passed:
+setup at SS -79.1 ps on 8 endpoints of `u_lendec.r3_br_disp` and clock slew
+at TT 66.3 ps on 2 pins, with the record open under its row. The run was
+stopped in its B0 part at the session's end, so it is no release: A0 and B0
+of the current RTL are not signed off, and release 1.1 stays the last
+signed-off A0.
 
 ### Release 1.1
 
