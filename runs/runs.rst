@@ -118,6 +118,6 @@ place, 568a808         400 ps       repair         -4.0        -0.012      -    
 place, a3e7143         400 ps       placement      -142.8      -8.581      -           -         -      -                 ``release.rst``
 run 1683cab, A0        400 ps       global route   -109.3      -0.452      +8.2 FF     0         -      -                 ``release.rst``
 run 1683cab, A0        400 ps       routed         -145.2      -0.978      +1.7 FF     -         0      -                 ``release.rst``
-run 1683cab, A0 ECO    400 ps       Vt swaps       -79.1       -0.282      +3.4 FF     -         -      -                 ``release.rst``
+sign-off, 1683cab A0   400 ps       routed, GDS    -79.1       -0.282      +3.4 FF     0         0      10,442            ``release.rst``
 full repair, 1683cab   400 ps       stopped        -59.6 est.  -0.158      +7.4 FF     -         -      -                 ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
