@@ -723,5 +723,5 @@ four-state reset runs, the B0 margin at all nine points (worst
 ``update_kind`` 401.4 ps), ``make fill_write`` and ``make fill_lookup``.
 
 Release 1.1's A0 passed the clocks check, and its layout is not of this RTL.
-The run was stopped in its B0 part at the session's end, so no B0 was built
+The run was stopped in its B0 part by hand at 07:15 UTC, in B0's synthesis, to land within the session, so no B0 was built
 on this A0, and its record, the views and the DRC seeds were not made.

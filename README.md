@@ -30,8 +30,8 @@ its report lists all bits of the length decoder's branch displacement
 register (`u_lendec.r3_br_disp`), whose flops the placer put 50 to 80 um
 from the logic that drives them. It also misses the clock slew limit at TT
 on 2 pins (66.3 ps against 60 ps), and its `signoff run
-signoff/ifu.toml` gave SIGNOFF FAIL, failed slack and clocks, record open, 26 checks passed. That run's B0 part was stopped at the
-session's end, so no B0 of the current RTL exists. The misses stand in
+signoff/ifu.toml` gave SIGNOFF FAIL, failed slack and clocks, record open, 26 checks passed. That run's B0 part was stopped by hand at 07:15 UTC, in B0's synthesis,
+to land within the session, so no B0 of the current RTL exists. The misses stand in
 `signoff/pending`.
 
 Release 1.1 below is the last signed-off A0. It is of the RTL before the
@@ -245,7 +245,7 @@ no build folder, and with the lock folder beside the clone, was started at
 `signoff run signoff/ifu.toml` gave SIGNOFF FAIL with 26 checks passed:
 setup at SS -79.1 ps on 8 endpoints of `u_lendec.r3_br_disp` and clock slew
 at TT 66.3 ps on 2 pins, with the record open under its row. The run was
-stopped in its B0 part at the session's end, so it is no release: A0 and B0
+stopped in its B0 part by hand at 07:15 UTC, in B0's synthesis, to land within the session, so it is no release: A0 and B0
 of the current RTL are not signed off, and release 1.1 stays the last
 signed-off A0.
 
