@@ -23,13 +23,66 @@ set ::env(EXTRACT_ODB)  5_3_droute.odb
 set ::env(EXTRACT_SPEF) $build/5_4_routed.spef
 session 5_4_extract extract.tcl
 
+# ================================================================ relocation
+# Registers far from their D logic with setup missed, or far from their leaf
+# clock buffer, are moved beside it and their nets routed again
+# (flow/eco_relocate.tcl). The result stands only if its route is clean,
+# setup's worst and total negative slack at SS both improve, hold at each
+# corner stays at or above the lower of its old value and zero, and no pin
+# newly passes its slew limit; otherwise the routed database goes on to the
+# rounds as it was.
+set ::env(ECO_ODB)  5_3_droute.odb
+set ::env(ECO_SPEF) $build/5_4_routed.spef
+proc relocation_better {before after} {
+  lassign $before worst_b tns_b setup_ss_b hold_ss_b setup_ff_b hold_ff_b slew_b
+  lassign $after  worst_a tns_a setup_ss_a hold_ss_a setup_ff_a hold_ff_a slew_a
+  return [expr {$worst_a > $worst_b && $tns_a > $tns_b
+                && $setup_ff_a >= min($setup_ff_b, 0)
+                && $hold_ss_a >= min($hold_ss_b, 0) && $hold_ff_a >= min($hold_ff_b, 0)
+                && $slew_a <= $slew_b}]
+}
+file delete -force $build/5_4_eco_placed.odb $build/5_4_relocate_before.txt $build/5_4_relocate_after.txt \
+  $build/5_4_eco_moved.odb $build/5_4_eco_moved.spef
+if {[catch {session 5_4_relocate eco_relocate.tcl} message]} {
+  puts "eco: the relocation session failed ($message), no register moved"
+} elseif {[file exists $build/5_4_eco_placed.odb]} {
+  if {[catch {session 5_4_relocate_route eco_route.tcl} message]} {
+    puts "eco: the route of the moved registers failed ($message), no register moved"
+  } else {
+    set ::env(ECO_ODB)  5_4_eco_routed.odb
+    set ::env(ECO_SPEF) $build/5_4_eco_extracted.spef
+    set ::env(RELOCATE_STEP) judge
+    set judged [catch {session 5_4_relocate_judge eco_relocate.tcl} message]
+    unset ::env(RELOCATE_STEP)
+    set ::env(ECO_ODB)  5_3_droute.odb
+    set ::env(ECO_SPEF) $build/5_4_routed.spef
+    if {$judged} {
+      puts "eco: the moved registers' timing could not be read ($message), no register moved"
+    } else {
+      set file [open $build/5_4_relocate_before.txt]
+      set before [string trim [read $file]]
+      close $file
+      set file [open $build/5_4_relocate_after.txt]
+      set after [string trim [read $file]]
+      close $file
+      if {[relocation_better $before $after]} {
+        puts "eco: moved registers taken (before: $before, after: $after)"
+        file copy -force $build/5_4_eco_routed.odb $build/5_4_eco_moved.odb
+        file copy -force $build/5_4_eco_extracted.spef $build/5_4_eco_moved.spef
+        set ::env(ECO_ODB)  5_4_eco_moved.odb
+        set ::env(ECO_SPEF) $build/5_4_eco_moved.spef
+      } else {
+        puts "eco: moved registers not taken, no better (before: $before, after: $after)"
+      }
+    }
+  }
+}
+
 # ================================================================ rounds
 # Each round's repair session reads the last routed database and its
 # extraction. It writes the ECO database itself once timing is met, a list
 # of Vt swaps for the next round, or a placed database whose touched nets
 # must be routed again.
-set ::env(ECO_ODB)  5_3_droute.odb
-set ::env(ECO_SPEF) $build/5_4_routed.spef
 set rounds 3
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
