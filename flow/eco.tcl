@@ -46,7 +46,25 @@ file delete -force $build/5_4_eco_placed.odb $build/5_4_relocate_before.txt $bui
 if {[catch {session 5_4_relocate eco_relocate.tcl} message]} {
   puts "eco: the relocation session failed ($message), no register moved"
 } elseif {[file exists $build/5_4_eco_placed.odb]} {
-  if {[catch {session 5_4_relocate_route eco_route.tcl} message]} {
+  # The detailed router can stop with DRT-1231 on a pin of a net that was
+  # not touched. That net loses its wire too, and the route is tried once
+  # more.
+  set routed [expr {![catch {session 5_4_relocate_route eco_route.tcl} message]}]
+  if {!$routed} {
+    set file [open $build/5_4_relocate_route.log]
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} [read $file] -> pin
+    close $file
+    if {$pin ne ""} {
+      puts "eco: the route of the moved registers stopped at $pin without access point, its net is routed again"
+      set ::env(RELOCATE_STEP) clear
+      set ::env(RELOCATE_PIN) $pin
+      set routed [expr {![catch {session 5_4_relocate_clear eco_relocate.tcl} message]
+                        && ![catch {session 5_4_relocate_route_2 eco_route.tcl} message]}]
+      unset ::env(RELOCATE_STEP) ::env(RELOCATE_PIN)
+    }
+  }
+  if {!$routed} {
     puts "eco: the route of the moved registers failed ($message), no register moved"
   } else {
     set ::env(ECO_ODB)  5_4_eco_routed.odb

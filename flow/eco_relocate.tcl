@@ -30,6 +30,28 @@ set flow_corners {ss ff}
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ECO_THREADS)
 set ::clock_tree_built 1
+
+# RELOCATE_STEP=clear takes the wire off the net of RELOCATE_PIN in the
+# placed database, where the detailed router found that pin without an
+# access point.
+if {[info exists ::env(RELOCATE_STEP)] && $::env(RELOCATE_STEP) eq "clear"} {
+  read_db $build/5_4_eco_placed.odb
+  set block [ord::get_db_block]
+  set pin $::env(RELOCATE_PIN)
+  set cut [string last / $pin]
+  set inst [$block findInst [string range $pin 0 [expr {$cut - 1}]]]
+  if {$inst eq "NULL"} {
+    error "eco: no cell [string range $pin 0 [expr {$cut - 1}]] for pin $pin"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$cut + 1}] end]] getNet]
+  if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+    error "eco: pin $pin has no routed net to clear"
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts "eco: wire of [$net getName] cleared at $pin"
+  write_db $build/5_4_eco_placed.odb
+  exit
+}
 open_stage $::env(ECO_ODB)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports

@@ -14,10 +14,16 @@ set_propagated_clock [all_clocks]
 # only they are routed. Every other wire stays as it was.
 set drc_report $build/reports/5_4_eco_drc.rpt
 file delete -force $drc_report
+# The router walks the whole die in its first three iterations however few
+# nets lost their wires (about 30 minutes each at eight threads on the
+# release run's layout), and nothing runs beside it, so it takes twelve
+# cores, pinned, as at the route stage.
+set_thread_count 12
 detailed_route \
   -output_drc $drc_report \
   -verbose 1
 global_connect
+set_thread_count $::env(ECO_THREADS)
 
 # The router writes its report only when violations remain.
 set violations 0
