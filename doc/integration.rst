@@ -340,9 +340,11 @@ A revision is signed off when one full sign-off run passes at every level.
 Every miss stands in ``signoff/pending``. The RTL after release 1.1 holds
 fill beats in a line buffer, which brings back-end redirects to a line in
 the fill's way from up to 18 cycles within the limit of 7. Its layout is not
-signed off: A0 of the release run of commit 1683cab misses setup at SS by
-79.1 ps on 8 endpoints of the length decoder and the clock slew limit at TT
-on 2 pins (``runs/release.rst``, section 14), and no B0 of it exists. The
+signed off: A0 of the release run of commit 1683cab, with the ECO stage of
+commit 68ebc60, misses setup at SS by 4.6 ps on 1 endpoint (an ITLB input
+to the cache's read register), and its B0 misses setup, slew on 4
+spare-driven pins, routing, DRC, LVS and the frozen M1 item
+(``runs/release.rst``, section 15). The
 views of section 8 and the table below are of release 1.1, the last
 signed-off A0, whose RTL is the one before the line buffer. The figures of the following table
 are those of release 1.1, one ``make signoff`` from a fresh clone of commit

@@ -228,3 +228,46 @@ since that database has no detailed wires. The comparison was run alone in
 ``tclsh`` on seven cases (better, setup worse, hold at FF worse, a new slew
 pin, unchanged, setup from +2.0 to +0.5 ps, setup from +2.0 to -0.1 ps) and
 gave the expected answer in each.
+
+8. Registers moved beside their logic
+=====================================
+
+In the layout of the fill line buffer (``runs/release.rst``, sections 14
+and 15) global placement left seven bits of ``u_lendec.r3_br_disp`` 46 to
+97 um from the gates that drive their D pins, and two stages of the
+``reg_clk`` reset synchroniser 91 um from their leaf clock buffer. The Vt
+swaps cannot close the first (their last gates are SLVT already and the
+delay is in the wire), and nothing in the stage moved a cell.
+
+The stage's first session is now ``flow/eco_relocate.tcl``. On the routed
+database and its extraction it moves a register whose D pin misses setup
+at SS, where the gate driving D (not a repeater) lies more than 20 um away,
+beside that gate, and puts its clock pin on the leaf net of the nearest
+register with the same clock source (the net above a chain of buffers
+only); and it moves a register whose clock pin lies more than 60 um from
+its leaf buffer beside that buffer. Every other cell is locked for the
+legalizer, the moved registers' nets lose their wires, the incremental
+global route is ended and ``flow/eco_route.tcl`` routes them. A judge
+session reads the routed result's extraction, and the move stands only if
+the worst and total setup slack at SS improve, setup at FF and hold at
+each corner stay at or above the lower of their old value and zero, and no
+pin is newly over its slew limit.
+
+On the release run's routed layout it moved 10 registers and touched 53
+nets. The router walked the whole die in its first three iterations, as in
+a full route, with 1,604 and 982 violations after the first two, and
+stopped in the third with DRT-1231 on a pin of a net that was not touched
+(``u_byteq.entry[0].bytes[106]`` SI). The stage now clears that net's wire
+and routes once more; the second route ended with 0 violations after 69
+minutes at twelve threads. Setup at SS went from -145.2 ps (TNS -0.978 ns)
+to -56.4 ps (-0.389 ns) on the judge's extraction, hold from +3.5 and +1.7
+ps to +4.1 and +2.4 ps at SS and FF, and two swap rounds then met timing on
+the stage's own extraction (+1.4 ps). Sign-off read -4.6 ps on one endpoint
+of another path; the difference was not traced.
+
+What is not known: why the router, given the guides of 53 nets, works the
+whole die for three iterations (about 1 h 10 min of the stage), and why a
+pin of an untouched net loses its access point in the third. A second
+DRT-1231 after the retry would leave the move out. The choice of targets
+and leaf nets was checked only on this layout; the judge's comparison was
+not run alone on made-up figures, as the hold step's was.

@@ -725,3 +725,95 @@ four-state reset runs, the B0 margin at all nine points (worst
 Release 1.1's A0 passed the clocks check, and its layout is not of this RTL.
 The run was stopped in its B0 part by hand at 07:15 UTC, in B0's synthesis, to land within the session, so no B0 was built
 on this A0, and its record, the views and the DRC seeds were not made.
+
+15. ECO stage with moved registers, on the layout of section 14
+================================================================
+
+The setup miss of section 14 lay in the wire between seven bits of
+``u_lendec.r3_br_disp`` and the gates that drive their D pins, 46 to 97 um
+away, and the clock slew miss in the 91 um of leaf wire between
+``clkbuf_2_0__f_reg_clk`` and the first two stages of the ``reg_clk`` reset
+synchroniser. Commit db713b5 added a first session to the ECO stage
+(``flow/eco_relocate.tcl``, ``runs/eco.rst`` section 8) that moves such
+registers beside their driver or their leaf buffer on the routed database,
+and commit 68ebc60 runs the route of the moved registers at twelve threads
+and tries it once more where the router stops with DRT-1231.
+
+Both ran in the clone of section 14, whose build folder held that run's
+stages. The clone was checked out at each commit and ``make signoff`` run
+in it again; make's content stamps found every stage up to the detailed
+route unchanged and rebuilt from the ECO stage on. These runs are not
+fresh-clone runs. The run at db713b5 (its move session ended at 08:25 UTC) moved 10
+registers and touched 53 nets; its detailed route walked the whole die in
+its first three iterations (1,604 and 982 violations after the first two,
+about 30 minutes each at eight threads) and stopped at 09:37 in the third
+with DRT-1231 on ``u_byteq.entry[0].bytes[106]`` SI, a pin of a net that
+the move did not touch. It was stopped by hand at 09:40, once the stage had
+gone on without the move.
+
+``make signoff`` at 68ebc60 was started at 09:42:32 UTC and ended at
+13:28:02 with exit status 2 (``runs/excerpts/release13_make_signoff.txt``).
+
+======================  ==========  ============================================
+Stage                   Ends at     Notes
+======================  ==========  ============================================
+extraction, move        09:45       -145.2 ps (TNS -0.978 ns) routed; 10
+                                    registers moved, 53 nets touched
+route of the move       10:31       DRT-1231 in iteration 3, as at db713b5
+second route            11:40       the net of that pin cleared; last
+                                    iterations 48, 9, 5, 5, 0 violations
+judge                   11:42       -56.4 ps (TNS -0.389 ns) at SS, hold +4.1
+                                    SS, +2.4 FF: the move taken
+swap rounds             12:08       358 and 134 cells to SLVT; +1.4 ps at SS
+                                    on the stage's own extraction
+finish, GDS             12:10       B0 margin at all 9 points
+A0 sign-off             12:22       ``signoff run signoff/ifu.toml``
+floorplan, own checks   12:26       every check passed
+B0 edit, route, GDS     12:59       XOR gate identical
+B0 sign-off             13:26       ``signoff run signoff/ifu_b0.toml -j 4``
+B0 gate count, XOR      13:28       30 and 12 of 30, 20 layers identical
+======================  ==========  ============================================
+
+The moved registers are bits 17, 20, 21, 22, 24, 25 and 26 of
+``u_lendec.r3_br_disp`` (46 to 97 um, each on the leaf clock net of a
+register within 4 um of its new place), ``u_lendec.r3_itb_at[14]`` (50 um,
+setup -0.7 ps) and ``u_reg_rstsync`` stages 1 and 2 (84 and 100 um, beside
+their leaf buffer). Legalization moved them by at most 8.8 um from their
+targets and no other cell.
+
+A0: ``signoff run signoff/ifu.toml`` gave **SIGNOFF FAIL** with 26 checks
+passed: slack open, clocks failed only on the pending row ``ifu:clocks``
+under which nothing failed any more (the row is removed), and record open.
+
+::
+
+   OPEN  slack        41 of 42 items passed, 287 s
+           fail setup/func/SS: -0.004604 ns (at least 0), itlb_ppn[12] to u_icache.r1_bytes_q[15]$_DFF_P_/D;
+           1 of 15216 endpoints miss, by 0.004604 ns in all
+   FAIL  clocks       16 of 17 items passed, 686 s
+           fail pending/*: nothing fails under the pending row ifu:clocks: remove the row
+   SIGNOFF FAIL ifu (not signed off): 26 passed; failed: clocks; open: slack, record; not applicable:
+   frozen, antenna, rebuilt, levels, faults
+
+Setup at SS went from -79.1 ps on 8 endpoints to -4.6 ps on 1, an input
+path of the cache's read that the ECO stage's extraction read at +1.4 ps;
+the 6 ps between the two was not traced. Hold +2.9 ps at FF, clock slew
+within its limit (worst 28.4 ps), IR drop 1.885% (13.2 mV), 77.1 mW at the
+workload, 757,746 um of wire, 0 routing and 0 DRC markers in the windows
+drawn, LVS, equivalence, gate-level simulation and bench passed. The
+floorplan check and every project check passed: SLVT 5.06% (4,260 of 84,111
+cells), spares 2.24% within 25.9 um, eight chains of 7,040 flops, both
+reset runs, B0 margin 401.5 ps and more, ``make fill_write`` and ``make
+fill_lookup``.
+
+B0 (the first on this RTL): the edit used 26 gates and 4 flops for the
+return change (30 of 30) and 11 and 1 for force bimodal, the return change
+found no spare gate left to repeat two long spare nets, and the XOR of the
+20 layers below M2 was identical. ``signoff run signoff/ifu_b0.toml`` gave
+**SIGNOFF FAIL** with 23 checks passed: setup -2.9 ps at SS on A0's path,
+electrical (4 slew pins at SS, worst ``spare_120_nor/B`` 435 ps against
+320 ps), and open frozen (94 new VIA12), routing (78 markers, 3 shorts),
+DRC (21 markers), LVS (3 shorts) and record.
+
+Neither revision is signed off. The misses stand in ``signoff/pending``;
+the record, the views and the DRC seeds of this layout were not made.

@@ -22,17 +22,19 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 ## Status
 
 **The current RTL is not signed off.** It holds fill beats in a line buffer
-(changes below), which brings every back-end redirect within 7 cycles. One
-`make signoff` of it from a fresh clone of commit 1683cab (section Release,
-release run of the fill line buffer) laid A0 out again: A0 misses setup at
-SS by 79.1 ps on 8 of 15,216 endpoints (0.282 ns in all), the five that
-its report lists all bits of the length decoder's branch displacement
-register (`u_lendec.r3_br_disp`), whose flops the placer put 50 to 80 um
-from the logic that drives them. It also misses the clock slew limit at TT
-on 2 pins (66.3 ps against 60 ps), and its `signoff run
-signoff/ifu.toml` gave SIGNOFF FAIL, failed slack and clocks, record open, 26 checks passed. That run's B0 part was stopped by hand at 07:15 UTC, in B0's synthesis,
-to land within the session, so no B0 of the current RTL exists. The misses stand in
-`signoff/pending`.
+(changes below), which brings every back-end redirect within 7 cycles. Its
+layout is that of the release run of commit 1683cab, made again from the ECO
+stage on by `make signoff` at commit 68ebc60 in that run's clone (section
+Release, ECO stage with moved registers). The ECO stage now moves registers
+that placement left far from their D logic or their leaf clock buffer
+beside it before its Vt swaps. A0 then misses setup at SS by 4.6 ps on 1 of
+15,216 endpoints (`itlb_ppn[12]` to `u_icache.r1_bytes_q[15]`; -79.1 ps on 8
+before), and meets the clock slew limit; its `signoff run signoff/ifu.toml`
+gave SIGNOFF FAIL with 26 checks passed, slack and record open and clocks
+failed only on a pending row that no longer had a miss under it (since
+removed). The first B0 of this RTL gave SIGNOFF FAIL with 23 checks passed:
+A0's setup path (-2.9 ps), 4 slew pins on spare-driven nets, and frozen,
+routing, DRC, LVS and record open. The misses stand in `signoff/pending`.
 
 Release 1.1 below is the last signed-off A0. It is of the RTL before the
 line buffer, whose redirects to a line in the fill's way take up to 18
@@ -141,9 +143,12 @@ Closure measures that stand from release 1.0:
 * Setup. The route stage's wire estimate was fitted to the routed extraction
   (`runs/correlation.rst`), global route repairs with 30 ps in hand, and the
   F2 start-length sum lost an adder (`runs/lendec.rst`). The ECO stage
+  first moves registers that placement left far from their D logic (with
+  setup missed) or from their leaf clock buffer beside it and routes their
+  nets again, kept only if timing improves (`runs/eco.rst`, section 8), then
   repairs the routed database on its extraction by up to three rounds of Vt
-  swaps on the routed wires (`runs/eco.rst`), and never routes again unless
-  told to (`ECO_FULL_REPAIR=1`).
+  swaps on the routed wires (`runs/eco.rst`), and routes no other net again
+  unless told to (`ECO_FULL_REPAIR=1`).
 * Hold. Global route keeps 12 ps in hand at FF. The ECO stage ends with
   Vt-swap trials on the hold and slew misses that remain, judged on the
   extraction in a session without the resizer (`runs/eco.rst`, sections 6
@@ -184,8 +189,9 @@ Every known miss is listed in `signoff/pending`.
 
 The following table compares the targets with the latest measured results.
 Rows that name release 1.1 (commit 563aaa9, `runs/release.rst`, section 13)
-were measured in its `make signoff`, and rows that name 1683cab in the
-release run of the fill line buffer (section 14), whose layout is the
+were measured in its `make signoff`, rows that name 1683cab in the
+release run of the fill line buffer (section 14), and rows that name
+68ebc60 in the run from its ECO stage on (section 15), whose layout is the
 current RTL's; the other rows are release 1.0's or earlier and were not
 measured again on the gated layout.
 
@@ -211,13 +217,14 @@ measured again on the gated layout.
 | ECO margin at the B0 insertion points | 100 ps | 277.4 ps and more at all 9 points with the nearest spare | finish stage and `make checks`, release 1.1 (563aaa9) |
 | Detailed route | no violation | 0 at its end (691,318 um, 994,101 vias) | `runs/release.rst` section 13, release 1.1 (563aaa9) |
 | Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF); +10.1 ps and +0.104 ps in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
-| Setup and hold, routed and extracted, current RTL | 0 ps | SS setup -79.1 ps on 8 endpoints (missed), hold +3.4 ps (FF) | `signoff run signoff/ifu.toml`, 1683cab |
-| Clock slew, current RTL | 60 ps | 66.3 ps at 2 pins at TT (missed) | `signoff run signoff/ifu.toml`, 1683cab |
-| IR drop and power, current RTL | at most 2% per rail | VDD 1.885%, VSS 1.521%; 77.1 mW at the workload | `signoff run signoff/ifu.toml`, 1683cab |
+| Setup and hold, routed and extracted, current RTL | 0 ps | SS setup -4.6 ps on 1 endpoint (missed; -79.1 ps on 8 at 1683cab), hold +2.9 ps (FF) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
+| Clock slew, current RTL | 60 ps | 28.4 ps worst (66.3 ps at 2 pins at 1683cab) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
+| IR drop and power, current RTL | at most 2% per rail | VDD 1.885%; 77.1 mW at the workload | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
+| B0 of the current RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -2.9 ps, 4 slew pins, 94 new VIA12, 78 routing markers, 21 DRC markers, 3 shorts | `signoff run signoff/ifu_b0.toml`, 68ebc60 on 1683cab's layout |
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
 | SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
-| Project checks on the current RTL's layout | pass | SLVT 5.65%, spares 2.24% within 25.9 um, 8 chains of 7,040 flops, reset runs, B0 margin 401.4 ps and more, fill checks | `make checks`, 1683cab |
+| Project checks on the current RTL's layout | pass | SLVT 5.06%, spares 2.24% within 25.9 um, 8 chains of 7,040 flops, reset runs, B0 margin 401.5 ps and more, fill checks | `make checks`, 68ebc60 on 1683cab's layout |
 | Scan shift | every chain | 8 chains, 6,570 flops, longest 934, every bit right | `checks/scan_shift`, release 1.1 (563aaa9) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release 1.1 (563aaa9) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
@@ -235,6 +242,18 @@ measured again on the gated layout.
 | DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on 200 of 294 windows in eleven draws (`runs/drc_seeds.rst`) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 
 ## Release
+
+### ECO stage with moved registers
+
+`make signoff` at commit 68ebc60, in the clone of the release run below
+with its build folder, rebuilt from the ECO stage on, since make's content
+stamps found every earlier stage unchanged; it ran from 09:42 to 13:28 UTC
+and ended with exit status 2 (`runs/release.rst`, section 15;
+`runs/excerpts/release13_make_signoff.txt`). The ECO stage moved 10
+registers, routed their 53 nets again (a second try after DRT-1231), and
+two Vt swap rounds met timing on its own extraction. A0: SIGNOFF FAIL, 26
+checks passed, setup -4.6 ps at SS on 1 endpoint, clock slew met. B0:
+SIGNOFF FAIL, 23 checks passed. It is not a fresh-clone run and no release.
 
 ### Release run of the fill line buffer
 
@@ -361,8 +380,9 @@ synthesizes them for B0's equivalence check.
 Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make repair`, `make cts`, `make groute`, `make route`
 (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless set),
-`make eco` (setup and hold repair on the routed database's extraction, by up
-to three rounds of Vt swaps on the routed wires, then Vt-swap trials on the
+`make eco` (setup and hold repair on the routed database's extraction: first
+registers far from their D logic or leaf clock buffer moved beside it and
+their nets routed again, then up to three rounds of Vt swaps on the routed wires, then Vt-swap trials on the
 hold and slew misses that remain, then delay buffers with a small
 incremental route where at most 40 hold endpoints still miss with setup met
 (`ECO_NO_HOLD_BUFFERS=1` leaves them out), and with `ECO_FULL_REPAIR=1` by
