@@ -122,7 +122,7 @@ if {$step eq "judge"} {
 report_corners "before relocation"
 set before [write_figures $build/5_4_relocate_before.txt]
 
-# ================================================================ helpers
+# ================================================================ procedures
 proc signal_net {net} {
   return [expr {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}}]
 }
