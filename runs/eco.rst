@@ -258,12 +258,19 @@ nets. The router walked the whole die in its first three iterations, as in
 a full route, with 1,604 and 982 violations after the first two, and
 stopped in the third with DRT-1231 on a pin of a net that was not touched
 (``u_byteq.entry[0].bytes[106]`` SI). The stage now clears that net's wire
-and routes once more; the second route ended with 0 violations after 69
+and routes once more; the second route ended with 0 violations after 68
 minutes at twelve threads. Setup at SS went from -145.2 ps (TNS -0.978 ns)
 to -56.4 ps (-0.389 ns) on the judge's extraction, hold from +3.5 and +1.7
 ps to +4.1 and +2.4 ps at SS and FF, and two swap rounds then met timing on
 the stage's own extraction (+1.4 ps). Sign-off read -4.6 ps on one endpoint
 of another path; the difference was not traced.
+
+A first trial of the move session on a copy of the routed database, before
+repeaters were left out, also picked ``u_lendec.r3_static_at[11]`` (setup
+-3.0 ps), whose D driver is a repeater 40 um away; moving a register to a
+repeater does not shorten its path, so a repeater no longer counts as the
+driver. That trial's route was stopped after its first iteration had
+begun.
 
 What is not known: why the router, given the guides of 53 nets, works the
 whole die for three iterations (about 1 h 10 min of the stage), and why a

@@ -51,6 +51,15 @@ open under their rows in `signoff/pending` (below).
 
 What changed after release 1.1:
 
+* ECO stage. Its first session moves a register whose D pin misses setup
+  with its driving gate more than 20 um away, or whose clock pin lies more
+  than 60 um from its leaf buffer, beside that gate or buffer, and routes
+  the moved registers' nets again; the move stands only if timing improves
+  (`runs/eco.rst`, section 8). On 1683cab's layout it took A0 from -79.1 ps
+  on 8 endpoints to -4.6 ps on 1 and cleared the clock slew miss. The
+  figures are those of commit 68ebc60; a later commit renamed one comment
+  heading of `flow/eco_relocate.tcl`, so a clone of a later commit redoes
+  the ECO stage.
 * Cache fill. Each L2 beat waits in a four-entry line buffer and is written
   into the victim way only in a cycle in which F0 reads no set whose line in
   that way is valid, so a fill never costs a fetch of a valid line its read
@@ -143,12 +152,10 @@ Closure measures that stand from release 1.0:
 * Setup. The route stage's wire estimate was fitted to the routed extraction
   (`runs/correlation.rst`), global route repairs with 30 ps in hand, and the
   F2 start-length sum lost an adder (`runs/lendec.rst`). The ECO stage
-  first moves registers that placement left far from their D logic (with
-  setup missed) or from their leaf clock buffer beside it and routes their
-  nets again, kept only if timing improves (`runs/eco.rst`, section 8), then
   repairs the routed database on its extraction by up to three rounds of Vt
-  swaps on the routed wires (`runs/eco.rst`), and routes no other net again
-  unless told to (`ECO_FULL_REPAIR=1`).
+  swaps on the routed wires (`runs/eco.rst`), and never routes again unless
+  told to (`ECO_FULL_REPAIR=1`); after release 1.1 it also moves registers
+  first (changes above).
 * Hold. Global route keeps 12 ps in hand at FF. The ECO stage ends with
   Vt-swap trials on the hold and slew misses that remain, judged on the
   extraction in a session without the resizer (`runs/eco.rst`, sections 6
