@@ -120,6 +120,7 @@ run 1683cab, A0        400 ps       global route   -109.3      -0.452      +8.2 
 run 1683cab, A0        400 ps       routed         -145.2      -0.978      +1.7 FF     -         0      -                 ``release.rst``
 sign-off, 1683cab A0   400 ps       routed, GDS    -79.1       -0.282      +3.4 FF     0         0      10,442            ``release.rst``
 full repair, 1683cab   400 ps       stopped        -59.6 est.  -0.158      +7.4 FF     -         -      -                 ``release.rst``
+move trial, 1683cab    400 ps       stopped        -           -           -           -         -      -                 ``eco.rst``
 moved regs, db713b5    400 ps       stopped        -           -           -           -         982    -                 ``eco.rst``
 moved regs, 1683cab    400 ps       routed         -56.4       -0.389      +2.4 FF     -         0      -                 ``eco.rst``
 sign-off, 68ebc60 A0   400 ps       routed, GDS    -4.6        -0.005      +2.9 FF     0         0      10,442            ``release.rst``
