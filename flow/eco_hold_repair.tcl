@@ -18,7 +18,8 @@ set flow_corners {ss ff}
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ECO_THREADS)
 set ::clock_tree_built 1
-open_stage $::env(ECO_ODB)
+source $::env(FLOW_DIR)/eco_open.tcl
+open_extracted $::env(ECO_ODB) $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -31,15 +32,6 @@ if {[info exists ::env(ECO_HOLD_MAX)]} {
   set hold_max $::env(ECO_HOLD_MAX)
 }
 
-# Renamed as in the extraction's session.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-foreach corner $flow_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 # ================================================================ figures
 # Per corner: worst setup, worst hold and hold total negative slack in ns;

@@ -15,19 +15,11 @@ set flow_corners {ss ff}
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ECO_THREADS)
 set ::clock_tree_built 1
-open_stage $::env(ECO_ODB)
+source $::env(FLOW_DIR)/eco_open.tcl
+open_extracted $::env(ECO_ODB) $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Renamed as in the extraction's session.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-foreach corner $flow_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 report_corners routed
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]

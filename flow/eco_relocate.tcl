@@ -52,7 +52,8 @@ if {[info exists ::env(RELOCATE_STEP)] && $::env(RELOCATE_STEP) eq "clear"} {
   write_db $build/5_4_eco_placed.odb
   exit
 }
-open_stage $::env(ECO_ODB)
+source $::env(FLOW_DIR)/eco_open.tcl
+open_extracted $::env(ECO_ODB) $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set block [ord::get_db_block]
@@ -71,15 +72,6 @@ if {[info exists ::env(RELOCATE_CLOCK_UM)]} {
 }
 set relocate_max 64
 
-# Renamed as in the extraction's session.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-foreach corner $flow_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
 
 # ================================================================ figures
 # Setup worst and total negative slack at SS, then per corner worst setup

@@ -6,43 +6,44 @@ set flow_corners {ss ff}
 source $::env(FLOW_DIR)/setup.tcl
 set_thread_count $::env(ECO_THREADS)
 set ::clock_tree_built 1
-open_stage $::env(ECO_ODB)
+source $::env(FLOW_DIR)/eco_open.tcl
+open_extracted $::env(ECO_ODB) $::env(ECO_SPEF)
 set_propagated_clock [all_clocks]
 file mkdir $build/reports
 set block [ord::get_db_block]
 
-# ================================================================ names
-# A net named like a cell is read back from the SPEF as that cell's pin
-# (STA-1652), which left the macro clock branch without parasitics. Such nets
-# are renamed as in the extraction's session.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
-  }
-}
-
 # ================================================================ parasitics
-# One extraction serves both corners, read by each on its own, since one
-# reading annotates only the first corner.
-foreach corner $flow_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+# open_extracted (flow/eco_open.tcl) renamed the nets named like a cell and
+# read the extraction for each corner, ahead of the constraints and after.
 remove_fillers
 report_corners routed
 report_checks -path_delay max -group_path_count 10 -format end -scenes ss
 report_checks -path_delay min -group_path_count 10 -format end -scenes ff
 
+# Setup counts as met from ECO_SETUP_TARGET ps on (default 5), not from
+# zero: sign-off extracts afresh and opens one corner a session, so its port
+# budgets may count from another register than these sessions' (see
+# flow/eco_open.tcl). Hold counts as met from zero.
+set setup_target 5
+if {[info exists ::env(ECO_SETUP_TARGET)]} {
+  set setup_target $::env(ECO_SETUP_TARGET)
+}
+proc timing_missed {} {
+  foreach corner $::flow_corners {
+    set scene [sta::find_scene $corner]
+    if {[sta::time_sta_ui [sta::worst_slack_scene $scene max]] < $::setup_target
+        || [sta::worst_slack_scene $scene min] < 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # With setup and hold met at both corners the routed database stands as it
 # is, and no net is routed again.
-set missed 0
-foreach corner $flow_corners {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-    set missed 1
-  }
-}
+set missed [timing_missed]
 if {!$missed} {
-  puts "eco: setup and hold met at every corner, nothing to repair"
+  puts "eco: setup at $setup_target ps or more and hold met at every corner, nothing to repair"
   write_db $build/5_4_eco.odb
   file copy -force $::env(ECO_SPEF) $build/5_4_eco.spef
   exit
@@ -98,13 +99,7 @@ if {![grt::have_routes]} {
 # 15 ps optimistic against the extraction that followed, hence the margin.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap
 report_corners swapped
-set missed 0
-foreach corner $flow_corners {
-  set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < 0} {
-    set missed 1
-  }
-}
+set missed [timing_missed]
 # By default the swaps stand even when a miss remains, so that the routed
 # database is never routed again: a routed repair of this block took over
 # 27 GB and reworked the whole die in the closure run (runs/closure.rst).

@@ -16,7 +16,7 @@ $(S)/cts.sha: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/ifu.sdc
 
 $(S)/eco.sha: FORCE
-	@$(STAMP) $@ $(foreach step,eco extract eco_relocate eco_repair eco_hold_swap eco_hold_repair eco_swap eco_route setup rc,$(FLOW_DIR)/$(step).tcl) $(FLOW_DIR)/ifu.sdc
+	@$(STAMP) $@ $(foreach step,eco extract eco_open eco_relocate eco_repair eco_hold_swap eco_hold_repair eco_swap eco_route setup rc,$(FLOW_DIR)/$(step).tcl) $(FLOW_DIR)/ifu.sdc
 
 $(S)/finish.sha: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/finish.tcl $(FLOW_DIR)/eco_margin.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/rc.tcl $(FLOW_DIR)/ifu.sdc
