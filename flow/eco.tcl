@@ -100,8 +100,12 @@ if {[catch {session 5_4_relocate eco_relocate.tcl} message]} {
 # Each round's repair session reads the last routed database and its
 # extraction. It writes the ECO database itself once timing is met, a list
 # of Vt swaps for the next round, or a placed database whose touched nets
-# must be routed again.
-set rounds 3
+# must be routed again. Setup counts as met from +5 ps on
+# (flow/eco_repair.tcl). In the run of 68ebc60 two rounds took the moved
+# layout from -56.4 ps to +1.4 ps as the repair sessions read it then, with
+# the constraints ahead of the extraction, and sign-off read -4.6 ps, so a
+# fourth round is allowed.
+set rounds 4
 if {[info exists ::env(ECO_ROUNDS)]} {
   set rounds $::env(ECO_ROUNDS)
 }

@@ -152,8 +152,8 @@ Closure measures that stand from release 1.0:
 * Setup. The route stage's wire estimate was fitted to the routed extraction
   (`runs/correlation.rst`), global route repairs with 30 ps in hand, and the
   F2 start-length sum lost an adder (`runs/lendec.rst`). The ECO stage
-  repairs the routed database on its extraction by up to three rounds of Vt
-  swaps on the routed wires (`runs/eco.rst`), and never routes again unless
+  repairs the routed database on its extraction by up to four rounds of Vt
+  swaps on the routed wires (three up to the run of 68ebc60; `runs/eco.rst`), and never routes again unless
   told to (`ECO_FULL_REPAIR=1`); after release 1.1 it also moves registers
   first (changes above).
 * Hold. Global route keeps 12 ps in hand at FF. The ECO stage ends with
@@ -389,7 +389,7 @@ Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
 (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless set),
 `make eco` (setup and hold repair on the routed database's extraction: first
 registers far from their D logic or leaf clock buffer moved beside it and
-their nets routed again, then up to three rounds of Vt swaps on the routed wires, then Vt-swap trials on the
+their nets routed again, then up to four rounds of Vt swaps on the routed wires, then Vt-swap trials on the
 hold and slew misses that remain, then delay buffers with a small
 incremental route where at most 40 hold endpoints still miss with setup met
 (`ECO_NO_HOLD_BUFFERS=1` leaves them out), and with `ECO_FULL_REPAIR=1` by
