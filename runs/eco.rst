@@ -278,3 +278,51 @@ pin of an untouched net loses its access point in the third. A second
 DRT-1231 after the retry would leave the move out. The choice of targets
 and leaf nets was checked only on this layout; the judge's comparison was
 not run alone on made-up figures, as the hold step's was.
+
+9. Port budgets read ahead of the extraction
+============================================
+
+The constraints count every port budget from the register whose clock
+arrival lies nearest the mean (``at_mean_arrival`` in ``flow/ifu.sdc``,
+'signoff help timing'), and the register is chosen with the parasitics that
+the session holds when the constraints are read. Every ECO session opened
+its database with ``open_stage``, which reads the constraints before any
+extraction, and read the SPEF after, so it chose the register on unloaded
+wires; sign-off extracts first and then reads the constraints, one corner a
+session. In the run of 68ebc60 the stage's own extraction read +1.4 ps after
+its swaps, and sign-off -4.6 ps on an input path,
+``itlb_ppn[12]`` to ``u_icache.r1_bytes_q[15]``.
+
+A probe on the move session's placed database of the first move trial
+(1683cab's routed layout with 11 registers moved and 58 nets without
+wires, extracted at three threads) opened it three ways
+(``runs/excerpts/eco_port_reference.txt``):
+
+=====================================  ===============================  ============  =======
+Opening                                Register chosen for ``clk``      Input delay   Worst
+                                                                        ends at       itlb_ppn
+                                                                                      path
+=====================================  ===============================  ============  =======
+constraints, then SPEF (ss and ff)     ``spare_24_ff0``                 860.0 ps      -1.8 ps
+SPEF, constraints, SPEF (ss and ff)    ``u_byteq.entry[2].restart``     865.4 ps      -7.2 ps
+SPEF, constraints (SS alone)           ``u_byteq.entry[2].record[145]`` 866.0 ps      -7.7 ps
+=====================================  ===============================  ============  =======
+
+The first order put the reference on a spare flop whose clock arrives
+5.4 ps earlier than the one chosen with the extraction, which makes every
+input path 5.4 ps better and every output path worse by as much; that is
+the 6 ps between the stage and sign-off. The sessions that judge timing
+(repair, hold trials, hold buffers, and the move session's measure and
+judge) now open through ``open_extracted`` (``flow/eco_open.tcl``): SPEF for
+each corner, constraints, SPEF again (a load set after a SPEF is timed
+wrongly until the SPEF is read again). With both corners loaded the choice
+minimises the larger of the two offsets, and can differ from sign-off's at
+SS; on the probe it was 0.6 ps earlier. The repair session therefore takes
+setup as met only from ``ECO_SETUP_TARGET`` (5 ps) on, and the stage allows
+four swap rounds in place of three. The swap and route sessions'
+``report_corners`` lines, and the finish stage's report, still read the
+constraints first; the next repair session judges each round.
+
+The repair session was run once on the probe at three threads with the new
+opening: it read -57.5 ps at SS, wrote 481 swaps and estimated +5.9 ps
+after them (27 minutes).
