@@ -298,15 +298,15 @@ A probe on the move session's placed database of the first move trial
 wires, extracted at three threads) opened it three ways
 (``runs/excerpts/eco_port_reference.txt``):
 
-=====================================  ===============================  ============  =======
-Opening                                Register chosen for ``clk``      Input delay   Worst
-                                                                        ends at       itlb_ppn
-                                                                                      path
-=====================================  ===============================  ============  =======
-constraints, then SPEF (ss and ff)     ``spare_24_ff0``                 860.0 ps      -1.8 ps
-SPEF, constraints, SPEF (ss and ff)    ``u_byteq.entry[2].restart``     865.4 ps      -7.2 ps
-SPEF, constraints (SS alone)           ``u_byteq.entry[2].record[145]`` 866.0 ps      -7.7 ps
-=====================================  ===============================  ============  =======
+=====================================  ==================================  ============  ========
+Opening                                Register chosen for ``clk``         Input delay   Worst
+                                                                           ends at       itlb_ppn
+                                                                                         path
+=====================================  ==================================  ============  ========
+constraints, then SPEF (ss and ff)     ``spare_24_ff0``                    860.0 ps      -1.8 ps
+SPEF, constraints, SPEF (ss and ff)    ``u_byteq.entry[2].restart``        865.4 ps      -7.2 ps
+SPEF, constraints (SS alone)           ``u_byteq.entry[2].record[145]``    866.0 ps      -7.7 ps
+=====================================  ==================================  ============  ========
 
 The first order put the reference on a spare flop whose clock arrives
 5.4 ps earlier than the one chosen with the extraction, which makes every
