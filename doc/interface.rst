@@ -330,7 +330,8 @@ STATUS     0    ``sweep_done``      the predictor sweep after reset has ended
 STATUS     1    ``fill_busy``       a line request is outstanding, until its tag is
                                     written with the last beat, which can come
                                     after the fourth beat arrives (specification,
-                                    section 6.2)
+                                    section 6.2). Its line hits from the cycle
+                                    after the fourth beat (section 9).
 STATUS     2    ``fetch_stopped``   fetch stopped after an ITLB fault
 STATUS     3    ``replay_pending``  a block waits to be fetched again
 =========  ===  ==================  =======================================================
@@ -410,13 +411,15 @@ outcome is given in the following table.
 |                             | fill.                                                        |
 +-----------------------------+--------------------------------------------------------------+
 | Fill write and fetch read   | The fill writes. The fetch hits or misses on the other       |
-| of an invalid line in the   | three ways, and is fetched again when the write was the last |
-| fill's way                  | one and its set is the fill's, whose line is then valid.     |
+| of an invalid line in the   | three ways or the held line. It is fetched again when the    |
+| fill's way                  | write was the last one, its set is the fill's and it is not  |
+|                             | of the fill's line, which is then valid.                     |
 +-----------------------------+--------------------------------------------------------------+
-| Fetch of the line being     | The fetch waits until the valid bit is set after the last    |
-| filled                      | beat is written, and is then fetched again. No second        |
-|                             | request leaves. A redirect in the cycle of the last beat to  |
-|                             | the line being filled is such a fetch.                       |
+| Fetch of the line being     | Until the fourth beat has arrived, the fetch waits for the   |
+| filled                      | fill to end and is then fetched again, and no second request |
+|                             | leaves. From the cycle after the fourth beat it hits in the  |
+|                             | line buffer, written or not, unless an invalidating redirect |
+|                             | has come since the request.                                  |
 +-----------------------------+--------------------------------------------------------------+
 | Miss while a fill runs      | The fetch waits for the fill to end and is then fetched      |
 |                             | again, which may send its own request.                       |

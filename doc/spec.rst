@@ -321,9 +321,10 @@ In F0 the set and block ``addr[11:4]`` address the four data macros and
 ``addr[11:6]`` the four tag macros, and ``itlb_va`` carries ``addr[47:12]`` to
 the ITLB. In F1 the ITLB answers with ``itlb_hit``, ``itlb_fault`` and
 ``itlb_ppn``. Each tag is compared with ``itlb_ppn`` and qualified by its valid
-bit, and the hitting way's 128 bits are selected. The index lies inside
-the 4 KB page, so no two virtual addresses of one physical line can sit in
-different sets.
+bit, and the hitting way's 128 bits are selected. Once its four beats are
+held, the line being filled is looked up as a fifth way (section 6.2). The
+index lies inside the 4 KB page, so no two virtual addresses of one physical
+line can sit in different sets.
 
 The block in F1 has exactly one of the outcomes in the following table. An
 outcome acts only in a cycle without ``stall``, ``flush`` and ``br_redirect``.
@@ -331,7 +332,8 @@ outcome acts only in a cycle without ``stall``, ``flush`` and ``br_redirect``.
 ==============  ===================================================================
 Outcome         Action
 ==============  ===================================================================
-Hit             R1 loads the block with its valid bit set.
+Hit             A way or the held fill line hits. R1 loads the block with its
+                valid bit set.
 ITLB fault      R1 loads the block with its fault bit set, and fetch stops until
                 the next back-end redirect. The block's bytes are not used. An
                 answer with both ``itlb_hit`` and ``itlb_fault`` set is a fault.
@@ -343,13 +345,14 @@ Cache miss      One line request leaves on ``l2_req_valid`` in the next cycle,
                 replayed after the fill.
 Fill conflict   No way hits, and the fill's way is valid but returned no data,
                 because F0 read the fill's own set in the cycle in which the
-                last beat and the tag were written. The block is replayed at
-                once.
+                last beat and the tag were written, and the block is not of
+                the fill's line. The block is replayed at once.
 ==============  ===================================================================
 
 A miss found while a fill is in progress sends no second request. The block
-waits for the fill to end and is then replayed, which covers a miss of the line
-being filled too.
+waits for the fill to end and is then replayed. A block of the line being
+filled waits in the same way until the fourth beat has arrived, and hits from
+the next cycle on.
 
 6.2 Fills
 ---------
@@ -365,9 +368,16 @@ the cycle after it arrives. The tag is written with the last beat, and the
 valid bit is set at the end of that cycle, which also ends the fill and clears
 ``fill_busy``. While the fill runs, fetch goes on reading every way.
 
-A fetch that waits for the fill (a miss, or a fetch of the line being filled)
-leaves F0 idle or on the fill's own set, whose victim way is invalid, and a
-fetch stop leaves F0 idle, so every fill ends. A fetch that keeps hitting in
+From the cycle after the fourth beat arrives until the cycle after the tag
+write, the line buffer answers F1 as a fifth way. A block whose set is the
+fill's and whose ``itlb_ppn`` is the fill's page hits there, with the buffer's
+beat for its block, unless an invalidate has arrived since the request. Such a
+hit touches no replacement bits. A fetch of the line therefore costs no more
+than a hit once its beats have arrived, however long the writes are held.
+
+A fetch that waits for the fill (a miss, or a fetch of the line being filled
+before its fourth beat) leaves F0 idle or on the fill's own set, whose victim
+way is invalid, and a fetch stop leaves F0 idle, so every fill ends. A fetch that keeps hitting in
 sets whose victim way is valid can hold the last writes back for as long as it
 runs.
 

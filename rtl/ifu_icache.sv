@@ -76,6 +76,8 @@ module ifu_icache
   logic             way_unknown;
   logic [WAYS-1:0]  hit_way;
   logic             any_hit;
+  logic             held_hit;
+  logic             block_hit;
   logic [127:0]     f1_bytes;
   logic [1:0]       victim;
 
@@ -113,6 +115,7 @@ module ifu_icache
   logic [2:0]       beats_written_q;
   logic             write_free;
   logic             write_beat;
+  logic             held_ready;
 
   logic             r1_clk;
   logic             r1_valid_q;
@@ -177,8 +180,16 @@ module ifu_icache
 
   assign any_hit = |hit_way;
 
+  // Once its four beats are held, the fill's line is read from the line
+  // buffer like a fifth way, so a fetch of it never waits for the held
+  // writes. The fill's line is in no way of the set until its tag write, and
+  // in the cycle after that write its way is masked, so at most one source
+  // hits.
+  assign held_hit  = f1_valid & held_ready & (f1_set == fill_set_q) & (fill_ppn_q == itlb_ppn);
+  assign block_hit = any_hit | held_hit;
+
   always_comb begin
-    f1_bytes = '0;
+    f1_bytes = {128{held_hit}} & line_buffer_q[f1_addr[5:4]];
     for (int way = 0; way < WAYS; way++) begin
       f1_bytes = f1_bytes | ({128{hit_way[way]}} & data_out[way]);
     end
@@ -191,10 +202,10 @@ module ifu_icache
   assign kill       = event_retry_q | event_miss_q | event_fault_q;
   assign act        = f1_valid & ~kill & ~stall & ~flush & ~br_redirect;
   assign translated = itlb_hit & ~itlb_fault;
-  assign take_hit   = act & translated & any_hit;
+  assign take_hit   = act & translated & block_hit;
   assign take_fault = act & itlb_fault;
-  assign retry      = act & ~itlb_fault & (~itlb_hit | (~any_hit & way_unknown));
-  assign miss       = act & translated & ~any_hit & ~way_unknown;
+  assign retry      = act & ~itlb_fault & (~itlb_hit | (~block_hit & way_unknown));
+  assign miss       = act & translated & ~block_hit & ~way_unknown;
   assign request    = miss & ~fill_busy_q;
 
   always_ff @(posedge clk) begin
@@ -211,7 +222,7 @@ module ifu_icache
       event_fault_q <= take_fault;
       request_q     <= request;
       count_block_q <= take_hit | take_fault;
-      touch_q       <= take_hit;
+      touch_q       <= take_hit & any_hit;
     end
   end
 
@@ -281,7 +292,7 @@ module ifu_icache
   end
 
   // The hit way is touched a cycle late, which keeps the late hit off the
-  // 192 tree bits.
+  // 192 tree bits. A block from the line buffer touches no way.
   always_ff @(posedge clk) begin
     touch_set_q <= f1_set;
     touch_way_q <= {hit_way[3] | hit_way[2], hit_way[3] | hit_way[1]};
@@ -395,6 +406,12 @@ module ifu_icache
   assign write_beat = (beats_held_q != beats_written_q) & write_free;
   assign data_write = {WAYS{write_beat}} & fill_way_onehot;
   assign tag_write  = {WAYS{write_beat & (beats_written_q == 3'd3)}} & fill_way_onehot;
+
+  // held line
+  // The four beats are held from the cycle after the fourth until the cycle
+  // after the tag write, in which set and page still name the fill. A fill
+  // that has met an invalidate is never read.
+  assign held_ready = beats_done_q & ~fill_stale_q & ~invalidate_q;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
