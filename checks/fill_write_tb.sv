@@ -227,6 +227,11 @@ module fill_write_tb;
   int count_hits_over_held_beat;
   int count_fill_conflicts;
   int count_filling_line_fetches;
+  int count_filling_line_waits;
+  int count_held_line_hits;
+  int count_held_line_hits_after_tag;
+  int count_held_line_hits_unwritten;
+  int count_plru_victims;
   int count_misses_in_fill;
   int count_itlb_retries;
   int count_faults;
@@ -268,6 +273,7 @@ module fill_write_tb;
   logic [VA_W-1:4]  expect_block_q;
   bit               expect_request_q;
   logic [PA_W-1:6]  expect_request_addr_q;
+  int               expect_victim_q;
   bit               flush_before_q;
   bit               stall_before_q;
   logic             r1_valid_before_q;
@@ -292,6 +298,31 @@ module fill_write_tb;
   int               resumes_left;
   int               burst_left;
   logic [127:0]     fill_beat_data [4];
+
+  // The line buffer still answers in the cycle after the tag write, and the
+  // fill's set, page and beats are kept until a new request opens a fill.
+  bit               held_after_tag;
+
+  // ==========================================================================
+  // Replacement
+  // ==========================================================================
+
+  // Tree PLRU, each bit pointing at the half to replace: bit 0 picks ways 0
+  // and 1 or ways 2 and 3, bit 1 the way of the low pair, bit 2 of the high.
+  logic [2:0]       plru [SETS];
+  bit               touch_q;
+  int               touch_set_q;
+  int               touch_way_q;
+
+  function automatic int plru_victim(input int set);
+    return plru[set][0] ? 2 + int'(plru[set][2]) : int'(plru[set][1]);
+  endfunction
+
+  function automatic void plru_touch(input int set, input int way);
+    plru[set][0] = (way < 2);
+    if (way < 2) plru[set][1] = (way == 0);
+    else plru[set][2] = (way == 2);
+  endfunction
 
   // ==========================================================================
   // Address choice
@@ -368,6 +399,9 @@ module fill_write_tb;
   bit               unknown;
   bit               request_now;
   logic [PA_W-1:6]  request_addr_now;
+  int               victim_now;
+  bit               touch_now;
+  bit               held_line;
   logic [127:0]     bytes_now;
   logic [VA_W-1:4]  target;
   bit               seen_valid [WAYS];
@@ -519,6 +553,11 @@ module fill_write_tb;
       if (lowest_invalid >= 0 && lowest_invalid != fill_way) begin
         fail($sformatf("victim way %0d of set %0d, lowest invalid way is %0d", fill_way, fill_set, lowest_invalid));
       end
+      if (lowest_invalid < 0 && fill_way != expect_victim_q) begin
+        fail($sformatf("victim way %0d of set %0d, PLRU points to way %0d", fill_way, fill_set, expect_victim_q));
+      end else if (lowest_invalid < 0) begin
+        count_plru_victims++;
+      end
       way_now = find_way(fill_set, fill_page);
       if (way_now >= 0 && way_now != fill_way) begin
         fail($sformatf("line %h requested while valid in way %0d", l2_req_addr, way_now));
@@ -609,9 +648,12 @@ module fill_write_tb;
     outcome          = NONE;
     request_now      = 1'b0;
     request_addr_now = '0;
+    victim_now       = -1;
+    touch_now        = 1'b0;
     bytes_now        = '0;
     set              = int'(f1_block[11:6]);
     page             = page_of(f1_block);
+    held_line        = (fill_active && fill_beats_in == 4) || held_after_tag;
 
     if (act && itlb_fault) begin
       outcome = FAULT;
@@ -626,11 +668,22 @@ module fill_write_tb;
         if (f1_seen_valid[way] && f1_seen_page[way] == page) way_seen = way;
       end
 
-      // A line that was valid when F0 read it must hit with its filled bytes.
-      // One that became valid since then is the fill conflict and is replayed.
-      if (way_seen >= 0 && way_now >= 0) begin
+      // The fill's line hits in the line buffer from the cycle after its
+      // fourth beat through the cycle after its tag write, and touches no PLRU
+      // bits. A line that was valid when F0 read it must hit with its filled
+      // bytes. One that became valid since then is the fill conflict and is
+      // replayed.
+      if (held_line && set == fill_set && page == fill_page) begin
         outcome   = HIT;
-        bytes_now = line_data[(set*WAYS+way_now)*4+int'(f1_block[5:4])];
+        bytes_now = fill_beat_data[int'(f1_block[5:4])];
+        count_filling_line_fetches++;
+        count_held_line_hits++;
+        if (held_after_tag) count_held_line_hits_after_tag++;
+        if (fill_active && fill_writes <= int'(f1_block[5:4])) count_held_line_hits_unwritten++;
+      end else if (way_seen >= 0 && way_now >= 0) begin
+        outcome     = HIT;
+        bytes_now   = line_data[(set*WAYS+way_now)*4+int'(f1_block[5:4])];
+        touch_now   = 1'b1;
         count_hits++;
         if (f1_seen_fill) count_hits_in_fill++;
         if (f1_seen_held) count_hits_over_held_beat++;
@@ -645,10 +698,14 @@ module fill_write_tb;
         outcome = unknown ? RETRY : MISS;
         if (unknown) count_fill_conflicts++;
         if (outcome == MISS && fill_active) count_misses_in_fill++;
-        if (fill_active && fill_set == set && fill_page == page) count_filling_line_fetches++;
+        if (fill_active && fill_set == set && fill_page == page) begin
+          count_filling_line_fetches++;
+          count_filling_line_waits++;
+        end
         if (outcome == MISS && fill_busy !== 1'b1) begin
           request_now      = 1'b1;
           request_addr_now = {page_ppn[page], 6'(set)};
+          victim_now       = plru_victim(set);
         end
       end
     end
@@ -666,6 +723,7 @@ module fill_write_tb;
     if (l2_req_valid === 1'b1 && fill_active && cycle == fill_start) begin
       line_valid[fill_set*WAYS+fill_way] = 1'b0;
     end
+    held_after_tag = tag_done;
     if (tag_done) begin
       line_valid[fill_set*WAYS+fill_way] = 1'b1;
       line_page[fill_set*WAYS+fill_way]  = fill_page;
@@ -686,6 +744,12 @@ module fill_write_tb;
       idle_run = (fill_beats_in == 4 && !f0_valid && !beat_now) ? idle_run + 1 : 0;
       if (fetch_q && !waiting_q && burst_left > 0) burst_left--;
     end
+
+    // PLRU, touched a cycle after the hit
+    if (touch_q) plru_touch(touch_set_q, touch_way_q);
+    touch_q     = touch_now;
+    touch_set_q = set;
+    touch_way_q = way_now;
 
     // select, as the next-fetch unit loads it
     if (flush || br_redirect) begin
@@ -727,6 +791,7 @@ module fill_write_tb;
     expect_block_q        = f1_block;
     expect_request_q      = request_now;
     expect_request_addr_q = request_addr_now;
+    expect_victim_q       = victim_now;
     flush_before_q        = flush;
     stall_before_q        = stall;
     r1_valid_before_q     = r1_valid;
@@ -779,6 +844,11 @@ module fill_write_tb;
     $display("  hits over a held beat          %8d", count_hits_over_held_beat);
     $display("  fill conflicts replayed        %8d", count_fill_conflicts);
     $display("  fetches of the filling line    %8d", count_filling_line_fetches);
+    $display("  fetches waiting for beat 4     %8d", count_filling_line_waits);
+    $display("  held line hits                 %8d", count_held_line_hits);
+    $display("  held line hits after the tag   %8d", count_held_line_hits_after_tag);
+    $display("  held line hits, beat unwritten %8d", count_held_line_hits_unwritten);
+    $display("  victims chosen by PLRU         %8d", count_plru_victims);
     $display("  misses during a fill           %8d", count_misses_in_fill);
     $display("  ITLB misses replayed           %8d", count_itlb_retries);
     $display("  ITLB faults                    %8d", count_faults);
@@ -797,6 +867,9 @@ module fill_write_tb;
     if (random_state == 0) random_state = 1;
     for (int page = 0; page < PAGES; page++) begin
       page_ppn[page] = {next_random(), 4'(page)};
+    end
+    for (int set = 0; set < SETS; set++) begin
+      plru[set] = '0;
     end
 
     // reset
@@ -854,6 +927,11 @@ module fill_write_tb;
       check_minimum("hits over a held beat", count_hits_over_held_beat, 2000);
       check_minimum("fill conflicts replayed", count_fill_conflicts, 5);
       check_minimum("fetches of the filling line", count_filling_line_fetches, 50);
+      check_minimum("fetches waiting for beat 4", count_filling_line_waits, 50);
+      check_minimum("held line hits", count_held_line_hits, 50);
+      check_minimum("held line hits after the tag", count_held_line_hits_after_tag, 20);
+      check_minimum("held line hits, beat unwritten", count_held_line_hits_unwritten, 10);
+      check_minimum("victims chosen by PLRU", count_plru_victims, 1000);
       check_minimum("misses during a fill", count_misses_in_fill, 500);
       check_minimum("ITLB misses replayed", count_itlb_retries, 200);
       check_minimum("ITLB faults", count_faults, 50);

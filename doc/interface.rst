@@ -330,8 +330,8 @@ STATUS     0    ``sweep_done``      the predictor sweep after reset has ended
 STATUS     1    ``fill_busy``       a line request is outstanding, until its tag is
                                     written with the last beat, which can come
                                     after the fourth beat arrives (specification,
-                                    section 6.2). Its line hits from the cycle
-                                    after the fourth beat (section 9).
+                                    section 6.2). Its line can hit from the
+                                    cycle after the fourth beat (section 9).
 STATUS     2    ``fetch_stopped``   fetch stopped after an ITLB fault
 STATUS     3    ``replay_pending``  a block waits to be fetched again
 =========  ===  ==================  =======================================================
@@ -411,9 +411,10 @@ outcome is given in the following table.
 |                             | fill.                                                        |
 +-----------------------------+--------------------------------------------------------------+
 | Fill write and fetch read   | The fill writes. The fetch hits or misses on the other       |
-| of an invalid line in the   | three ways or the held line. It is fetched again when the    |
-| fill's way                  | write was the last one, its set is the fill's and it is not  |
-|                             | of the fill's line, which is then valid.                     |
+| of an invalid line in the   | three ways or the held line. When the write was the last one |
+| fill's way                  | and the fetch is in the fill's set but not of the fill's     |
+|                             | line, it is fetched again, since the fill's way has just     |
+|                             | become valid and returned no data.                           |
 +-----------------------------+--------------------------------------------------------------+
 | Fetch of the line being     | Until the fourth beat has arrived, the fetch waits for the   |
 | filled                      | fill to end and is then fetched again, and no second request |
