@@ -18,11 +18,11 @@ ECO_MARGIN_MIN_PS     := 100
 ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
-.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_lookup checks-bad
+.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_lookup; do \
+	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -60,6 +60,22 @@ fill_write:
 	  checks/fill_write_tb.sv > $(FILL_WRITE_WORK)/compile.log 2>&1 || { cat $(FILL_WRITE_WORK)/compile.log; false; }
 	vvp -n $(FILL_WRITE_WORK)/fill_write.vvp +seed=$(FILL_WRITE_SEED) | tee $(FILL_WRITE_WORK)/sim.log
 	grep -q '^FILL_WRITE PASS$$' $(FILL_WRITE_WORK)/sim.log
+
+# ---------------------------------------------------------------- fill line hits
+FILL_HOLD_RTL   ?= rtl
+FILL_HOLD_WORK  ?= $(CHECKS)/fill_hold
+FILL_HOLD_SEED  ?= 1
+FILL_HOLD_FILES := ifu_pkg.sv ifu_clkgate.sv ifu_sram_data.sv ifu_sram_tag.sv ifu_icache.sv
+
+fill_hold:
+	@mkdir -p $(FILL_HOLD_WORK)
+	rm -f $(FILL_HOLD_WORK)/fill_hold.vvp $(FILL_HOLD_WORK)/sim.log
+	$(PYTHON) checks/cell_models.py $(FILL_HOLD_WORK)/cells.v ICGx1_ASAP7_75t_L
+	iverilog -g2012 -o $(FILL_HOLD_WORK)/fill_hold.vvp -s fill_hold_tb \
+	  $(addprefix $(FILL_HOLD_RTL)/,$(FILL_HOLD_FILES)) $(CHECK_MODELS) $(FILL_HOLD_WORK)/cells.v \
+	  checks/fill_hold_tb.sv > $(FILL_HOLD_WORK)/compile.log 2>&1 || { cat $(FILL_HOLD_WORK)/compile.log; false; }
+	vvp -n $(FILL_HOLD_WORK)/fill_hold.vvp +seed=$(FILL_HOLD_SEED) | tee $(FILL_HOLD_WORK)/sim.log
+	grep -q '^FILL_HOLD PASS$$' $(FILL_HOLD_WORK)/sim.log
 
 # ---------------------------------------------------------------- fill lookup
 FILL_LOOKUP_RTL  ?= rtl
@@ -128,6 +144,13 @@ checks-bad:
 	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_free/ifu_icache.sv
 	! $(MAKE) --no-print-directory fill_write FILL_WRITE_RTL=$(BAD)/fill_free FILL_WRITE_WORK=$(BAD)/fill_free/run
 	grep -q '^FILL_WRITE FAIL' $(BAD)/fill_free/run/sim.log
+
+	# held fill line still served after an invalidate
+	rm -rf $(BAD)/fill_stale && mkdir -p $(BAD)/fill_stale && cp rtl/*.sv $(BAD)/fill_stale/
+	sed -i 's/^\( *assign held_ready *=\).*/\1 beats_done_q;/' $(BAD)/fill_stale/ifu_icache.sv
+	! cmp -s rtl/ifu_icache.sv $(BAD)/fill_stale/ifu_icache.sv
+	! $(MAKE) --no-print-directory fill_hold FILL_HOLD_RTL=$(BAD)/fill_stale FILL_HOLD_WORK=$(BAD)/fill_stale/run
+	grep -q '^FILL_HOLD FAIL' $(BAD)/fill_stale/run/sim.log
 
 	# fill way lookup of the return stack source from the wrong address bits
 	rm -rf $(BAD)/fill_lookup && mkdir -p $(BAD)/fill_lookup && cp rtl/*.sv $(BAD)/fill_lookup/
