@@ -21,20 +21,26 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-**The current RTL is not signed off.** It holds fill beats in a line buffer
-(changes below), which brings every back-end redirect within 7 cycles. Its
-layout is that of the release run of commit 1683cab, made again from the ECO
-stage on by `make signoff` at commit 68ebc60 in that run's clone (section
-Release, ECO stage with moved registers). The ECO stage now moves registers
-that placement left far from their D logic or their leaf clock buffer
-beside it before its Vt swaps. A0 then misses setup at SS by 4.6 ps on 1 of
-15,216 endpoints (`itlb_ppn[12]` to `u_icache.r1_bytes_q[15]`; -79.1 ps on 8
-before), and meets the clock slew limit; its `signoff run signoff/ifu.toml`
-gave SIGNOFF FAIL with 26 checks passed, slack and record open and clocks
-failed only on a pending row that no longer had a miss under it (since
-removed). The first B0 of this RTL gave SIGNOFF FAIL with 23 checks passed:
-A0's setup path (-2.9 ps), 4 slew pins on spare-driven nets, and frozen,
-routing, DRC, LVS and record open. The misses stand in `signoff/pending`.
+**The current RTL is not signed off, and its layout is not finished.** It
+holds fill beats in a line buffer and reads a fill's line from that buffer
+once its four beats have arrived (changes below), which brings every
+back-end redirect whose target hits within 7 cycles. Its layout run, `make
+signoff` at commit cd4f9e7 in the project's checkout with a new build
+folder, is described under Release (layout of the held-line hit).
+
+The last finished layout is of the RTL before the held-line hit (ad5fe2e):
+the release run of commit 1683cab, made again from the ECO stage on by `make
+signoff` at commit 68ebc60 in that run's clone (section Release, ECO stage
+with moved registers). Its A0 missed setup at SS by 4.6 ps on 1 of 15,216
+endpoints (`itlb_ppn[12]` to `u_icache.r1_bytes_q[15]`), and met the clock
+slew limit, so its `signoff run signoff/ifu.toml` gave SIGNOFF FAIL with 26
+checks passed. Its B0 gave SIGNOFF FAIL with 23 checks passed: A0's setup
+path (-2.9 ps), 4 slew pins on spare-driven nets, and frozen, routing, DRC,
+LVS and record open. The ECO stage's own extraction had read +1.4 ps on
+A0's path, because its sessions read the constraints before the extraction
+and so counted the port budgets from another register than sign-off
+(`runs/eco.rst`, section 9); that is corrected for the run of cd4f9e7. The
+misses stand in `signoff/pending`.
 
 Release 1.1 below is the last signed-off A0. It is of the RTL before the
 line buffer, whose redirects to a line in the fill's way take up to 18
@@ -51,6 +57,24 @@ open under their rows in `signoff/pending` (below).
 
 What changed after release 1.1:
 
+* Held fill line. From the cycle after a fill's fourth beat until the cycle
+  after its tag write, F1 compares the fill's set and page as a fifth way
+  and takes a hit from the line buffer, unless an invalidate has come since
+  the request, touching no replacement bits (specification, sections 6.1
+  and 6.2; interface, sections 7.2 and 9). Before, while fetch streamed
+  through valid lines of the fill's way, the held writes waited and a fetch
+  of the fill's line waited for them as a miss, or met the last write and
+  was replayed: a back-end redirect to a line whose beats had arrived took
+  10 cycles to decode. `make fill_hold` reaches such a line 1 to 40 cycles
+  after its fourth beat from five address sources; all 200 of its hit
+  probes fail on e3c5271 and pass on cd4f9e7 (`runs/excerpts/fill_hold.txt`).
+  `make fill_write`'s model now predicts the held-line hits and the tree
+  PLRU victim of every request into a full set.
+* ECO sessions. The repair, hold and move sessions read the extraction
+  ahead of the constraints, so the port budgets count from the register
+  nearest the mean clock arrival on extracted wires, as in sign-off; setup
+  counts as met from +5 ps and four swap rounds are allowed
+  (`runs/eco.rst`, section 9).
 * ECO stage. Its first session moves a register whose D pin misses setup
   with its driving gate more than 20 um away, or whose clock pin lies more
   than 60 um from its leaf buffer, beside that gate or buffer, and routes
@@ -207,12 +231,13 @@ measured again on the gated layout.
 | Fetch bandwidth on hits | at least 14.4 GB/s | 14.4 GB/s | bench `test=workload`, ad5fe2e |
 | Decode rate, 8-byte average | at least 2.0 per cycle | 2.0 | bench `test=workload`, ad5fe2e |
 | Decode rate, blocks with three untaken branches | at least 2.0 per cycle | 2.000 (0.857 at e6482d5) | bench `test=review`, 3de3695 |
-| Back-end redirect to decode | at most 7 cycles | 7 (18 at 77036a4) | worst of eleven bench runs, every redirect whose target hits counted, ad5fe2e (`runs/excerpts/bench_fill_write.txt`) |
+| Back-end redirect to decode | at most 7 cycles | 7 (18 at 77036a4) | worst of the bench runs, every redirect whose target hits counted, cd4f9e7 (15 of 15 items) and ad5fe2e (`runs/excerpts/bench_fill_write.txt`) |
 | Taken branch to redirected fetch, while decode is ready and the byte queue has room | at most 6 cycles | 6 (5 in one block; 15 for a fifth branch at e6482d5) | worst of eleven bench runs, ad5fe2e |
-| Mutants caught | 85% overall, 70% control | 96.7% (29 of 30) and 100%; the survivor, a neighbouring set in the fill way's valid bits, fails `make fill_write` | `signoff --only mutants`, ad5fe2e |
-| Fill writes against fetch reads | no read of a valid line lost to a fill, every fill ends | pass: 3,994 fills, 2,410 with a held beat, 43,548 hits checked; fails on both bad copies and on 77036a4 | `make fill_write`, ad5fe2e (`runs/excerpts/fill_checks.txt`) |
-| Fill lookup in the fetch select | equal to the lookup after the F0 mux | proved by k-induction; fails on a bad copy | `make fill_lookup`, ad5fe2e |
-| Coverage | 90% of lines and branches | 100% of 1,133 lines and 399 branches | `signoff --only coverage`, ad5fe2e |
+| Mutants caught | 85% overall, 70% control | 96.7% (29 of 30) and 100%; the survivor, a neighbouring set in the fill way's valid bits, fails `make fill_write` | `signoff --only mutants`, cd4f9e7 |
+| Fill writes against fetch reads | no read of a valid line lost to a fill, every fill ends | pass: 4,059 fills, 2,408 with a held beat, 43,384 hits and 214 held-line hits checked, 3,803 PLRU victims; fails on both bad copies and on e3c5271, the RTL before the held-line hit (on 77036a4 with the model of ad5fe2e, `runs/excerpts/fill_checks.txt`) | `make fill_write`, c49a6c3 |
+| Fetch of a held fill line | a hit, from the cycle after the fourth beat | pass: 200 hit probes 1 to 40 cycles after the fourth beat, 506 line-buffer hits, controls of page, set, early fetch and invalidate; all 200 probes fail on e3c5271 | `make fill_hold`, 5a0f47a (`runs/excerpts/fill_hold.txt`) |
+| Fill lookup in the fetch select | equal to the lookup after the F0 mux | proved by k-induction; fails on a bad copy | `make fill_lookup`, cd4f9e7 |
+| Coverage | 90% of lines and branches | 100% of 1,133 lines and 399 branches | `signoff --only coverage`, cd4f9e7 |
 | Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares; current RTL 68,637 synthesized (1683cab) | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.38% at the start, 66.25% placed | floorplan stage, e6482d5; floorplan check, release 1.1 (563aaa9) |
 | Placed setup at SS, ideal clocks | 0 ps | -3.0 ps (TNS -11 ps) | `runs/release.rst`, release run (c4d8131/4d95a85) |
@@ -367,8 +392,9 @@ their dates.
 `signoff run signoff/ifu.toml`, both modes and both corners, then the
 floorplan check on the final layout and the project's own checks (`make
 checks`: SLVT share, spare cells, scan shift through every chain, the
-four-state reset simulation in Icarus, and the B0 margin at every insertion
-point from the finish stage's report). It then builds B0 from A0's final
+four-state reset simulation in Icarus, the B0 margin at every insertion
+point from the finish stage's report, and the cache's fill checks `make
+fill_write`, `make fill_hold` and `make fill_lookup`). It then builds B0 from A0's final
 database by the metal-only ECO (`make b0-eco`), runs `signoff run
 signoff/ifu_b0.toml` on it (`make b0-signoff`), and counts the spare gates of
 each change and compares the two layouts by XOR (`make b0-checks`). It fails
