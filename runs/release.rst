@@ -817,3 +817,43 @@ DRC (21 markers), LVS (3 shorts) and record.
 
 Neither revision is signed off. The misses stand in ``signoff/pending``;
 the record, the views and the DRC seeds of this layout were not made.
+
+16. Layout of the held fill line
+================================
+
+While fetch streams through valid lines of the fill's way, the cache holds
+all four writes of a fill, and with the last one its tag and valid bit. A
+fetch of the fill's line then found no valid line: it waited as a miss while
+the fill ran, or met the last write and was replayed, and a back-end
+redirect to a line whose four beats had arrived took 10 cycles to decode.
+Commit cd4f9e7 reads the fill's line from the line buffer as a fifth way
+from the cycle after its fourth beat until the cycle after its tag write
+(specification, sections 6.1 and 6.2). ``make fill_hold`` reaches such a
+line 1 to 40 cycles after its fourth beat; all 200 of its hit probes fail on
+e3c5271 and pass on cd4f9e7 (``runs/excerpts/fill_hold.txt``). The locked
+bench passed on cd4f9e7 with 15 of 15 items and a worst redirect of 7
+cycles, and mutants and coverage as at ad5fe2e (29 of 30, 100%).
+
+A ``make route`` of the RTL before the change was started at 15:37 UTC in
+the project's checkout, from synthesis, since the build folder held
+placements of older commits. It repeated 1683cab's clock tree exactly
+(-67.9 ps, TNS -0.333 ns, hold +6.1 ps SS and +4.3 ps FF) and was stopped in
+its global route at 16:20 for the change above.
+
+``make signoff`` at cd4f9e7 was started at 16:20:40 UTC in the project's
+checkout, in the build folder of the stopped run, whose content stamps
+rebuilt every stage from synthesis on. It is not a fresh-clone run. The ECO sessions of this
+commit read the extraction ahead of the constraints (``runs/eco.rst``,
+section 9).
+
+======================  ==========  ============================================
+Stage                   Ends at     Notes
+======================  ==========  ============================================
+synthesis to pdn        16:25       69,274 cells (68,650 at ad5fe2e)
+placement and repair    16:44       -93.4 ps placed, -2.3 ps (TNS -0.003 ns)
+                                    after repair
+clock tree              16:54       SS setup -0.8 ps (TNS -0.001 ns), hold
+                                    +9.9 SS, +4.0 FF
+global route            17:38       -1.2 ps (TNS -0.002 ns), hold +15.4 SS,
+                                    +5.8 FF, 820,373 um, no overflow
+======================  ==========  ============================================
