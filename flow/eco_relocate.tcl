@@ -7,7 +7,8 @@
 # tree, the repairs and the ECO's Vt swaps work around it. Two kinds are
 # moved here, before the Vt swap rounds of flow/eco.tcl:
 #
-#   - a register whose D pin misses setup at SS, with its D driver (a logic
+#   - a register whose D pin misses setup at SS by more than
+#     RELOCATE_SLACK_PS (20 ps unless set), with its D driver (a logic
 #     gate: a repeater stands where the repair put it for its wire) more
 #     than RELOCATE_DATA_UM (20 um unless set) away, goes beside that
 #     driver, and its clock pin moves to the leaf net of the nearest
@@ -65,6 +66,14 @@ if {[info exists ::env(RELOCATE_STEP)]} {
 set data_um 20
 if {[info exists ::env(RELOCATE_DATA_UM)]} {
   set data_um $::env(RELOCATE_DATA_UM)
+}
+# The route of a move walks the whole die for an hour or more however few
+# nets it takes, while the Vt swap rounds close a miss of a few ps in minutes
+# (-4.1 ps on one register of cd4f9e7's routed layout), so only larger misses
+# move a register.
+set slack_ps 20
+if {[info exists ::env(RELOCATE_SLACK_PS)]} {
+  set slack_ps $::env(RELOCATE_SLACK_PS)
 }
 set clock_um 60
 if {[info exists ::env(RELOCATE_CLOCK_UM)]} {
@@ -167,7 +176,7 @@ proc movable_register {inst} {
 # target(name) is the point the register is put at before legalization, and
 # reason(name) why it moves.
 set ends [find_timing_paths -path_delay max -group_path_count $relocate_max \
-  -endpoint_path_count 1 -slack_max 0 -scenes ss]
+  -endpoint_path_count 1 -slack_max [expr {-$slack_ps}] -scenes ss]
 foreach end $ends {
   set iterm [sta::sta_to_db_pin [$end pin]]
   if {$iterm eq "NULL" || [[$iterm getMTerm] getName] ne "D"} {

@@ -76,7 +76,7 @@ What changed after release 1.1:
   counts as met from +5 ps and four swap rounds are allowed
   (`runs/eco.rst`, section 9).
 * ECO stage. Its first session moves a register whose D pin misses setup
-  with its driving gate more than 20 um away, or whose clock pin lies more
+  by more than 20 ps with its driving gate more than 20 um away, or whose clock pin lies more
   than 60 um from its leaf buffer, beside that gate or buffer, and routes
   the moved registers' nets again; the move stands only if timing improves
   (`runs/eco.rst`, section 8). On 1683cab's layout it took A0 from -79.1 ps
