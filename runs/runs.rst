@@ -126,5 +126,6 @@ moved regs, 1683cab    400 ps       routed         -56.4       -0.389      +2.4 
 sign-off, 68ebc60 A0   400 ps       routed, GDS    -4.6        -0.005      +2.9 FF     0         0      10,442            ``release.rst``
 sign-off, 68ebc60 B0   400 ps       routed, GDS    -2.9        -0.003      +2.9 FF     0         78     10,442            ``release.rst``
 layout again, c9d8247  400 ps       stopped        -67.9       -0.333      +4.3 FF     -         -      -                 ``release.rst``
-layout, cd4f9e7        400 ps       global route   -1.2        -0.002      +5.8 FF     0         -      -                 ``release.rst``
+layout, cd4f9e7        400 ps       routed         -4.5        -0.011      +6.2 FF     0         0      -                 ``release.rst``
+sign-off, 31c6523 A0   400 ps       routed, GDS    +6.5        0.000       +6.2 FF     0         0      10,107            ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

@@ -21,14 +21,22 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
-**The current RTL is not signed off, and its layout is not finished.** It
-holds fill beats in a line buffer and reads a fill's line from that buffer
-once its four beats have arrived (changes below), which brings every
-back-end redirect whose target hits within 7 cycles. Its layout run, `make
-signoff` at commit cd4f9e7 in the project's checkout with a new build
-folder, is described under Release (layout of the held-line hit).
+**A0 of the current RTL is signed off; B0 is not.** The RTL holds fill
+beats in a line buffer and reads a fill's line from that buffer once its
+four beats have arrived (changes below), which brings every back-end
+redirect whose target hits within 7 cycles. Its layout was made by `make
+signoff` at commit cd4f9e7 in the project's checkout, started again at
+commit 31c6523 from its ECO stage (section Release, layout of the held fill
+line). On that layout `signoff run signoff/ifu.toml --record` gave
+**SIGNOFF PASS** with 28 checks passed (record not judged in a recording
+run): setup +6.5 ps at SS, hold +6.2 ps at FF, IR drop 1.966% on VDD. The
+sign-off inside `make signoff` had failed only on the pending row of the
+earlier setup miss, under which nothing failed any more, and the row is
+removed. The floorplan check and every project check passed. It is not a
+fresh-clone run, so it is no release. B0 of this A0 is described under
+Release.
 
-The last finished layout is of the RTL before the held-line hit (ad5fe2e):
+The last layout of the RTL before the held-line hit (ad5fe2e) was
 the release run of commit 1683cab, made again from the ECO stage on by `make
 signoff` at commit 68ebc60 in that run's clone (section Release, ECO stage
 with moved registers). Its A0 missed setup at SS by 4.6 ps on 1 of 15,216
@@ -39,11 +47,10 @@ path (-2.9 ps), 4 slew pins on spare-driven nets, and frozen, routing, DRC,
 LVS and record open. The ECO stage's own extraction had read +1.4 ps on
 A0's path, because its sessions read the constraints before the extraction
 and so counted the port budgets from another register than sign-off
-(`runs/eco.rst`, section 9); that is corrected for the run of cd4f9e7. The
-misses stand in `signoff/pending`.
+(`runs/eco.rst`, section 9); that is corrected for the run of cd4f9e7.
 
-Release 1.1 below is the last signed-off A0. It is of the RTL before the
-line buffer, whose redirects to a line in the fill's way take up to 18
+Release 1.1 below is the last release, rebuilt and signed off from a fresh
+clone. It is of the RTL before the line buffer, whose redirects to a line in the fill's way take up to 18
 cycles. The rest of this section is release 1.1's.
 
 **A0 of release 1.1 is signed off.** Release 1.1 (commit 563aaa9, section Release) rebuilt
@@ -221,10 +228,12 @@ Every known miss is listed in `signoff/pending`.
 The following table compares the targets with the latest measured results.
 Rows that name release 1.1 (commit 563aaa9, `runs/release.rst`, section 13)
 were measured in its `make signoff`, rows that name 1683cab in the
-release run of the fill line buffer (section 14), and rows that name
-68ebc60 in the run from its ECO stage on (section 15), whose layout is the
-current RTL's; the other rows are release 1.0's or earlier and were not
-measured again on the gated layout.
+release run of the fill line buffer (section 14), rows that name 68ebc60 in
+the run from its ECO stage on (section 15), both of the RTL before the
+held-line hit, and rows that name 31c6523 in the layout of the current RTL
+(`make signoff` at cd4f9e7, resumed at 31c6523 from its ECO stage, section
+16); the other rows are release 1.0's or earlier and were not measured
+again on the gated layout.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -238,7 +247,7 @@ measured again on the gated layout.
 | Fetch of a held fill line | a hit, from the cycle after the fourth beat | pass: 200 hit probes 1 to 40 cycles after the fourth beat, 506 line-buffer hits, controls of page, set, early fetch and invalidate; all 200 probes fail on e3c5271 | `make fill_hold`, 5a0f47a (`runs/excerpts/fill_hold.txt`) |
 | Fill lookup in the fetch select | equal to the lookup after the F0 mux | proved by k-induction; fails on a bad copy | `make fill_lookup`, cd4f9e7 |
 | Coverage | 90% of lines and branches | 100% of 1,133 lines and 399 branches | `signoff --only coverage`, cd4f9e7 |
-| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares; current RTL 68,637 synthesized (1683cab) | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
+| Cells | 96,000 ceiling, 57,000 planned | 62,148 frozen, 64,670 synthesized, 79,865 routed with buffers, tree and spares; current RTL 69,261 synthesized, 81,980 routed (31c6523) | synthesis at ABC 400 ps, `doc/spec.rst` section 12.1; release 1.1 (563aaa9) |
 | Outline, aspect | set at RTL freeze from 56%, about 1.6:1 | 55.98% at freeze, 1.600; 57.38% at the start, 66.25% placed | floorplan stage, e6482d5; floorplan check, release 1.1 (563aaa9) |
 | Placed setup at SS, ideal clocks | 0 ps | -3.0 ps (TNS -11 ps) | `runs/release.rst`, release run (c4d8131/4d95a85) |
 | Setup and hold after the clock tree | 0 ps | SS setup -19.4 ps, hold +10.7 ps SS, +4.8 ps FF | `runs/release.rst` section 13, release 1.1 (563aaa9) |
@@ -249,14 +258,15 @@ measured again on the gated layout.
 | ECO margin at the B0 insertion points | 100 ps | 277.4 ps and more at all 9 points with the nearest spare | finish stage and `make checks`, release 1.1 (563aaa9) |
 | Detailed route | no violation | 0 at its end (691,318 um, 994,101 vias) | `runs/release.rst` section 13, release 1.1 (563aaa9) |
 | Setup and hold, routed and extracted | 0 ps | SS setup +5.8 ps, hold +3.2 ps (FF); +10.1 ps and +0.104 ps in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
-| Setup and hold, routed and extracted, current RTL | 0 ps | SS setup -4.6 ps on 1 endpoint (missed; -79.1 ps on 8 at 1683cab), hold +2.9 ps (FF) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
-| Clock slew, current RTL | 60 ps | 28.4 ps worst (66.3 ps at 2 pins at 1683cab) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
-| IR drop and power, current RTL | at most 2% per rail | VDD 1.885%; 77.1 mW at the workload | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
+| Setup and hold, routed and extracted, current RTL | 0 ps | SS setup +6.5 ps, hold +6.2 ps (FF); the ECO stage's extraction read +6.4 ps | `signoff run signoff/ifu.toml`, 31c6523 |
+| Setup and hold, RTL before the held-line hit | 0 ps | SS setup -4.6 ps on 1 endpoint (missed; -79.1 ps on 8 at 1683cab), hold +2.9 ps (FF) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
+| Clock slew and port skew, current RTL | 60 ps, 55.6 ps | 35.4 ps worst, port skew 29.7 ps at SS | `signoff run signoff/ifu.toml`, 31c6523 |
+| IR drop and power, current RTL | at most 2% per rail | VDD 1.966% (13.8 mV), VSS 1.547%; 76.8 mW at the workload, an estimate | `signoff run signoff/ifu.toml`, 31c6523 |
 | B0 of the current RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -2.9 ps, 4 slew pins, 94 new VIA12, 78 routing markers, 21 DRC markers, 3 shorts | `signoff run signoff/ifu_b0.toml`, 68ebc60 on 1683cab's layout |
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
 | SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
-| Project checks on the current RTL's layout | pass | SLVT 5.06%, spares 2.24% within 25.9 um, 8 chains of 7,040 flops, reset runs, B0 margin 401.5 ps and more, fill checks | `make checks`, 68ebc60 on 1683cab's layout |
+| Project checks on the current RTL's layout | pass | SLVT 3.26% (2,671 of 81,980), spares 2.26% within 16.7 um, 8 chains of 7,030 flops, reset runs, B0 margin 401.1 ps and more, fill checks; floorplan check pass | `make checks`, 31c6523 |
 | Scan shift | every chain | 8 chains, 6,570 flops, longest 934, every bit right | `checks/scan_shift`, release 1.1 (563aaa9) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release 1.1 (563aaa9) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
@@ -274,6 +284,21 @@ measured again on the gated layout.
 | DRC | no marker beyond a stock block's | pass on the 59 windows drawn, and on 200 of 294 windows in eleven draws (`runs/drc_seeds.rst`) | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 
 ## Release
+
+### Layout of the held fill line
+
+`make signoff` at commit cd4f9e7, in the project's checkout, rebuilt A0 from
+synthesis: 69,261 cells, -2.3 ps after placement's repair, -0.8 ps after the
+clock tree, -1.2 ps at global route with no overflow, and a detailed route
+of 1 h 44 min with no violation (`runs/release.rst`, section 16;
+`runs/excerpts/release14_make_signoff.txt`). Its ECO stage was stopped at
+19:42 UTC in the route of a register move for a miss of 4.1 ps, and commit
+31c6523, which moves a register only for a miss of more than 20 ps, started
+it again at 19:44 from its ECO stage. One round of Vt swaps (9 cells) took
+setup from -4.5 ps to +6.4 ps on the stage's extraction, and sign-off read
++6.5 ps. `signoff run signoff/ifu.toml --record` on this A0 gave SIGNOFF
+PASS with 28 checks passed, and `make views` wrote and read back its views.
+It is not a fresh-clone run and no release.
 
 ### ECO stage with moved registers
 
