@@ -8,11 +8,11 @@ PDK at 900 MHz (SS, 0.63 V, 100 C), with 13 SRAM macros and about 65,000
 standard cells. Revision A0 is closed with spare cells. Revision B0 adds two
 changes as a metal-only respin.
 
-The layout picture shows the routed layout of A0 of release 1.1, with gated
-write clocks, in the floorplan of the release runs: the 13 macros outlined
-and named, the standard-cell density shaded and the signal wiring drawn
-lightly, by `make picture` (`flow/layout_picture.py`) from the final DEF in the
-release's clone. The specification is
+The layout picture shows the routed layout of A0 of the current RTL (the
+layout of commit 31c6523), in the floorplan of the release runs: the 13
+macros outlined and named, the standard-cell density shaded and the signal
+wiring drawn lightly, by `make picture` (`flow/layout_picture.py`) from its
+final DEF. The specification is
 `doc/spec.rst`, the ports and registers are in `doc/interface.rst`, the
 integration notes in `doc/integration.rst`, and the plan reviews in
 `doc/design_review.rst`.
