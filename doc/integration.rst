@@ -342,7 +342,7 @@ fill beats in a line buffer and reads a fill's line from it once its four
 beats have arrived, which brings every back-end redirect whose target hits
 within the limit of 7 cycles. Its A0, laid out by ``make signoff`` at commit
 cd4f9e7 and resumed at 31c6523 from the ECO stage in the project's checkout,
-is signed off (SIGNOFF PASS, 28 checks passed): setup +6.5 ps at SS, hold
+is signed off (SIGNOFF PASS, 29 checks passed): setup +6.5 ps at SS, hold
 +6.2 ps at FF, VDD drop 1.966%, 76.8 mW at the workload, an estimate
 (``runs/release.rst``, section 16). It is not a fresh-clone run. Its views
 give a mean register arrival of ``clk`` of 284.9 ps at SS and 182.6 ps at

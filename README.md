@@ -27,9 +27,10 @@ four beats have arrived (changes below), which brings every back-end
 redirect whose target hits within 7 cycles. Its layout was made by `make
 signoff` at commit cd4f9e7 in the project's checkout, started again at
 commit 31c6523 from its ECO stage (section Release, layout of the held fill
-line). On that layout `signoff run signoff/ifu.toml --record` gave
-**SIGNOFF PASS** with 28 checks passed (record not judged in a recording
-run): setup +6.5 ps at SS, hold +6.2 ps at FF, IR drop 1.966% on VDD. The
+line). On that layout `signoff run signoff/ifu.toml --record` renewed the
+record, and a whole `signoff run signoff/ifu.toml` then gave **SIGNOFF
+PASS** with 29 checks passed, the lock and record checks among them: setup
++6.5 ps at SS, hold +6.2 ps at FF, IR drop 1.966% on VDD. The
 sign-off inside `make signoff` had failed only on the pending row of the
 earlier setup miss, under which nothing failed any more, and the row is
 removed. The floorplan check and every project check passed. It is not a
@@ -296,8 +297,9 @@ of 1 h 44 min with no violation (`runs/release.rst`, section 16;
 31c6523, which moves a register only for a miss of more than 20 ps, started
 it again at 19:44 from its ECO stage. One round of Vt swaps (9 cells) took
 setup from -4.5 ps to +6.4 ps on the stage's extraction, and sign-off read
-+6.5 ps. `signoff run signoff/ifu.toml --record` on this A0 gave SIGNOFF
-PASS with 28 checks passed, and `make views` wrote and read back its views.
++6.5 ps. `signoff run signoff/ifu.toml --record` on this A0, and then a
+whole `signoff run signoff/ifu.toml`, gave SIGNOFF PASS, the second with 29
+checks passed, and `make views` wrote and read back its views.
 It is not a fresh-clone run and no release.
 
 ### ECO stage with moved registers
