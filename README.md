@@ -34,8 +34,11 @@ PASS** with 29 checks passed, the lock and record checks among them: setup
 sign-off inside `make signoff` had failed only on the pending row of the
 earlier setup miss, under which nothing failed any more, and the row is
 removed. The floorplan check and every project check passed. It is not a
-fresh-clone run, so it is no release. B0 of this A0 is described under
-Release.
+fresh-clone run, so it is no release. B0 of this A0 gave SIGNOFF FAIL with
+23 checks passed: setup (+6.1 ps) and slew passed and failed only on their
+stale pending rows (removed), and frozen (91 new VIA12 on M1), routing (75
+markers, 3 shorts), DRC (20 markers), LVS (3 shorts) and record stay open
+under their rows in `signoff/pending`.
 
 The last layout of the RTL before the held-line hit (ad5fe2e) was
 the release run of commit 1683cab, made again from the ECO stage on by `make
@@ -263,7 +266,8 @@ again on the gated layout.
 | Setup and hold, RTL before the held-line hit | 0 ps | SS setup -4.6 ps on 1 endpoint (missed; -79.1 ps on 8 at 1683cab), hold +2.9 ps (FF) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
 | Clock slew and port skew, current RTL | 60 ps, 55.6 ps | 35.4 ps worst, port skew 29.7 ps at SS | `signoff run signoff/ifu.toml`, 31c6523 |
 | IR drop and power, current RTL | at most 2% per rail | VDD 1.966% (13.8 mV), VSS 1.547%; 76.8 mW at the workload, an estimate | `signoff run signoff/ifu.toml`, 31c6523 |
-| B0 of the current RTL | SIGNOFF PASS | SIGNOFF FAIL: setup -2.9 ps, 4 slew pins, 94 new VIA12, 78 routing markers, 21 DRC markers, 3 shorts | `signoff run signoff/ifu_b0.toml`, 68ebc60 on 1683cab's layout |
+| B0 of the current RTL | SIGNOFF PASS | SIGNOFF FAIL: setup +6.1 ps and slew met (failed on stale rows, removed); 91 new VIA12, 75 routing markers, 20 DRC markers, 3 shorts open; return change 30 of 30, force bimodal 13 of 30, XOR identical | `signoff run signoff/ifu_b0.toml` and `make b0-checks`, 31c6523 |
+| B0 of the RTL before the held-line hit | SIGNOFF PASS | SIGNOFF FAIL: setup -2.9 ps, 4 slew pins, 94 new VIA12, 78 routing markers, 21 DRC markers, 3 shorts | `signoff run signoff/ifu_b0.toml`, 68ebc60 on 1683cab's layout |
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
 | SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
