@@ -326,3 +326,12 @@ constraints first; the next repair session judges each round.
 The repair session was run once on the probe at three threads with the new
 opening: it read -57.5 ps at SS, wrote 481 swaps and estimated +5.9 ps
 after them (27 minutes).
+
+On the routed layout of cd4f9e7 (``runs/release.rst``, section 16) the
+stage read -4.5 ps (TNS -0.011 ns), and the move session chose one register
+at -4.1 ps, 22 um from its driver. Its route would walk the whole die for
+an hour or more, so the stage was stopped, and commit 31c6523 moves a
+register for its D path only when it misses by more than 20 ps
+(``RELOCATE_SLACK_PS``). Started again, the stage moved nothing, one round
+swapped 9 cells to SLVT and read +6.4 ps, and sign-off read +6.5 ps, so the
+two now agree within 0.1 ps on this layout.

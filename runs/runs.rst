@@ -126,7 +126,9 @@ moved regs, 1683cab    400 ps       routed         -56.4       -0.389      +2.4 
 sign-off, 68ebc60 A0   400 ps       routed, GDS    -4.6        -0.005      +2.9 FF     0         0      10,442            ``release.rst``
 sign-off, 68ebc60 B0   400 ps       routed, GDS    -2.9        -0.003      +2.9 FF     0         78     10,442            ``release.rst``
 layout again, c9d8247  400 ps       stopped        -67.9       -0.333      +4.3 FF     -         -      -                 ``release.rst``
+ECO opening probe      400 ps       probe          -57.5       -0.381      +0.7 FF     -         -      -                 ``eco.rst``
 layout, cd4f9e7        400 ps       routed         -4.5        -0.011      +6.2 FF     0         0      -                 ``release.rst``
+ECO move, cd4f9e7      400 ps       stopped        -4.5        -0.011      +6.2 FF     -         -      -                 ``release.rst``
 sign-off, 31c6523 A0   400 ps       routed, GDS    +6.5        0.000       +6.2 FF     0         0      10,107            ``release.rst``
 sign-off, 31c6523 B0   400 ps       routed, GDS    +6.1        0.000       +6.3 FF     0         75     10,107            ``release.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================

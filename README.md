@@ -38,7 +38,10 @@ fresh-clone run, so it is no release. B0 of this A0 gave SIGNOFF FAIL with
 23 checks passed: setup (+6.1 ps) and slew passed and failed only on their
 stale pending rows (removed), and frozen (91 new VIA12 on M1), routing (75
 markers, 3 shorts), DRC (20 markers), LVS (3 shorts) and record stay open
-under their rows in `signoff/pending`.
+under their rows in `signoff/pending`. B0's sign-off was not run again after
+those two rows were removed, so its OPEN verdict is not shown, and `make
+views REV=b0`, a B0 `--record` run and further DRC seed draws on this
+layout were not run.
 
 The last layout of the RTL before the held-line hit (ad5fe2e) was
 the release run of commit 1683cab, made again from the ECO stage on by `make
@@ -445,7 +448,8 @@ Other targets are `make synth`, `make floorplan`, `make pdn`, `make place`,
 `make repair`, `make cts`, `make groute`, `make route`
 (`DROUTE_END_ITER=N` caps the detailed router's iterations, 30 unless set),
 `make eco` (setup and hold repair on the routed database's extraction: first
-registers far from their D logic or leaf clock buffer moved beside it and
+registers far from their D logic (with more than 20 ps of setup missed) or
+from their leaf clock buffer moved beside it and
 their nets routed again, then up to four rounds of Vt swaps on the routed wires, then Vt-swap trials on the
 hold and slew misses that remain, then delay buffers with a small
 incremental route where at most 40 hold endpoints still miss with setup met
