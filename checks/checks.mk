@@ -18,11 +18,11 @@ ECO_MARGIN_MIN_PS     := 100
 ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
-.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup checks-bad
+.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space line_space_cases checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup; do \
+	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -44,6 +44,33 @@ eco_margin:
 
 xreset:
 	$(PYTHON) checks/xreset.py --models '$(CHECK_MODELS)' --bench checks/xreset_tb.sv --work $(CHECKS)/xreset
+
+# ---------------------------------------------------------------- M4 line-end spacing
+# The kit's M4.S.2 (40 nm of horizontal spacing between M4 shapes) measured
+# on the whole die of the stream, with the macros' M4 pins from the DEF,
+# since sign-off's deck runs on a sample of windows and between facing
+# edges only.
+CHECK_GDS   ?= $(BUILD_DIR)/6_final.gds
+CHECK_DEF   ?= $(BUILD_DIR)/6_final.def
+LINE_SPACE   = $(PYTHON) checks/line_space.py --layer 40 --datatypes 0,251 --layer-name M4 \
+               --space-nm 40 --direction horizontal --rule M4.S.2 $(addprefix --lef ,$(STREAM_LEFS))
+
+line_space:
+	@mkdir -p $(CHECKS)
+	$(LINE_SPACE) --gds $(CHECK_GDS) --top $(DESIGN_TOP) --def $(CHECK_DEF) --report $(CHECKS)/line_space.txt
+
+# The check must find the eight gaps of the bad case, short edges among
+# them, pass the clean case, whose shapes of the same kinds stand 40 nm
+# apart or more, and fail on a stream that is not there. CI runs this too.
+line_space_cases:
+	@mkdir -p $(BAD)
+	$(PYTHON) tests/cases/line_space_cases.py $(BAD)/line_space_bad.gds $(BAD)/line_space_clean.gds
+	$(LINE_SPACE) --gds $(BAD)/line_space_bad.gds > $(BAD)/line_space_bad.txt; test $$? -eq 1
+	cat $(BAD)/line_space_bad.txt
+	grep -q '^LINE_SPACE FAIL M4.S.2: 8 gaps under 40 nm, 4 of them shorter across than 24 nm$$' $(BAD)/line_space_bad.txt
+	$(LINE_SPACE) --gds $(BAD)/line_space_clean.gds
+	$(LINE_SPACE) --gds $(BAD)/no_such.gds; test $$? -eq 2
+	@echo "line_space_cases: the check found the bad case's 8 gaps, passed the clean case and stopped without a stream"
 
 # ---------------------------------------------------------------- fill writes
 FILL_WRITE_RTL   ?= rtl
@@ -162,6 +189,9 @@ checks-bad:
 	# floorplan: a macro turned, a pin on the wrong edge, a chain cut, spares gone
 	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl
 	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
+
+	# M4 gaps under 40 nm of eight kinds
+	$(MAKE) --no-print-directory line_space_cases
 
 	# one insertion point under the margin, one without a figure, one missing
 	! $(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) tests/cases/eco_margin_bad.txt
