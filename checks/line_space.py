@@ -164,7 +164,9 @@ def def_metal(layout, layer_name, macros):
 
 
 def owners(layout, indexes, box):
-    """The nets (or macro masters) of the shapes that touch the box."""
+    """The nets (or macro masters) of the shapes that touch the box. A via
+    is an instance of a cell of its own, which carries no net, so a via's
+    net is that of the wiring, on any layer, that overlaps the via."""
     names = set()
     top = layout.top_cell()
     for index in indexes:
@@ -173,7 +175,25 @@ def owners(layout, indexes, box):
             shape = found.shape()
             net = shape.property(NET_PROPERTY)
             cell = layout.cell(found.cell_index())
-            names.add(str(net) if net is not None else cell.name)
+            if net is not None:
+                names.add(str(net))
+            elif cell.name.startswith("VIA") and found.path():
+                # the wiring of the top cell that overlaps a shape of the via
+                # on the shape's own layer
+                place = found.path()[0].inst().cplx_trans
+                nets = set()
+                for level in layout.layer_indexes():
+                    for part in cell.shapes(level).each():
+                        wiring = top.begin_shapes_rec_overlapping(level, part.bbox().transformed(place))
+                        wiring.max_depth = 0
+                        while not wiring.at_end():
+                            value = wiring.shape().property(NET_PROPERTY)
+                            if value is not None:
+                                nets.add(str(value))
+                            wiring.next()
+                names.update(nets if nets else {cell.name})
+            else:
+                names.add(cell.name)
             found.next()
     return sorted(names)
 
@@ -261,4 +281,8 @@ def main():
 
 
 if __name__ == "__main__":
-    sys.exit(main())
+    try:
+        sys.exit(main())
+    except Exception as error:  # a crash is no verdict
+        print(f"line_space: cannot run: {error!r}")
+        sys.exit(2)

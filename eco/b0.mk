@@ -29,7 +29,7 @@ B0_HOLD_UM ?= 90
 B0_CHANGES := --change 'return=*u_branch.*,*u_itb.*,*u_lendec.*,*u_nfa.*,*u_ras.*' \
               --change 'bimodal=*u_regs.*,*u_bpred.*'
 
-.PHONY: b0-eco b0-gds b0-count b0-xor b0-checks b0-checks-bad b0-signoff
+.PHONY: b0-eco b0-gds b0-count b0-xor b0-line-space b0-checks b0-checks-bad b0-signoff
 
 # The layout XOR of the layers below M2, M1 included, against A0 is a gate
 # of the stage: any difference fails it.
@@ -46,6 +46,10 @@ ifneq ($(abspath $(B)),$(abspath $(B0_DIR)))
 # ---------------------------------------------------------------- stamps
 $(B0_DIR)/stamps/eco.sha: FORCE
 	@$(STAMP) $@ $(FLOW_DIR)/eco_b0.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/ifu.sdc eco/b0_eco.py
+
+# The route counts the line-end spacing check's gaps as markers.
+$(B0_DIR)/stamps/space.sha: FORCE
+	@$(STAMP) $@ checks/line_space.py
 
 # The start database is stamped by content and never named as a
 # prerequisite, so that no B0 target rebuilds A0.
@@ -96,12 +100,18 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl $(B0_DIR)/stamps/edit.txt
 # the release run's A0 (runs/eco_b0.rst, section 11): taking the held nets
 # in grew a round from 77 nets and 87 new markers to 99 nets, and the 69
 # keep-outs of the first round left 68 violations after five router
-# iterations on 29 nets and a session past 32 GB. The route therefore ends
-# after its first session and check (B0_ROUNDS=0). B0_AGAIN_RULES names the
-# marker rules whose nets alone go round again when rounds are asked for
-# (Short, with B0_ROUNDS=1 and B0_TAKE_HELD=1, for the 5 shorts of the first
-# session on the gated A0: runs/eco_b0.rst, section 13); that setting has not
-# run to its end, so it is not the default. The markers left are listed in the route's
+# iterations on 29 nets and a session past 32 GB. B0_AGAIN_RULES names the
+# marker rules whose nets alone go round again, and the others are left for
+# sign-off. B0_LINE_SPACE is the command line of checks/line_space.py, whose
+# gaps under 40 nm of horizontal M4 spacing (the kit's M4.S.2) count as
+# markers of the check, with the nets beside each gap; empty leaves it out.
+# The route takes one round (B0_ROUNDS=1) for the M4.S.2 gaps alone
+# (B0_AGAIN_RULES=M4.S.2), with the held nets' side of each gap blocked: on
+# the A0 of 129fe70 the first session left two such gaps beside held A0
+# wires, and the round cleared both (runs/eco_b0.rst, section 15).
+# Rounds on shorts (Short, with B0_ROUNDS=1 and B0_TAKE_HELD=1, for the 5
+# shorts of the first session on the gated A0: runs/eco_b0.rst, section 13)
+# have not run to their end, so they are not the default. The markers left are listed in the route's
 # report for sign-off's routing and drc checks. A session alone runs at B0_ROUTE_THREADS,
 # and halves of a failed batch whose windows stay 2 um apart run side by
 # side, up to B0_PARALLEL at B0_WAVE_THREADS each, and are checked together. Clock
@@ -117,8 +127,9 @@ B0_MARGIN       := 8
 B0_AGAIN_MARGIN := 3
 B0_KEEPOUT      := 0.1
 B0_TAKE_HELD    := 0
-B0_ROUNDS       := 0
-B0_AGAIN_RULES  :=
+B0_ROUNDS       := 1
+B0_AGAIN_RULES  := M4.S.2
+B0_LINE_SPACE    = $(LINE_SPACE)
 B0_HELD_SPAN    := 150
 B0_MEMORY       := 32000
 B0_ROUTE_THREADS := 12
@@ -154,14 +165,14 @@ $(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
 	  --nets $(B0_DIR)/eco_nets.txt --landings $(B0_DIR)/eco_landings.txt --stubs $(B0_DIR)/eco_stubs.txt \
 	  --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --report $(B0_DIR)/eco_route.rpt --out $@
 else
-$(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def
+$(B0_DIR)/eco_spliced.def: $(B0_DIR)/eco_patched.def $(B0_DIR)/stamps/space.sha
 	@test -f $(ECO_START_DEF) || (echo "b0: no start DEF $(ECO_START_DEF)"; false)
 	$(PYTHON) eco/b0_eco.py batches --nets $(B0_DIR)/eco_nets.txt --def $< --size $(B0_BATCH) --span $(B0_SPAN) \
 	  --long-size $(B0_LONG) --long-span $(B0_LONG_SPAN) --out $(B0_DIR)/eco_batch
 	BUILD_DIR=$(B0_DIR) ECO_START=$(ECO_START) $(PYTHON) eco/b0_eco.py route --nets $(B0_DIR)/eco_nets.txt --patched $< \
 	  --a0 $(ECO_START_DEF) --batches $(B0_DIR)/eco_batch --landings $(B0_DIR)/eco_landings.txt \
 	  --stubs $(B0_DIR)/eco_stubs.txt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef --margin $(B0_MARGIN) \
-	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --again-rules '$(B0_AGAIN_RULES)' --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
+	  --rounds $(B0_ROUNDS) --held-span $(B0_HELD_SPAN) --threads $(B0_ROUTE_THREADS) --parallel $(B0_PARALLEL) --again-margin $(B0_AGAIN_MARGIN) --keepout $(B0_KEEPOUT) --again-rules '$(B0_AGAIN_RULES)' --line-space '$(B0_LINE_SPACE)' --take-held $(B0_TAKE_HELD) --wave-threads $(B0_WAVE_THREADS) --memory $(B0_MEMORY) --openroad "$(B0_OPENROAD)" \
 	  --script $(FLOW_DIR)/eco_b0.tcl --work $(B0_DIR)/eco_work.def --held $(B0_DIR)/eco_held.txt \
 	  --held-landings $(B0_DIR)/eco_held_landings.txt --report $(B0_DIR)/eco_route.rpt --out $@
 endif
@@ -215,9 +226,15 @@ b0-xor: $(B0_DIR)/6_final.gds
 	$(KLAYOUT_PYTHON) eco/xor.py $(ECO_START_GDS) $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --markers $(B0_DIR)/xor_markers.gds
 
+# M4.S.2 on the whole die of B0, as line_space of checks.mk does for A0.
+b0-line-space: $(B0_DIR)/6_final.gds
+	@mkdir -p $(B0_DIR)/checks
+	$(LINE_SPACE) --gds $(B0_DIR)/6_final.gds --top $(DESIGN_TOP) --def $(B0_DIR)/6_final.def \
+	  --report $(B0_DIR)/checks/line_space.txt
+
 b0-checks:
 	@status=0; \
-	for check in b0-count b0-xor; do \
+	for check in b0-count b0-xor b0-line-space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -417,9 +417,10 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs `signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through global and detailed placement and repair with
-its floorplan and scan check, and `signoff run --early` on the placed
-database, two at a time, since the function checks and the flow share no
-file. A flow stage is rebuilt when the content of its inputs changes, not
+its floorplan and scan check, `signoff run --early` on the placed
+database, and the cases of the M4 line-end spacing check (`make
+line_space_cases`), two at a time, since the function checks and the flow
+share no file. A flow stage is rebuilt when the content of its inputs changes, not
 their dates.
 
 `make signoff` rebuilds A0 from a clean checkout to GDS and runs the whole
@@ -427,12 +428,13 @@ their dates.
 floorplan check on the final layout and the project's own checks (`make
 checks`: SLVT share, spare cells, scan shift through every chain, the
 four-state reset simulation in Icarus, the B0 margin at every insertion
-point from the finish stage's report, and the cache's fill checks `make
-fill_write`, `make fill_hold` and `make fill_lookup`). It then builds B0 from A0's final
+point from the finish stage's report, the cache's fill checks `make
+fill_write`, `make fill_hold` and `make fill_lookup`, and `make line_space`,
+the kit's M4.S.2 on the whole die). It then builds B0 from A0's final
 database by the metal-only ECO (`make b0-eco`), runs `signoff run
 signoff/ifu_b0.toml` on it (`make b0-signoff`), and counts the spare gates of
-each change and compares the two layouts by XOR (`make b0-checks`). It fails
-if any of them fails. `make checks-bad` and `make b0-checks-bad` show each own
+each change, compares the two layouts by XOR and measures M4.S.2 on the
+whole die (`make b0-checks`). It fails if any of them fails. `make checks-bad` and `make b0-checks-bad` show each own
 check failing on an input made bad on purpose.
 
 `make views` writes the hand-off views of A0 (GDS, abstract LEF, Liberty at SS
