@@ -21,7 +21,7 @@ include eco/b0.mk
 ci:
 	$(MAKE) --no-print-directory -j2 ci-parts
 
-ci-parts: function place early check-floorplan line_space_cases
+ci-parts: function place early check-floorplan line_space_cases edge_space_cases
 
 function: fill_lookup
 	signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function

@@ -18,11 +18,11 @@ ECO_MARGIN_MIN_PS     := 100
 ECO_POINTS := sel_ras,chooser_high,chooser_low,write_chooser,itb_write,ctrl_read,itb_usable,ctrl_write,update_kind
 CHECK_FINISH_LOG ?= $(BUILD_DIR)/6_final.log
 
-.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space line_space_cases checks-bad
+.PHONY: checks vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space line_space_cases edge_space edge_space_cases checks-bad
 
 checks:
 	@status=0; \
-	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space; do \
+	for check in vt_share spares scan_shift xreset eco_margin fill_write fill_hold fill_lookup line_space edge_space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
@@ -71,6 +71,32 @@ line_space_cases:
 	$(LINE_SPACE) --gds $(BAD)/line_space_clean.gds
 	$(LINE_SPACE) --gds $(BAD)/no_such.gds; test $$? -eq 2
 	@echo "line_space_cases: the check found the bad case's 8 gaps, passed the clean case and stopped without a stream"
+
+# ---------------------------------------------------------------- M2 and M3 spacing by edge length
+# The kit's M2.S.1 to S.5 and M3's alike (18, 25, 27 or 31 nm by the
+# lengths of the two facing edges) on the whole die of the stream, since the
+# deck's lines for them drop every marker that touches an edge of another
+# length class and so miss gaps at short edges.
+EDGE_SPACE = $(PYTHON) checks/edge_space.py --layer M2=20 --layer M3=30
+
+edge_space:
+	@mkdir -p $(CHECKS)
+	$(EDGE_SPACE) --gds $(CHECK_GDS) --top $(DESIGN_TOP) --limit 10 --report $(CHECKS)/edge_space.txt
+
+# The check must find the bad case's eight pairs, one of each rule on each
+# layer, pass the clean case and fail on a stream that is not there. CI runs
+# this too.
+edge_space_cases:
+	@mkdir -p $(BAD)
+	$(PYTHON) tests/cases/edge_space_cases.py $(BAD)/edge_space_bad.gds $(BAD)/edge_space_clean.gds
+	$(EDGE_SPACE) --gds $(BAD)/edge_space_bad.gds > $(BAD)/edge_space_bad.txt; test $$? -eq 1
+	cat $(BAD)/edge_space_bad.txt
+	for rule in S.1 S.2 S.3 S.4-5; do for layer in M2 M3; do \
+	  grep -q "^pair $$layer.$$rule " $(BAD)/edge_space_bad.txt || exit 1; done; done
+	grep -q '^EDGE_SPACE FAIL: 8 pairs' $(BAD)/edge_space_bad.txt
+	$(EDGE_SPACE) --gds $(BAD)/edge_space_clean.gds
+	$(EDGE_SPACE) --gds $(BAD)/no_such.gds; test $$? -eq 2
+	@echo "edge_space_cases: the check found the bad case's 8 pairs, passed the clean case and stopped without a stream"
 
 # ---------------------------------------------------------------- fill writes
 FILL_WRITE_RTL   ?= rtl
@@ -190,8 +216,9 @@ checks-bad:
 	BREAK_FROM=$(CHECK_ODB) BREAK_TO=$(BAD)/floorplan.odb $(CHECK_OPENROAD) checks/break_floorplan.tcl
 	! CHECK_ODB=$(BAD)/floorplan.odb $(CHECK_OPENROAD) -log $(BAD)/floorplan.log $(FLOW_DIR)/check_floorplan.tcl
 
-	# M4 gaps under 40 nm of eight kinds
+	# M4 gaps under 40 nm of eight kinds, and M2 and M3 pairs of each rule
 	$(MAKE) --no-print-directory line_space_cases
+	$(MAKE) --no-print-directory edge_space_cases
 
 	# one insertion point under the margin, one without a figure, one missing
 	! $(PYTHON) checks/eco_margin.py --min-ps $(ECO_MARGIN_MIN_PS) --points $(ECO_POINTS) tests/cases/eco_margin_bad.txt

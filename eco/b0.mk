@@ -29,7 +29,7 @@ B0_HOLD_UM ?= 90
 B0_CHANGES := --change 'return=*u_branch.*,*u_itb.*,*u_lendec.*,*u_nfa.*,*u_ras.*' \
               --change 'bimodal=*u_regs.*,*u_bpred.*'
 
-.PHONY: b0-eco b0-gds b0-count b0-xor b0-line-space b0-checks b0-checks-bad b0-signoff
+.PHONY: b0-eco b0-gds b0-count b0-xor b0-line-space b0-edge-space b0-checks b0-checks-bad b0-signoff
 
 # The layout XOR of the layers below M2, M1 included, against A0 is a gate
 # of the stage: any difference fails it.
@@ -232,9 +232,15 @@ b0-line-space: $(B0_DIR)/6_final.gds
 	$(LINE_SPACE) --gds $(B0_DIR)/6_final.gds --top $(DESIGN_TOP) --def $(B0_DIR)/6_final.def \
 	  --report $(B0_DIR)/checks/line_space.txt
 
+# M2 and M3 spacing by edge length on the whole die of B0, as edge_space of
+# checks.mk does for A0.
+b0-edge-space: $(B0_DIR)/6_final.gds
+	@mkdir -p $(B0_DIR)/checks
+	$(EDGE_SPACE) --gds $(B0_DIR)/6_final.gds --top $(DESIGN_TOP) --limit 10 --report $(B0_DIR)/checks/edge_space.txt
+
 b0-checks:
 	@status=0; \
-	for check in b0-count b0-xor b0-line-space; do \
+	for check in b0-count b0-xor b0-line-space b0-edge-space; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
