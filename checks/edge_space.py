@@ -63,9 +63,21 @@ def measure(metal, dbu):
         spacing = pair.distance() * dbu * 1000
         rule, needed = rule_of(first, second)
         if spacing < needed - 1e-6:
-            centre = pair.bbox().center()
-            found.append((rule, centre.x * dbu, centre.y * dbu, spacing, first, second))
-    return found
+            x, y = facing_centre(pair.first, pair.second)
+            found.append((rule, x * dbu, y * dbu, spacing, first, second))
+    return sorted(set(found))
+
+
+def facing_centre(first, second):
+    """The centre of the part of the two parallel edges that faces the
+    other (their whole lengths reach further)."""
+    if first.dx() == 0:
+        low = max(min(first.p1.y, first.p2.y), min(second.p1.y, second.p2.y))
+        high = min(max(first.p1.y, first.p2.y), max(second.p1.y, second.p2.y))
+        return (first.p1.x + second.p1.x) / 2, (low + high) / 2
+    low = max(min(first.p1.x, first.p2.x), min(second.p1.x, second.p2.x))
+    high = min(max(first.p1.x, first.p2.x), max(second.p1.x, second.p2.x))
+    return (low + high) / 2, (first.p1.y + second.p1.y) / 2
 
 
 def main():
