@@ -45,7 +45,7 @@ eco_margin:
 xreset:
 	$(PYTHON) checks/xreset.py --models '$(CHECK_MODELS)' --bench checks/xreset_tb.sv --work $(CHECKS)/xreset
 
-# ---------------------------------------------------------------- M4 line-end spacing
+# ---------------------------------------------------------------- line-end spacing
 # The kit's M4.S.2 (40 nm of horizontal spacing between M4 shapes) measured
 # on the whole die of the stream, with the macros' M4 pins from the DEF,
 # since sign-off's deck runs on a sample of windows and between facing
@@ -55,9 +55,24 @@ CHECK_DEF   ?= $(BUILD_DIR)/6_final.def
 LINE_SPACE   = $(PYTHON) checks/line_space.py --layer 40 --datatypes 0,251 --layer-name M4 \
                --space-nm 40 --direction horizontal --rule M4.S.2 $(addprefix --lef ,$(STREAM_LEFS))
 
+# The same rule on the upper routing layers: M5.S.2 and M7.S.2 (vertical)
+# and M6.S.2 (horizontal), 40 nm each. The macros have no pins there.
+LINE_SPACE_UPPER := 50:M5:vertical 60:M6:horizontal 70:M7:vertical
+
+# $(call line_space_upper,GDS,REPORT-PREFIX)
+line_space_upper = status=0; for spec in $(LINE_SPACE_UPPER); do \
+	  IFS=: read number name direction <<< "$$spec"; \
+	  $(PYTHON) checks/line_space.py --gds $(1) --top $(DESIGN_TOP) --layer $$number --datatypes 0,251 \
+	    --layer-name $$name --space-nm 40 --direction $$direction --rule $$name.S.2 \
+	    --report $(2)_$$name.txt || status=1; \
+	done; exit $$status
+
 line_space:
 	@mkdir -p $(CHECKS)
-	$(LINE_SPACE) --gds $(CHECK_GDS) --top $(DESIGN_TOP) --def $(CHECK_DEF) --report $(CHECKS)/line_space.txt
+	@status=0; \
+	$(LINE_SPACE) --gds $(CHECK_GDS) --top $(DESIGN_TOP) --def $(CHECK_DEF) --report $(CHECKS)/line_space.txt || status=1; \
+	( $(call line_space_upper,$(CHECK_GDS),$(CHECKS)/line_space) ) || status=1; \
+	exit $$status
 
 # The check must find the eight gaps of the bad case, short edges among
 # them, pass the clean case, whose shapes of the same kinds stand 40 nm

@@ -108,7 +108,9 @@ $(B0_DIR)/eco_patched.def: $(B0_DIR)/eco_patch.tcl $(B0_DIR)/stamps/edit.txt
 # The route takes one round (B0_ROUNDS=1) for the M4.S.2 gaps alone
 # (B0_AGAIN_RULES=M4.S.2), with the held nets' side of each gap blocked: on
 # the A0 of 129fe70 the first session left two such gaps beside held A0
-# wires, and the round cleared both (runs/eco_b0.rst, section 15).
+# wires, and the round cleared both but left an M5.S.2 gap of 32 nm on one
+# of the two nets, which the check does not count (runs/eco_b0.rst,
+# section 15).
 # Rounds on shorts (Short, with B0_ROUNDS=1 and B0_TAKE_HELD=1, for the 5
 # shorts of the first session on the gated A0: runs/eco_b0.rst, section 13)
 # have not run to their end, so they are not the default. The markers left are listed in the route's
@@ -226,11 +228,14 @@ b0-xor: $(B0_DIR)/6_final.gds
 	$(KLAYOUT_PYTHON) eco/xor.py $(ECO_START_GDS) $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp \
 	  --markers $(B0_DIR)/xor_markers.gds
 
-# M4.S.2 on the whole die of B0, as line_space of checks.mk does for A0.
+# M4.S.2 to M7.S.2 on the whole die of B0, as line_space of checks.mk does for A0.
 b0-line-space: $(B0_DIR)/6_final.gds
 	@mkdir -p $(B0_DIR)/checks
+	@status=0; \
 	$(LINE_SPACE) --gds $(B0_DIR)/6_final.gds --top $(DESIGN_TOP) --def $(B0_DIR)/6_final.def \
-	  --report $(B0_DIR)/checks/line_space.txt
+	  --report $(B0_DIR)/checks/line_space.txt || status=1; \
+	( $(call line_space_upper,$(B0_DIR)/6_final.gds,$(B0_DIR)/checks/line_space) ) || status=1; \
+	exit $$status
 
 # M2 and M3 spacing by edge length on the whole die of B0, as edge_space of
 # checks.mk does for A0.

@@ -21,6 +21,26 @@ integration notes in `doc/integration.rst`, and the plan reviews in
 
 ## Status
 
+**Spacing on M2 to M4, measured on the whole die.** Sign-off's drc check
+runs the deck on 59 of the die's 294 windows, and the deck's lines for the
+M2 and M3 spacing rules by edge length (S.1 to S.5) miss gaps at short
+edges, so two own checks stand in, each under `tool:` rows in
+`signoff/pending` (`runs/eco_b0.rst`, section 15). `make line_space`
+measures M4.S.2 (40 nm of horizontal M4 spacing) and the same rule on M5
+to M7: B0's route left two M4 gaps beside held A0 wires (at 176.041, 91.068
+and 182.524, 28.092 um), and its route now routes the nets of such gaps
+again in one round, which cleared both, but made **one M5.S.2 gap of 32 nm**
+at 176.604, 91.203 um (listed under `own:line_space` in `signoff/pending`);
+the A0 of commit 129fe70 has none on M4 to M7. `make edge_space`
+measures M2 and M3 by edge length and **fails on A0 (2,848 M3.S.2 places)
+and B0 (2,856)**: each A0 place in a sample of 30 is a VSS via-stack pad of
+the supply grid 21 nm from a signal wire, where the rule asks 25 nm. That
+is not mended, and is listed under `own:edge_space` in `signoff/pending`.
+The A0 below is thus signed off by the command, with those places open.
+The figures of this paragraph are of runs made in the project's checkout:
+A0 rebuilt from synthesis at commit 129fe70 (the same figures as the run of
+31c6523 below, SIGNOFF PASS with 29 checks passed), B0 at commit a17d98f.
+
 **A0 of the current RTL is signed off; B0 is not.** The RTL holds fill
 beats in a line buffer and reads a fill's line from that buffer once its
 four beats have arrived (changes below), which brings every back-end
@@ -71,6 +91,15 @@ open under their rows in `signoff/pending` (below).
 
 What changed after release 1.1:
 
+* Spacing checks. `checks/line_space.py` measures M4.S.2 to M7.S.2 on the
+  whole die by a closing of the merged metal, gaps at short edges included, and
+  `checks/edge_space.py` measures M2 and M3 spacing by the lengths of the
+  two facing edges (18, 25, 27 or 31 nm). Both run in `make checks` and
+  `make b0-checks`, and their cases (`make line_space_cases`, `make
+  edge_space_cases`) run in CI and in `make checks-bad`. B0's route counts
+  the M4.S.2 gaps as markers of its check and routes their nets again once,
+  with the held side of each gap blocked (`B0_ROUNDS=1`,
+  `B0_AGAIN_RULES=M4.S.2`).
 * Held fill line. From the cycle after a fill's fourth beat until the cycle
   after its tag write, F1 compares the fill's set and page as a fifth way
   and takes a hit from the line buffer, unless an invalidate has come since
@@ -274,7 +303,9 @@ again on the gated layout.
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
 | SLVT share | at most 28% of cells | 3.18% (2,539 of 79,865) | `checks/vt_share`, release 1.1 (563aaa9) |
-| Project checks on the current RTL's layout | pass | SLVT 3.26% (2,671 of 81,980), spares 2.26% within 16.7 um, 8 chains of 7,030 flops, reset runs, B0 margin 401.1 ps and more, fill checks; floorplan check pass | `make checks`, 31c6523 |
+| Project checks on the current RTL's layout | pass | SLVT 3.26% (2,671 of 81,980), spares 2.26% within 16.7 um, 8 chains of 7,030 flops, reset runs, B0 margin 401.1 ps and more, fill checks, line-end spacing M4 to M7; floorplan check pass; `make edge_space` fails (next rows) | `make checks`, 31c6523, and again on 129fe70's rebuilt A0 with the spacing checks |
+| Line-end spacing (M4.S.2 to M7.S.2), whole die | no gap under 40 nm | A0: none; B0: none on M4 (its first route session left 2, of 24 and 19 nm, which the route's round cleared), one M5.S.2 gap of 32 nm that the round made (missed) | `make line_space`, `make b0-line-space`, A0 of 129fe70 and its B0 at a17d98f |
+| M2 and M3 spacing by edge length, whole die | 18, 25, 27 or 31 nm by edge lengths | missed: A0 none on M2, 2,848 M3.S.2 places at 21 nm (25 asked), each VSS via-stack pad in a sample of 30; B0 those and 8 more (5 M2.S.4-5 at 26 nm, 3 M3.S.2) | `make edge_space`, `make b0-edge-space`, same runs (`runs/excerpts/edge_space.txt`) |
 | Scan shift | every chain | 8 chains, 6,570 flops, longest 934, every bit right | `checks/scan_shift`, release 1.1 (563aaa9) |
 | Four-state reset | no unknown control output | pass, 2 runs | `checks/xreset`, release 1.1 (563aaa9) |
 | B0 bench | every run on B0, fails on A0 | 12 of 12 on the B0 RTL and its synthesis; 3 of 12 fail on A0 | `runs/b0_bench.rst`, fd5bf23 |
@@ -418,8 +449,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run signoff/ifu.toml --only lock,design,bench,coverage,mutants`,
 the flow from synthesis through global and detailed placement and repair with
 its floorplan and scan check, `signoff run --early` on the placed
-database, and the cases of the M4 line-end spacing check (`make
-line_space_cases`), two at a time, since the function checks and the flow
+database, and the cases of the two spacing checks (`make line_space_cases`
+and `make edge_space_cases`), two at a time, since the function checks and the flow
 share no file. A flow stage is rebuilt when the content of its inputs changes, not
 their dates.
 
@@ -429,12 +460,13 @@ floorplan check on the final layout and the project's own checks (`make
 checks`: SLVT share, spare cells, scan shift through every chain, the
 four-state reset simulation in Icarus, the B0 margin at every insertion
 point from the finish stage's report, the cache's fill checks `make
-fill_write`, `make fill_hold` and `make fill_lookup`, and `make line_space`,
-the kit's M4.S.2 on the whole die). It then builds B0 from A0's final
+fill_write`, `make fill_hold` and `make fill_lookup`, `make line_space`,
+the kit's M4.S.2 on the whole die, and `make edge_space`, M2 and M3 spacing
+by edge length on the whole die). It then builds B0 from A0's final
 database by the metal-only ECO (`make b0-eco`), runs `signoff run
 signoff/ifu_b0.toml` on it (`make b0-signoff`), and counts the spare gates of
-each change, compares the two layouts by XOR and measures M4.S.2 on the
-whole die (`make b0-checks`). It fails if any of them fails. `make checks-bad` and `make b0-checks-bad` show each own
+each change, compares the two layouts by XOR and measures M4.S.2 and the
+M2 and M3 spacing on the whole die (`make b0-checks`). It fails if any of them fails. `make checks-bad` and `make b0-checks-bad` show each own
 check failing on an input made bad on purpose.
 
 `make views` writes the hand-off views of A0 (GDS, abstract LEF, Liberty at SS
