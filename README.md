@@ -39,7 +39,10 @@ is not mended, and is listed under `own:edge_space` in `signoff/pending`.
 The A0 below is thus signed off by the command, with those places open.
 The figures of this paragraph are of runs made in the project's checkout:
 A0 rebuilt from synthesis at commit 129fe70 (the same figures as the run of
-31c6523 below, SIGNOFF PASS with 29 checks passed), B0 at commit a17d98f.
+31c6523 below, SIGNOFF PASS with 29 checks passed), B0 at commit a17d98f,
+whose `signoff run signoff/ifu_b0.toml` gave SIGNOFF OPEN with 25 checks
+passed (setup +6.1 ps, hold +6.3 ps; frozen, routing with 71 markers, DRC,
+LVS with 3 shorts and record open under their rows).
 
 **A0 of the current RTL is signed off; B0 is not.** The RTL holds fill
 beats in a line buffer and reads a fill's line from that buffer once its
@@ -58,10 +61,11 @@ fresh-clone run, so it is no release. B0 of this A0 gave SIGNOFF FAIL with
 23 checks passed: setup (+6.1 ps) and slew passed and failed only on their
 stale pending rows (removed), and frozen (91 new VIA12 on M1), routing (75
 markers, 3 shorts), DRC (20 markers), LVS (3 shorts) and record stay open
-under their rows in `signoff/pending`. B0's sign-off was not run again after
-those two rows were removed, so its OPEN verdict is not shown, and `make
-views REV=b0`, a B0 `--record` run and further DRC seed draws on this
-layout were not run.
+under their rows in `signoff/pending`. B0's sign-off was not run again on this
+layout after those two rows were removed; on the same A0 rebuilt at
+129fe70, the B0 with the route's M4 round gave SIGNOFF OPEN (first
+paragraph). `make views REV=b0` and a B0 `--record` run were not run on
+either, and the DRC seed draws on them are the default and `--seed 1`.
 
 The last layout of the RTL before the held-line hit (ad5fe2e) was
 the release run of commit 1683cab, made again from the ECO stage on by `make
@@ -298,7 +302,8 @@ again on the gated layout.
 | Setup and hold, RTL before the held-line hit | 0 ps | SS setup -4.6 ps on 1 endpoint (missed; -79.1 ps on 8 at 1683cab), hold +2.9 ps (FF) | `signoff run signoff/ifu.toml`, 68ebc60 on 1683cab's layout |
 | Clock slew and port skew, current RTL | 60 ps, 55.6 ps | 35.4 ps worst, port skew 29.7 ps at SS | `signoff run signoff/ifu.toml`, 31c6523 |
 | IR drop and power, current RTL | at most 2% per rail | VDD 1.966% (13.8 mV), VSS 1.547%; 76.8 mW at the workload, an estimate | `signoff run signoff/ifu.toml`, 31c6523 |
-| B0 of the current RTL | SIGNOFF PASS | SIGNOFF FAIL: setup +6.1 ps and slew met (failed on stale rows, removed); 91 new VIA12, 75 routing markers, 20 DRC markers, 3 shorts open; return change 30 of 30, force bimodal 13 of 30, XOR identical | `signoff run signoff/ifu_b0.toml` and `make b0-checks`, 31c6523 |
+| B0 of the current RTL | SIGNOFF PASS | SIGNOFF OPEN, 25 passed: setup +6.1 ps, hold +6.3 ps; 91 new VIA12, 71 routing markers (M4 end-of-line gone, 4 on M5 new), 20 DRC markers in the default draw, 3 shorts open; return change 30 of 30, force bimodal 13 of 30, XOR identical | `signoff run signoff/ifu_b0.toml` and `make b0-checks`, A0 of 129fe70 rebuilt, B0 at a17d98f |
+| B0 of the current RTL, before the M4 round | SIGNOFF PASS | SIGNOFF FAIL: setup +6.1 ps and slew met (failed on stale rows, removed); 91 new VIA12, 75 routing markers, 20 DRC markers, 3 shorts open; return change 30 of 30, force bimodal 13 of 30, XOR identical | `signoff run signoff/ifu_b0.toml` and `make b0-checks`, 31c6523 |
 | B0 of the RTL before the held-line hit | SIGNOFF PASS | SIGNOFF FAIL: setup -2.9 ps, 4 slew pins, 94 new VIA12, 78 routing markers, 21 DRC markers, 3 shorts | `signoff run signoff/ifu_b0.toml`, 68ebc60 on 1683cab's layout |
 | IR drop | at most 2% per rail | VDD 1.857%, VSS 1.506%; VDD 2.63% in release 1.0 | `signoff run signoff/ifu.toml`, release 1.1 (563aaa9) |
 | Spare cells | at least 2% of cell area, 30 um | 2.23%, every row point within 27.3 um (176 groups) | `checks/spares`, release 1.1 (563aaa9) |
