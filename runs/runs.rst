@@ -132,5 +132,6 @@ ECO move, cd4f9e7      400 ps       stopped        -4.5        -0.011      +6.2 
 sign-off, 31c6523 A0   400 ps       routed, GDS    +6.5        0.000       +6.2 FF     0         0      10,107            ``release.rst``
 sign-off, 31c6523 B0   400 ps       routed, GDS    +6.1        0.000       +6.3 FF     0         75     10,107            ``release.rst``
 A0 rebuilt, 129fe70    400 ps       routed, GDS    +6.5        0.000       +6.2 FF     0         0      10,107            ``eco_b0.rst``
+B0 M4 round, try 1     400 ps       stopped        -           -           -           -         -      -                 ``eco_b0.rst``
 B0 with M4 round       400 ps       routed, GDS    +6.1        0.000       +6.3 FF     0         71     10,107            ``eco_b0.rst``
 =====================  ===========  =============  ==========  ==========  ==========  ========  =====  ================  ====================
