@@ -466,11 +466,11 @@ checks`: SLVT share, spare cells, scan shift through every chain, the
 four-state reset simulation in Icarus, the B0 margin at every insertion
 point from the finish stage's report, the cache's fill checks `make
 fill_write`, `make fill_hold` and `make fill_lookup`, `make line_space`,
-the kit's M4.S.2 on the whole die, and `make edge_space`, M2 and M3 spacing
+the kit's line-end spacing M4.S.2 to M7.S.2 on the whole die, and `make edge_space`, M2 and M3 spacing
 by edge length on the whole die). It then builds B0 from A0's final
 database by the metal-only ECO (`make b0-eco`), runs `signoff run
 signoff/ifu_b0.toml` on it (`make b0-signoff`), and counts the spare gates of
-each change, compares the two layouts by XOR and measures M4.S.2 and the
+each change, compares the two layouts by XOR and measures M4.S.2 to M7.S.2 and the
 M2 and M3 spacing on the whole die (`make b0-checks`). It fails if any of them fails. `make checks-bad` and `make b0-checks-bad` show each own
 check failing on an input made bad on purpose. On the A0 of 129fe70 (the
 layout of 31c6523 rebuilt) `make checks-bad` stops at its scan-chain case:
